@@ -1,0 +1,213 @@
+Sunward-ACQ interface
+=====================
+
+This document gives what you see at the ports of both levels, the command and
+report packets and the registers. The function behind them is in the
+specification (Sunward-ACQ specification).
+
+Top-level ports
+---------------
+
+All ports except ``tck`` and the wrapper serial port are synchronous to the
+rising edge of ``clk``. The three AXI4-Stream ports follow the AXI4-Stream
+handshake: a beat transfers in a cycle where ``tvalid`` and ``tready`` are both
+high.
+
+======================  =====  ====  ===================================================
+Port                    Dir    Bits  Function
+======================  =====  ====  ===================================================
+``clk``                 in     1     core clock, 156 MHz (25 MHz in scan shift)
+``rst_n``               in     1     core reset, asynchronous, active low
+``tck``                 in     1     test clock, 25 MHz, asynchronous to ``clk``
+``smp_tvalid``          in     1     sample beat valid
+``smp_tready``          out    1     high when the core is out of reset and in no test
+``smp_tdata``           in     64    four samples; sample k in bits 16k+15:16k, I in the
+                                     low byte, Q in the high byte, two's complement
+``smp_tlast``           in     1     beat 127 of a symbol
+``cmd_tvalid``          in     1     command word valid
+``cmd_tready``          out    1     command word accepted
+``cmd_tdata``           in     32    command word
+``cmd_tlast``           in     1     last word of a command packet
+``rpt_tvalid``          out    1     report word valid
+``rpt_tready``          in     1     report word accepted
+``rpt_tdata``           out    32    report word
+``rpt_tlast``           out    1     last word of a report packet
+``rpt_symbol_done``     out    1     one-cycle pulse when a symbol's last lag is written
+``test_wsi``            in     1     wrapper serial input (``tck``)
+``test_wso``            out    1     wrapper serial output (``tck``, changes on the falling edge)
+``test_select_wir``     in     1     select the instruction register (``tck``)
+``test_shift_wr``       in     1     shift the selected register (``tck``)
+``test_capture_wr``     in     1     capture into the selected register (``tck``)
+``test_update_wr``      in     1     update the selected register (``tck``)
+``test_wrst_n``         in     1     wrapper reset, asynchronous, active low
+``test_scan_en``        in     1     scan enable
+``test_scan_in``        in     8     scan inputs: 3:0 broadcast to the lanes, 7:4 the top's
+``test_scan_out``       out    8     scan outputs: 3:0 from lane 0, 7:4 the top's; zero
+                                     outside internal and external test
+======================  =====  ====  ===================================================
+
+Lane ports
+----------
+
+The lane partition ``acq_lane`` is instantiated four times with no parameter
+override. Every data port has a wrapper boundary cell, which is also the port's
+register: an input is registered once on entry and an output leaves from a
+register. ``lane_rst`` is synchronous, active high. Code writes and dump reads
+use one credit each: the top sends a code write only when the lane's previous
+write has returned ``code_wr_done``, and a dump request only when the previous
+one has returned ``dump_valid``.
+
+=================  =====  ===================  ====================================
+Port               Dir    Bits                 Function
+=================  =====  ===================  ====================================
+``clk``            in     1                    lane clock (gated at the top)
+``lane_rst``       in     1                    synchronous reset
+``in_valid``       in     1                    lane input sample valid
+``in_first``       in     1                    sample n = 0 of a symbol
+``in_tag``         in     9                    symbol tag, valid with ``in_first``
+``in_re``          in     12                   y_m[n], I
+``in_im``          in     12                   y_m[n], Q
+``thr_valid``      in     1                    threshold strobe
+``thr``            in     32                   notch threshold T
+``sum_valid``      out    1                    band sum strobe, after the last bin
+``sum``            out    39                   sum of the smoothed powers
+``out_valid``      out    1                    inverse transform output valid
+``out_first``      out    1                    output l' = 0 of a symbol
+``out_tag``        out    9                    symbol tag, valid with ``out_first``
+``out_re``         out    16 x BRANCHES        z_b[l'], I, branch b at bits 16b+15:16b
+``out_im``         out    16 x BRANCHES        z_b[l'], Q
+``code_wr_valid``  in     1                    code word write, one cycle
+``code_wr_done``   out    1                    the buffered word is written (credit)
+``code_wr_addr``   in     8                    {half, bin k}
+``code_wr_mask``   in     BRANCHES             branches written
+``code_wr_data``   in     32                   {Q, I} of C_b[k]
+``dump_req``       in     1                    smoothed-power read request, one cycle
+``dump_addr``      in     8                    {half, bin k}
+``dump_valid``     out    1                    read data valid
+``dump_data``      out    32                   smoothed power
+``test_mode``      in     1                    scan: SRAMs off, output registers capture
+``wbc_intest``     in     1                    input boundary cells hold their value
+``wbc_extest``     in     1                    output boundary cells hold their value
+``scan_en``        in     1                    scan enable
+``scan_in``        in     4                    scan chain inputs
+``scan_out``       out    4                    scan chain outputs
+``quiet``          in     1                    SRAM enables forced low
+``bist_*``         in     see wrappers         BIST bus, shared by both lane SRAMs
+``bist_fail``      out    2                    sticky BIST fail flags: 0 power, 1 code
+=================  =====  ===================  ====================================
+
+Sample stream
+-------------
+
+``smp_tready`` is high whenever the core is out of reset and no test
+instruction is in force. The datapath never stalls. Beats are discarded while
+acquisition is stopped. After a start command, beats are discarded until a beat
+with ``smp_tlast`` has passed, and the next beat is beat 0 of the first symbol.
+A symbol is 128 consecutive beats with ``smp_tlast`` on the last one, followed
+by at least 27 cycles without a beat. Framing faults are handled as the
+specification describes, and counted.
+
+Command packets
+---------------
+
+A command packet is a header word followed by its payload, with ``cmd_tlast``
+on the last word (on the header when the payload is empty). The header holds
+the opcode in bits 31:24 and the payload length in words in bits 15:0. Bits
+23:16 must be zero.
+
+=======  ==============  ======  ==================================================
+Opcode   Command         Length  Payload and effect
+=======  ==============  ======  ==================================================
+0x01     start           0       start acquisition; ignored while it runs
+0x02     stop            0       stop acquisition after the symbol in progress
+0x03     write register  2       address (7:0), value
+0x04     read register   1       address (7:0); a register report follows
+0x05     code load       2..513  {branch (16), first bin (8:0)}, then one word
+                                 {Q (31:16), I (15:0)} a bin, for consecutive bins
+                                 modulo 512, into the next-code half
+0x06     swap            0       make the next-code half active
+0x07     dump            0       dump the smoothed power of the last finished dwell
+0x08     status          0       a status report follows
+=======  ==============  ======  ==================================================
+
+Bin b of a code load goes to lane b mod 4 at bin index b >> 2. A packet is
+malformed when its opcode is unknown, bits 23:16 are not zero, its length does
+not fit the opcode, ``cmd_tlast`` comes before the stated length or is missing
+on the last stated word, or a register address is unknown. A malformed packet
+is consumed up to its ``cmd_tlast``, has no effect (words of a code load before
+the fault are kept), is counted, and is answered by an error report.
+
+Report packets
+--------------
+
+A report packet is a header word (type in bits 31:24, branch in bits 23:16,
+length in bits 15:0) and its payload, with ``rpt_tlast`` on the last word.
+Reports pass through a 32-word FIFO. A short report (every type except the dump)
+is admitted only when all of it fits, and is otherwise dropped whole and
+counted. A dump waits for space, so it is never cut.
+
+=====  ========  ======  ===========================================================
+Type   Report    Length  Payload
+=====  ========  ======  ===========================================================
+0x81   dwell     6       {flags (31:16), dwell number (15:0)}, peak lag, peak
+                         energy, first-path lag, first-path energy, symbols in the
+                         dwell. Flags: 16 framing error, 17 stopped short,
+                         18 register set
+0x82   register  2       address, value
+0x83   dump      513     the smoothed power of bins 0 to 511, then a status word
+                         whose bit 0 is set if a dwell began overwriting the dumped
+                         half before the last read
+0x84   status    6       symbols accepted, dwells reported, reports dropped,
+                         malformed packets, framing errors, state bits
+                         (0 running, 1 swap pending, 2 code half, 3 threshold valid)
+0x85   error     2       the offending header, reason (1 opcode, 2 length,
+                         3 early last, 4 missing last, 5 address)
+=====  ========  ======  ===========================================================
+
+Registers
+---------
+
+Register writes go into a staging set and apply at a dwell boundary as the
+specification describes. A read returns the staging value.
+
+=======  ===============  =====  =======  =============================================
+Address  Name             Bits   Reset    Function
+=======  ===============  =====  =======  =============================================
+0x00     ``DWELL_LEN``    9      8        symbols per dwell, 1 to 256 (0 reads as 256)
+0x01     ``NOTCH_K``      8      32       threshold multiple of the band mean, K/4
+0x02     ``ALPHA``        3      3        smoothing shift, 1 to 7 (0 acts as 1)
+0x03     ``FP_FRACTION``  8      64       first-path fraction of the peak, F/256
+0x04     ``FP_WINDOW``    8      32       first-path window in lags, 1 to 128
+0x05     ``CONTROL``      2      1        0 notch enable, 1 report both halves' peaks
+0x0F     ``ID``           32     ...      read only, 0x53410001
+=======  ===============  =====  =======  =============================================
+
+Where requests meet
+-------------------
+
+=====================================================  ==========================================
+Requests                                               Outcome
+=====================================================  ==========================================
+capture bank read and write in one cycle               the read goes first, the write waits one
+                                                       cycle in the bank's buffer; not visible
+code memory read and a code write                      the read goes first; the write waits in the
+                                                       lane's buffer, and ``cmd_tready`` is low
+                                                       while the target lane's buffer is full
+accumulation read-modify-write and first-path search   the search runs while the next dwell's first
+                                                       symbol writes without reading, and ends
+                                                       before the read port is needed again
+full report FIFO                                       a short report is dropped whole and counted;
+                                                       a dump waits
+command in mid-dwell                                   a register write is staged; a stop closes the
+                                                       dwell after the symbol in progress, flagged
+                                                       stopped short; a start is ignored
+swap right after a code load                           the swap waits until every lane's write
+                                                       buffer is empty and a dwell boundary passes
+                                                       (at once when stopped); code writes and
+                                                       swaps stall meanwhile, other commands pass
+wrapper instruction change in mid-traffic              the core is held in reset, traffic in flight
+                                                       is lost, and ``smp_tready`` and
+                                                       ``cmd_tready`` are low until bypass returns
+transfer offered while the logic behind a port is in   not accepted: ``smp_tready`` and
+reset                                                  ``cmd_tready`` are low, ``rpt_tvalid`` is low
+=====================================================  ==========================================
