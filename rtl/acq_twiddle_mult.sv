@@ -20,11 +20,15 @@ module acq_twiddle_mult #(
 
   logic [8:0]         index;
   logic [31:0]        entry;
-  logic               hold_first;
+  logic [1:0]         hold_first;
   logic signed [15:0] data_re;
   logic signed [15:0] data_im;
   logic signed [15:0] factor_re;
   logic signed [15:0] factor_im;
+  logic signed [31:0] product_rr;
+  logic signed [31:0] product_ii;
+  logic signed [31:0] product_ri;
+  logic signed [31:0] product_ir;
   logic signed [31:0] product_re;
   logic signed [31:0] product_im;
 
@@ -43,10 +47,18 @@ module acq_twiddle_mult #(
     factor_im <= CONJUGATE ? -entry[15:0] : entry[15:0];
   end
 
-  // Multiply and round half up at 2^14
+  // Multiply
+  always_ff @(posedge clk) begin
+    product_rr <= data_re * factor_re;
+    product_ii <= data_im * factor_im;
+    product_ri <= data_re * factor_im;
+    product_ir <= data_im * factor_re;
+  end
+
+  // Add and round half up at 2^14
   // W(0) needs no bypass, because (16384 a + 2^13) >>> 14 is a. A result beyond 16 bits wraps.
-  assign product_re = data_re * factor_re - data_im * factor_im + 32'sd8192;
-  assign product_im = data_re * factor_im + data_im * factor_re + 32'sd8192;
+  assign product_re = product_rr - product_ii + 32'sd8192;
+  assign product_im = product_ri + product_ir + 32'sd8192;
 
   always_ff @(posedge clk) begin
     out_re <= product_re[29:14];
@@ -55,11 +67,11 @@ module acq_twiddle_mult #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      hold_first <= 1'b0;
+      hold_first <= 2'b00;
       out_first <= 1'b0;
     end else begin
-      hold_first <= in_first;
-      out_first <= hold_first;
+      hold_first <= {hold_first[0], in_first};
+      out_first <= hold_first[1];
     end
   end
 

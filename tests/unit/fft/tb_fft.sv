@@ -4,7 +4,7 @@ module tb_fft;
 
   localparam int POINTS = 128;
   localparam int MAX_SYMBOLS = 64;
-  localparam longint LATENCY = 134;
+  localparam longint LATENCY = 137;
   localparam longint RESET_CYCLES = 20;
 
   logic        clk = 1'b0;
