@@ -1,0 +1,253 @@
+// Lane code multiply
+
+module acq_code_mult
+  import acq_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     test_mode,
+  input  logic                     quiet,
+
+  // Forward transform output, tag valid with in_first
+  input  logic                     in_valid,
+  input  logic                     in_first,
+  input  logic [TAG_W-1:0]         in_tag,
+  input  logic [FFT_W-1:0]         in_re,
+  input  logic [FFT_W-1:0]         in_im,
+
+  // Notch decision, five cycles after the bin's in_valid
+  input  logic                     notch,
+
+  input  logic                     code_wr_valid,
+  input  logic [7:0]               code_wr_addr,
+  input  logic [BRANCHES-1:0]      code_wr_mask,
+  input  logic [2*CODE_W-1:0]      code_wr_data,
+  output logic                     code_wr_done,
+
+  output logic                     out_valid,
+  output logic                     out_first,
+  output logic [IFFT_W*BRANCHES-1:0] out_re,
+  output logic [IFFT_W*BRANCHES-1:0] out_im,
+
+  input  logic                     bist_en,
+  input  logic                     bist_men,
+  input  logic                     bist_wen,
+  input  logic                     bist_ren,
+  input  logic [7:0]               bist_addr,
+  input  logic [1:0]               bist_data,
+  input  logic                     bist_cmp,
+  input  logic [1:0]               bist_expect,
+  input  logic                     bist_clear,
+  output logic                     bist_fail
+);
+
+  localparam int HALF_W = CODE_W / 2;
+  localparam int PART_W = FFT_W + HALF_W;
+  localparam int PRODUCT_W = FFT_W + CODE_W + 2;
+  localparam int SHIFTED_W = PRODUCT_W - CODE_SHIFT;
+  localparam int DEPTH = 6;
+
+  logic                       code_half_held;
+  logic                       code_half;
+  logic [BIN_W-1:0]           position;
+  logic [BIN_W-1:0]           position_next;
+  logic [BIN_W-1:0]           bin;
+
+  logic                       wr_full;
+  logic                       wr_waiting;
+  logic                       wr_go;
+  logic [7:0]                 wr_addr_held;
+  logic [BRANCHES-1:0]        wr_mask_held;
+  logic [2*CODE_W-1:0]        wr_data_held;
+  logic [7:0]                 wr_addr;
+  logic [BRANCHES-1:0]        wr_mask;
+  logic [2*CODE_W-1:0]        wr_data;
+
+  logic                       mem_en;
+  logic [7:0]                 mem_addr;
+  logic [32*BRANCHES-1:0]     code;
+
+  logic [DEPTH:1]             valid_pipe;
+  logic [DEPTH:1]             first_pipe;
+  logic [FFT_W-1:0]           x_re [1:2];
+  logic [FFT_W-1:0]           x_im [1:2];
+
+  logic signed [PART_W-1:0]   rr_high [BRANCHES];
+  logic signed [PART_W-1:0]   rr_low  [BRANCHES];
+  logic signed [PART_W-1:0]   ii_high [BRANCHES];
+  logic signed [PART_W-1:0]   ii_low  [BRANCHES];
+  logic signed [PART_W-1:0]   ri_high [BRANCHES];
+  logic signed [PART_W-1:0]   ri_low  [BRANCHES];
+  logic signed [PART_W-1:0]   ir_high [BRANCHES];
+  logic signed [PART_W-1:0]   ir_low  [BRANCHES];
+  logic signed [PRODUCT_W-1:0] product_re [BRANCHES];
+  logic signed [PRODUCT_W-1:0] product_im [BRANCHES];
+  logic [IFFT_W-1:0]          scaled_re [BRANCHES];
+  logic [IFFT_W-1:0]          scaled_im [BRANCHES];
+
+  // Saturate a shifted product part to 16 bits
+  function automatic logic [IFFT_W-1:0] sat16(input logic signed [SHIFTED_W-1:0] value);
+    if (value > SHIFTED_W'(32767))
+      return 16'h7FFF;
+    else if (value < -SHIFTED_W'(32768))
+      return 16'h8000;
+    else
+      return value[IFFT_W-1:0];
+  endfunction
+
+  // Track the output position and its bin
+  assign position = in_first ? '0 : position_next;
+
+  always_comb begin
+    for (int i = 0; i < BIN_W; i++)
+      bin[i] = position[BIN_W-1-i];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      position_next <= '0;
+    else if (in_valid)
+      position_next <= position + 1'b1;
+  end
+
+  // Hold the code half for the whole symbol
+  always_ff @(posedge clk) begin
+    if (in_valid && in_first)
+      code_half_held <= in_tag[TAG_CODE_HALF];
+  end
+
+  assign code_half = in_first ? in_tag[TAG_CODE_HALF] : code_half_held;
+
+  // Buffer one code write until a cycle without a read
+  assign wr_waiting = code_wr_valid || wr_full;
+  assign wr_go = wr_waiting && !in_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      wr_full <= 1'b0;
+    else
+      wr_full <= wr_waiting && !wr_go;
+  end
+
+  always_ff @(posedge clk) begin
+    if (code_wr_valid) begin
+      wr_addr_held <= code_wr_addr;
+      wr_mask_held <= code_wr_mask;
+      wr_data_held <= code_wr_data;
+    end
+  end
+
+  assign wr_addr = wr_full ? wr_addr_held : code_wr_addr;
+  assign wr_mask = wr_full ? wr_mask_held : code_wr_mask;
+  assign wr_data = wr_full ? wr_data_held : code_wr_data;
+  assign code_wr_done = wr_go;
+
+  // Check the credit rule of the code write port
+  always_ff @(posedge clk) begin
+    if (!rst)
+      assert (!(code_wr_valid && wr_full))
+        else $error("code write before the previous one was written");
+  end
+
+  // Read the code spectrum as the bin leaves the transform
+  assign mem_en = in_valid || wr_go;
+  assign mem_addr = in_valid ? {code_half, bin} : wr_addr;
+
+  acq_sram_1p_code u_code (
+    .clk(clk),
+    .test_mode(test_mode),
+    .quiet(quiet),
+    .en(mem_en),
+    .we(wr_go),
+    .we_branch(wr_mask),
+    .addr(mem_addr),
+    .wr_data({BRANCHES{wr_data}}),
+    .rd_data(code),
+    .bist_en(bist_en),
+    .bist_men(bist_men),
+    .bist_wen(bist_wen),
+    .bist_ren(bist_ren),
+    .bist_addr(bist_addr),
+    .bist_data(bist_data),
+    .bist_cmp(bist_cmp),
+    .bist_expect(bist_expect),
+    .bist_clear(bist_clear),
+    .bist_fail(bist_fail)
+  );
+
+  // Advance the bin pipeline
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_pipe <= '0;
+      first_pipe <= '0;
+    end else begin
+      valid_pipe <= {valid_pipe[DEPTH-1:1], in_valid};
+      first_pipe <= {first_pipe[DEPTH-1:1], in_valid && in_first};
+    end
+  end
+
+  // Delay the bin to meet its code word
+  always_ff @(posedge clk) begin
+    x_re[1] <= in_re;
+    x_im[1] <= in_im;
+    x_re[2] <= x_re[1];
+    x_im[2] <= x_im[1];
+  end
+
+  for (genvar b = 0; b < BRANCHES; b++) begin : g_branch
+    logic signed [FFT_W-1:0]  xr;
+    logic signed [FFT_W-1:0]  xi;
+    logic signed [HALF_W-1:0] cr_high;
+    logic signed [HALF_W:0]   cr_low;
+    logic signed [HALF_W-1:0] ci_high;
+    logic signed [HALF_W:0]   ci_low;
+    logic signed [SHIFTED_W-1:0] shifted_re;
+    logic signed [SHIFTED_W-1:0] shifted_im;
+
+    assign xr = x_re[2];
+    assign xi = x_im[2];
+    assign cr_high = code[32*b+CODE_W-1 -: HALF_W];
+    assign cr_low = {1'b0, code[32*b +: HALF_W]};
+    assign ci_high = code[32*b+2*CODE_W-1 -: HALF_W];
+    assign ci_low = {1'b0, code[32*b+CODE_W +: HALF_W]};
+
+    // Form the partial products on the code halves
+    always_ff @(posedge clk) begin
+      rr_high[b] <= xr * cr_high;
+      rr_low[b] <= xr * cr_low;
+      ii_high[b] <= xi * ci_high;
+      ii_low[b] <= xi * ci_low;
+      ri_high[b] <= xr * ci_high;
+      ri_low[b] <= xr * ci_low;
+      ir_high[b] <= xi * cr_high;
+      ir_low[b] <= xi * cr_low;
+    end
+
+    // Add them into the full products
+    always_ff @(posedge clk) begin
+      product_re[b] <= (PRODUCT_W'(rr_high[b]) <<< HALF_W) + PRODUCT_W'(rr_low[b])
+                   - (PRODUCT_W'(ii_high[b]) <<< HALF_W) - PRODUCT_W'(ii_low[b]);
+      product_im[b] <= (PRODUCT_W'(ri_high[b]) <<< HALF_W) + PRODUCT_W'(ri_low[b])
+                   + (PRODUCT_W'(ir_high[b]) <<< HALF_W) + PRODUCT_W'(ir_low[b]);
+    end
+
+    // Scale and saturate
+    assign shifted_re = SHIFTED_W'(product_re[b] >>> CODE_SHIFT);
+    assign shifted_im = SHIFTED_W'(product_im[b] >>> CODE_SHIFT);
+
+    always_ff @(posedge clk) begin
+      scaled_re[b] <= sat16(shifted_re);
+      scaled_im[b] <= sat16(shifted_im);
+    end
+
+    // Clear a notched bin
+    always_ff @(posedge clk) begin
+      out_re[IFFT_W*b +: IFFT_W] <= notch ? '0 : scaled_re[b];
+      out_im[IFFT_W*b +: IFFT_W] <= notch ? '0 : scaled_im[b];
+    end
+  end
+
+  assign out_valid = valid_pipe[DEPTH];
+  assign out_first = first_pipe[DEPTH];
+
+endmodule
