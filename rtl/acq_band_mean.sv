@@ -1,0 +1,58 @@
+// Notch threshold from the band mean
+
+module acq_band_mean (
+  input  logic             clk,
+  input  logic             rst,
+
+  input  logic             clear,
+
+  input  logic             sum_valid,
+  input  logic [3:0][38:0] sum,
+  input  logic [7:0]       notch_k,
+
+  output logic             thr_valid,
+  output logic [31:0]      thr
+);
+
+  logic [2:0]  valid_pipe;
+  logic [40:0] total;
+  logic [7:0]  multiple;
+  logic [44:0] part_low;
+  logic [44:0] part_high;
+  logic [48:0] product;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      valid_pipe <= 3'd0;
+      thr_valid <= 1'b0;
+    end else begin
+      valid_pipe <= {valid_pipe[1:0], sum_valid};
+      thr_valid <= valid_pipe[2];
+    end
+  end
+
+  // Add the lane sums
+  always_ff @(posedge clk) begin
+    total <= (41'(sum[0]) + 41'(sum[1])) + (41'(sum[2]) + 41'(sum[3]));
+    multiple <= notch_k;
+  end
+
+  // Multiply by K in two nibbles
+  always_ff @(posedge clk) begin
+    part_low <= total * multiple[3:0];
+    part_high <= total * multiple[7:4];
+  end
+
+  always_ff @(posedge clk) begin
+    product <= (49'(part_high) << 4) + 49'(part_low);
+  end
+
+  // Scale by 2^-11 and saturate
+  always_ff @(posedge clk) begin
+    if (clear)
+      thr <= 32'd0;
+    else if (valid_pipe[2])
+      thr <= (product[48:43] != 6'd0) ? 32'hFFFF_FFFF : product[42:11];
+  end
+
+endmodule
