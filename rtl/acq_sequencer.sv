@@ -1,0 +1,295 @@
+// Acquisition state, tags and symbol context
+
+module acq_sequencer
+  import acq_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+
+  input  logic              start,
+  input  logic              stop,
+  output logic              run,
+  output logic              resync,
+
+  input  logic              symbol_begin,
+  input  logic              issue,
+  input  logic              frame_error,
+  input  logic              frame_error_late,
+  output logic              dwell_begin,
+  output logic              dwell_abandon,
+
+  input  logic              set_index,
+  input  logic [7:0]        dwell_length,
+  input  logic [7:0]        set_notch_k,
+  input  logic [2:0]        alpha,
+  input  logic              notch_enable,
+  input  logic              code_half,
+  output logic [TAG_W-1:0]  tag,
+  output logic [7:0]        notch_k,
+  output logic              last_half,
+
+  input  logic              ctx_pop,
+  output logic              ctx_set,
+
+  input  logic              symbol_done,
+  output logic [2:0]        in_flight,
+
+  input  logic              result_valid,
+  output logic              record_valid,
+  output logic [15:0]       record_number,
+  output logic              record_set,
+  output logic              record_framing,
+  output logic              record_stopped,
+  output logic [8:0]        record_symbols
+);
+
+  typedef struct packed {
+    logic        set;
+    logic [15:0] number;
+    logic        first;
+    logic        last;
+    logic        stopped;
+    logic [8:0]  symbols;
+    logic        framing;
+  } context_t;
+
+  typedef struct packed {
+    logic [15:0] number;
+    logic        set;
+    logic        framing;
+    logic        stopped;
+    logic [8:0]  symbols;
+  } record_t;
+
+  logic        acquiring;
+  logic        issued;
+  logic        late_at_issue;
+  logic        stop_pending;
+  logic        in_symbol;
+  logic        fresh_pending;
+  logic [7:0]  position;
+  logic [15:0] dwell_number;
+  logic [4:0]  tail;
+  logic        closing;
+  logic        tag_last;
+  logic        stop_now;
+  logic        starting;
+
+  context_t    contexts [4];
+  logic [1:0]  push_ptr;
+  logic [1:0]  pop_ptr;
+  logic [2:0]  queued;
+  context_t    pushed;
+  context_t    head;
+  logic        framing_sum;
+  logic        record_push;
+
+  record_t     records [2];
+  logic        record_write_ptr;
+  logic        record_read_ptr;
+  logic [1:0]  record_count;
+  record_t     record_head;
+
+  assign starting = start && !run;
+  assign dwell_begin = issue && (position == 8'd0);
+  assign closing = stop_pending || stop;
+  assign tag_last = (position == dwell_length - 8'd1) || closing;
+
+  // Stop at once when no symbol is between beat 0 and its issue
+  assign stop_now = !issued && acquiring
+                 && ((stop && (frame_error || !(in_symbol || symbol_begin || issue)))
+                  || (stop_pending && frame_error));
+  assign dwell_abandon = stop_now && (position != 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      acquiring <= 1'b0;
+      resync <= 1'b0;
+      issued <= 1'b0;
+      late_at_issue <= 1'b0;
+      stop_pending <= 1'b0;
+      in_symbol <= 1'b0;
+      fresh_pending <= 1'b0;
+      position <= '0;
+      dwell_number <= '0;
+      tail <= '0;
+      last_half <= 1'b0;
+      tag <= '0;
+      notch_k <= NOTCH_K_RESET;
+    end else begin
+      issued <= issue;
+      late_at_issue <= issue && frame_error_late;
+      resync <= starting;
+
+      if (starting) begin
+        acquiring <= 1'b1;
+        fresh_pending <= 1'b1;
+      end
+
+      if (frame_error || issued) begin
+        in_symbol <= 1'b0;
+      end else if (symbol_begin) begin
+        in_symbol <= 1'b1;
+      end
+
+      // Issue the tag one cycle after the issue pulse
+      if (issued) begin
+        tag[TAG_DWELL_FIRST] <= (position == 8'd0);
+        tag[TAG_DWELL_LAST] <= tag_last;
+        tag[TAG_PARITY] <= dwell_number[0];
+        tag[TAG_CODE_HALF] <= code_half;
+        tag[TAG_FRESH] <= fresh_pending;
+        tag[TAG_NOTCH_EN] <= notch_enable;
+        tag[TAG_ALPHA_LSB +: ALPHA_W] <= alpha;
+        notch_k <= set_notch_k;
+        fresh_pending <= 1'b0;
+        stop_pending <= 1'b0;
+        tail <= 5'd31;
+        if (closing) begin
+          acquiring <= 1'b0;
+        end
+        if (tag_last) begin
+          position <= '0;
+          dwell_number <= dwell_number + 1'b1;
+          last_half <= dwell_number[0];
+        end else begin
+          position <= position + 1'b1;
+        end
+      end else begin
+        if (tail != '0) begin
+          tail <= tail - 1'b1;
+        end
+        if (stop_now) begin
+          acquiring <= 1'b0;
+          stop_pending <= 1'b0;
+        end else if (stop && acquiring) begin
+          stop_pending <= 1'b1;
+        end
+        if (dwell_abandon) begin
+          position <= '0;
+          dwell_number <= dwell_number + 1'b1;
+        end
+      end
+    end
+  end
+
+  // Keep capture open until beat 127 of the last issued symbol
+  assign run = acquiring || (tail != '0);
+
+  // Push the symbol context at tag issue
+  always_comb begin
+    pushed.set = set_index;
+    pushed.number = dwell_number;
+    pushed.first = (position == 8'd0);
+    pushed.last = tag_last;
+    pushed.stopped = closing;
+    pushed.symbols = {1'b0, position} + 9'd1;
+    pushed.framing = late_at_issue || frame_error_late;
+  end
+
+  assign head = contexts[pop_ptr];
+  assign ctx_set = head.set;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push_ptr <= '0;
+      pop_ptr <= '0;
+      queued <= '0;
+    end else begin
+      if (issued) begin
+        push_ptr <= push_ptr + 1'b1;
+      end
+      if (ctx_pop) begin
+        pop_ptr <= pop_ptr + 1'b1;
+      end
+      queued <= queued + {2'b00, issued} - {2'b00, ctx_pop};
+    end
+  end
+
+  // Mark a late framing fault on the newest symbol
+  always_ff @(posedge clk) begin
+    if (issued) begin
+      contexts[push_ptr] <= pushed;
+    end else if (frame_error_late && !issue && (queued != '0)) begin
+      contexts[push_ptr - 1'b1].framing <= 1'b1;
+    end
+  end
+
+  // Collect the dwell's framing flag as its symbols leave the queue
+  assign record_push = ctx_pop && head.last;
+
+  always_ff @(posedge clk) begin
+    if (ctx_pop) begin
+      framing_sum <= head.first ? head.framing : (framing_sum || head.framing);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_push) begin
+      records[record_write_ptr].number <= head.number;
+      records[record_write_ptr].set <= head.set;
+      records[record_write_ptr].framing <= head.framing || (!head.first && framing_sum);
+      records[record_write_ptr].stopped <= head.stopped;
+      records[record_write_ptr].symbols <= head.symbols;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_write_ptr <= 1'b0;
+      record_read_ptr <= 1'b0;
+      record_count <= '0;
+    end else begin
+      if (record_push) begin
+        record_write_ptr <= !record_write_ptr;
+      end
+      if (result_valid && (record_count != '0)) begin
+        record_read_ptr <= !record_read_ptr;
+      end
+      record_count <= record_count + {1'b0, record_push} - {1'b0, result_valid && (record_count != '0)};
+    end
+  end
+
+  assign record_head = records[record_read_ptr];
+  assign record_valid = (record_count != '0);
+  assign record_number = record_head.number;
+  assign record_set = record_head.set;
+  assign record_framing = record_head.framing;
+  assign record_stopped = record_head.stopped;
+  assign record_symbols = record_head.symbols;
+
+  // Count symbols between issue and their last lag
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_flight <= '0;
+    end else begin
+      in_flight <= in_flight + {2'b00, issue} - {2'b00, symbol_done && (in_flight != '0)};
+    end
+  end
+
+  property issue_while_running;
+    @(posedge clk) disable iff (rst) issue |-> run;
+  endproperty
+  assert property (issue_while_running) else $error("symbol issued while acquisition is stopped");
+
+  property context_bounded;
+    @(posedge clk) disable iff (rst) ctx_pop |-> (queued != '0);
+  endproperty
+  assert property (context_bounded) else $error("context queue popped while empty");
+
+  property context_no_overflow;
+    @(posedge clk) disable iff (rst) issued |-> (queued != 3'd4) || ctx_pop;
+  endproperty
+  assert property (context_no_overflow) else $error("context queue pushed while full");
+
+  property record_no_overflow;
+    @(posedge clk) disable iff (rst) record_push |-> (record_count != 2'd2) || result_valid;
+  endproperty
+  assert property (record_no_overflow) else $error("dwell record queue pushed while full");
+
+  property record_present;
+    @(posedge clk) disable iff (rst) result_valid |-> (record_count != '0);
+  endproperty
+  assert property (record_present) else $error("search result without a closed dwell");
+
+endmodule
