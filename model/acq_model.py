@@ -538,7 +538,8 @@ class Engine:
         self.swap_cycle = None
         self.code_stall = (-FOREVER, -FOREVER)
         self.buffers = [((-FOREVER, -FOREVER), (-FOREVER, -FOREVER))] * LANES
-        self.counters = {"symbols": 0, "dwells": 0, "dropped": 0, "malformed": 0, "framing": 0}
+        self.counters = {"symbols": 0, "dwells": 0, "dropped": 0, "malformed": 0, "framing": 0,
+                         "abandoned": 0}
         self.parser = None
         self.fifo_words = 0
         self.fifo_clock = cycle
@@ -845,9 +846,14 @@ class Engine:
         self.point("beat0", (cycle, cycle), f"beat 0 at {cycle}")
         if self.last_tlast is not None and cycle - self.last_tlast < MIN_GAP:
             self.framing_fault(cycle, 0, f"beat 0 {cycle - self.last_tlast} cycles after beat 127")
+            if last:
+                self.capture = "idle"
+                self.last_tlast = cycle
             return
         if last:
             self.framing_fault(cycle, 0, "tlast on beat 0")
+            self.capture = "idle"
+            self.last_tlast = cycle
             return
         self.capture = "sym"
         self.capture_index = 1
@@ -867,6 +873,8 @@ class Engine:
                 self.complete_symbol(cycle)
                 return
             self.framing_fault(cycle, position, f"tlast on beat {position}")
+            self.capture = "idle"
+            self.last_tlast = cycle
             return
         if position == 127 and not last:
             self.hazard(cycle, "beat 127 without tlast is not specified")
@@ -955,6 +963,15 @@ class Engine:
             self.command_blocked = None
             self.schedule(max(time[0], cycle), "cmd", ("swap", time), keep=True)
 
+    def swap_after_drain(self, cycle):
+        live = [symbol for symbol in self.symbols if not symbol.killed]
+        done = max([symbol.done for symbol in live], default=(cycle, cycle))
+        written = (max(self.buffers[lane][0][0] for lane in range(LANES)),
+                   max(self.buffers[lane][0][1] for lane in range(LANES)))
+        apply = (max(cycle, done[0], written[0]), max(cycle, done[1], written[1]))
+        self.schedule(apply[0], "swap_apply", apply)
+        self.log(cycle, "pending swap applies once the pipeline drains")
+
     def on_swap_apply(self, cycle, time):
         if self.swap_pending:
             self.apply_swap(cycle, time)
@@ -981,14 +998,14 @@ class Engine:
         dwell = self.dwell
         if dwell is not None and dwell.symbols:
             dwell.closed = True
-            dwell.stopped = len(dwell.symbols) < dwell.length
             self.dwell = None
-            last = dwell.symbols[-1]
-            report = (max(last.last_beat + REPORT_DELAY[0], self.stop_cycle + STOP_REPORT_DELAY[0]),
-                      max(last.last_beat + REPORT_DELAY[1], self.stop_cycle + STOP_REPORT_DELAY[1]))
-            self.schedule_report(dwell, report)
+            self.counters["abandoned"] = (self.counters["abandoned"] + 1) & 0xFFFF
+            self.set_users[dwell.register_set] = None
+            self.log(cycle, f"dwell {dwell.number} abandoned without a report")
         elif dwell is not None:
             self.dwell = None
+        if self.swap_pending:
+            self.swap_after_drain(cycle)
 
     # Symbol arithmetic
 
@@ -1288,7 +1305,8 @@ class Engine:
             state = (int(self.running) | (int(self.swap_pending) << 1) | (self.active_half << 2)
                      | (int(threshold_valid) << 3))
             counters = self.counters
-            words = [(RPT_STATUS << 24) | 6, counters["symbols"], counters["dwells"], counters["dropped"],
+            dwells = ((counters["abandoned"] & 0xFFFF) << 16) | (counters["dwells"] & 0xFFFF)
+            words = [(RPT_STATUS << 24) | 6, counters["symbols"], dwells, counters["dropped"],
                      counters["malformed"], counters["framing"], state]
             self.log(cycle, f"status {words[1:]}")
             self.push_report(words, effect, "status", cycle)

@@ -392,8 +392,9 @@ A burst ends in mid-dwell and its last symbol must still leave the pipeline.
 A full code load and a swap follow while acquisition runs with no samples
 flowing, so the swap stays pending. A second burst continues the dwell and is
 stopped in the middle of a symbol, which closes the dwell short with that
-symbol. After a restart the swap applies, and a stop between symbols closes a
-dwell short with no symbol in progress.
+symbol. The pending swap applies once the pipeline has drained. After a
+restart, a stop between symbols abandons the open dwell without a report, and
+the status report counts it.
 """, branches)
     codes = Codes(branches)
     begin = setup_codes(case, codes, 0)
@@ -425,8 +426,8 @@ Starts with the sample stream at beat 50 and at beat 31 of a symbol, so that
 symbol is discarded and capture begins with the next. Then framing faults, each
 once: beat 0 only 27 cycles after beat 127, a missing beat at beat 40, tlast on
 beat 60, and a missing beat at beat 110, which is past the tag and so keeps the
-symbol and flags its dwell. After the tlast on beat 60 capture waits for a later
-tlast, so the next whole symbol is discarded. Every symbol carries the same
+symbol and flags its dwell. The tlast on beat 60 marks a symbol boundary, so
+the symbol that follows it after a full gap is captured. Every symbol carries the same
 samples, so the faulty symbol's content does not depend on capture timing.
 """, branches)
     codes = Codes(branches)

@@ -182,7 +182,7 @@ module acq_sequencer
     pushed.number = dwell_number;
     pushed.first = (position == 8'd0);
     pushed.last = tag_last;
-    pushed.stopped = closing;
+    pushed.stopped = closing && (position != dwell_length - 8'd1);
     pushed.symbols = {1'b0, position} + 9'd1;
     pushed.framing = late_at_issue || frame_error_late;
   end
