@@ -91,28 +91,19 @@ module acq_accumulate
     for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
       logic signed [15:0] value_re;
       logic signed [15:0] value_im;
-      logic signed [24:0] re_low;
-      logic signed [23:0] re_high;
-      logic signed [24:0] im_low;
-      logic signed [23:0] im_high;
-      logic signed [33:0] power;
+      logic [31:0]        power;
       logic [23:0]        energy;
       logic [31:0]        old_sum;
       logic [32:0]        new_sum;
       logic [31:0]        write_value;
 
-      assign value_re = c_re[branch][quarter];
-      assign value_im = c_im[branch][quarter];
-
-      // Square the parts in byte halves
+      // Square and add the parts
       always_ff @(posedge clk) begin
-        re_low <= value_re * $signed({1'b0, value_re[7:0]});
-        re_high <= value_re * $signed(value_re[15:8]);
-        im_low <= value_im * $signed({1'b0, value_im[7:0]});
-        im_high <= value_im * $signed(value_im[15:8]);
+        value_re <= c_re[branch][quarter];
+        value_im <= c_im[branch][quarter];
       end
 
-      assign power = ((34'(re_high) + 34'(im_high)) <<< 8) + 34'(re_low) + 34'(im_low);
+      assign power = 32'(value_re * value_re) + 32'(value_im * value_im);
 
       always_ff @(posedge clk) begin
         energy <= power[31:8];

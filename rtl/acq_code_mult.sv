@@ -41,9 +41,7 @@ module acq_code_mult
   output logic                     bist_fail
 );
 
-  localparam int HALF_W = CODE_W / 2;
-  localparam int PART_W = FFT_W + HALF_W;
-  localparam int PRODUCT_W = FFT_W + CODE_W + 2;
+  localparam int PRODUCT_W = FFT_W + CODE_W + 1;
   localparam int SHIFTED_W = PRODUCT_W - CODE_SHIFT;
   localparam int DEPTH = 6;
 
@@ -72,16 +70,12 @@ module acq_code_mult
   logic [FFT_W-1:0]           x_re [1:2];
   logic [FFT_W-1:0]           x_im [1:2];
 
-  logic signed [PART_W-1:0]   rr_high [BRANCHES];
-  logic signed [PART_W-1:0]   rr_low  [BRANCHES];
-  logic signed [PART_W-1:0]   ii_high [BRANCHES];
-  logic signed [PART_W-1:0]   ii_low  [BRANCHES];
-  logic signed [PART_W-1:0]   ri_high [BRANCHES];
-  logic signed [PART_W-1:0]   ri_low  [BRANCHES];
-  logic signed [PART_W-1:0]   ir_high [BRANCHES];
-  logic signed [PART_W-1:0]   ir_low  [BRANCHES];
+  logic signed [FFT_W:0]      x_sum;
+  logic signed [PRODUCT_W-1:0] product_sum [BRANCHES];
   logic signed [PRODUCT_W-1:0] product_re [BRANCHES];
   logic signed [PRODUCT_W-1:0] product_im [BRANCHES];
+  logic signed [SHIFTED_W-1:0] shifted_re [BRANCHES];
+  logic signed [SHIFTED_W-1:0] shifted_im [BRANCHES];
   logic [IFFT_W-1:0]          scaled_re [BRANCHES];
   logic [IFFT_W-1:0]          scaled_im [BRANCHES];
 
@@ -194,50 +188,42 @@ module acq_code_mult
     x_im[2] <= x_im[1];
   end
 
+  assign x_sum = $signed(x_re[2]) + $signed(x_im[2]);
+
   for (genvar b = 0; b < BRANCHES; b++) begin : g_branch
-    logic signed [FFT_W-1:0]  xr;
-    logic signed [FFT_W-1:0]  xi;
-    logic signed [HALF_W-1:0] cr_high;
-    logic signed [HALF_W:0]   cr_low;
-    logic signed [HALF_W-1:0] ci_high;
-    logic signed [HALF_W:0]   ci_low;
-    logic signed [SHIFTED_W-1:0] shifted_re;
-    logic signed [SHIFTED_W-1:0] shifted_im;
+    logic signed [CODE_W-1:0] code_re;
+    logic signed [CODE_W-1:0] code_im;
+    logic signed [CODE_W:0]   code_diff;
+    logic signed [CODE_W:0]   code_sum;
+    logic signed [PRODUCT_W-1:0] sum_re;
+    logic signed [PRODUCT_W-1:0] sum_im;
 
-    assign xr = x_re[2];
-    assign xi = x_im[2];
-    assign cr_high = code[32*b+CODE_W-1 -: HALF_W];
-    assign cr_low = {1'b0, code[32*b +: HALF_W]};
-    assign ci_high = code[32*b+2*CODE_W-1 -: HALF_W];
-    assign ci_low = {1'b0, code[32*b+CODE_W +: HALF_W]};
+    assign code_re = code[32*b +: CODE_W];
+    assign code_im = code[32*b+CODE_W +: CODE_W];
+    assign code_diff = code_im - code_re;
+    assign code_sum = code_re + code_im;
 
-    // Form the partial products on the code halves
+    // Multiply three times, for c (a + b), a (d - c) and b (c + d)
     always_ff @(posedge clk) begin
-      rr_high[b] <= xr * cr_high;
-      rr_low[b] <= xr * cr_low;
-      ii_high[b] <= xi * ci_high;
-      ii_low[b] <= xi * ci_low;
-      ri_high[b] <= xr * ci_high;
-      ri_low[b] <= xr * ci_low;
-      ir_high[b] <= xi * cr_high;
-      ir_low[b] <= xi * cr_low;
+      product_sum[b] <= code_re * x_sum;
+      product_re[b] <= $signed(x_re[2]) * code_diff;
+      product_im[b] <= $signed(x_im[2]) * code_sum;
     end
 
-    // Add them into the full products
+    // Add them into the full products and scale
+    // Both sums fit in PRODUCT_W bits, so the wrap of the adders never shows.
+    assign sum_re = product_sum[b] - product_im[b];
+    assign sum_im = product_sum[b] + product_re[b];
+
     always_ff @(posedge clk) begin
-      product_re[b] <= (PRODUCT_W'(rr_high[b]) <<< HALF_W) + PRODUCT_W'(rr_low[b])
-                   - (PRODUCT_W'(ii_high[b]) <<< HALF_W) - PRODUCT_W'(ii_low[b]);
-      product_im[b] <= (PRODUCT_W'(ri_high[b]) <<< HALF_W) + PRODUCT_W'(ri_low[b])
-                   + (PRODUCT_W'(ir_high[b]) <<< HALF_W) + PRODUCT_W'(ir_low[b]);
+      shifted_re[b] <= SHIFTED_W'(sum_re >>> CODE_SHIFT);
+      shifted_im[b] <= SHIFTED_W'(sum_im >>> CODE_SHIFT);
     end
 
-    // Scale and saturate
-    assign shifted_re = SHIFTED_W'(product_re[b] >>> CODE_SHIFT);
-    assign shifted_im = SHIFTED_W'(product_im[b] >>> CODE_SHIFT);
-
+    // Saturate
     always_ff @(posedge clk) begin
-      scaled_re[b] <= sat16(shifted_re);
-      scaled_im[b] <= sat16(shifted_im);
+      scaled_re[b] <= sat16(shifted_re[b]);
+      scaled_im[b] <= sat16(shifted_im[b]);
     end
 
     // Clear a notched bin

@@ -41,8 +41,6 @@ module acq_excision
   output logic              bist_fail
 );
 
-  localparam int HALF_W = FFT_W / 2;
-
   logic [TAG_W-1:0]   tag_held;
   logic [TAG_W-1:0]   tag_now;
   logic [BIN_W-1:0]   position;
@@ -71,12 +69,8 @@ module acq_excision
   logic [4:1]         last_pipe;
   logic [BIN_W-1:0]   bin_pipe [1:4];
 
-  logic [2*HALF_W-2:0] re_hh;
-  logic [2*HALF_W:0]   re_hl;
-  logic [2*HALF_W-1:0] re_ll;
-  logic [2*HALF_W-2:0] im_hh;
-  logic [2*HALF_W:0]   im_hl;
-  logic [2*HALF_W-1:0] im_ll;
+  logic signed [FFT_W-1:0] value_re;
+  logic signed [FFT_W-1:0] value_im;
 
   logic [POW_W-1:0]   power;
   logic signed [POW_W+1:0] diff;
@@ -174,20 +168,14 @@ module acq_excision
       bin_pipe[stage] <= bin_pipe[stage-1];
   end
 
-  // Square the halves of each part
+  // Square and add the parts
   always_ff @(posedge clk) begin
-    re_hh <= $signed(in_re[FFT_W-1:HALF_W]) * $signed(in_re[FFT_W-1:HALF_W]);
-    re_hl <= $signed(in_re[FFT_W-1:HALF_W]) * $signed({1'b0, in_re[HALF_W-1:0]});
-    re_ll <= in_re[HALF_W-1:0] * in_re[HALF_W-1:0];
-    im_hh <= $signed(in_im[FFT_W-1:HALF_W]) * $signed(in_im[FFT_W-1:HALF_W]);
-    im_hl <= $signed(in_im[FFT_W-1:HALF_W]) * $signed({1'b0, in_im[HALF_W-1:0]});
-    im_ll <= in_im[HALF_W-1:0] * in_im[HALF_W-1:0];
+    value_re <= in_re;
+    value_im <= in_im;
   end
 
-  // Add the partial squares into the bin power
   always_ff @(posedge clk) begin
-    power <= POW_W'(({17'd0, re_hh} << 16) + (POW_W'($signed(re_hl)) << 9) + POW_W'(re_ll)
-                    + ({17'd0, im_hh} << 16) + (POW_W'($signed(im_hl)) << 9) + POW_W'(im_ll));
+    power <= POW_W'(value_re * value_re) + POW_W'(value_im * value_im);
   end
 
   // Step towards the new power, from zero for a fresh symbol

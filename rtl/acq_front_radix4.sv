@@ -24,10 +24,27 @@ module acq_front_radix4 (
   logic [2:0]  valid_pipe;
   logic [2:0]  first_pipe;
 
+  logic [6:0]  index_pipe [2];
+
   logic signed [7:0]       in_re [4];
   logic signed [7:0]       in_im [4];
-  logic [3:0][31:0]        twiddle_1;
-  logic [3:0][31:0]        twiddle_2;
+
+  typedef logic [49:0] factor_table_t [512];
+
+  // Tabulate c, d - c and c + d for every twiddle c + jd
+  function automatic factor_table_t factor_table();
+    logic [31:0]        entry;
+    logic signed [16:0] c;
+    logic signed [16:0] d;
+    for (int k = 0; k < 512; k++) begin
+      entry = w512(9'(k));
+      c = 17'($signed(entry[31:16]));
+      d = 17'($signed(entry[15:0]));
+      factor_table[k] = {c[15:0], 17'(d - c), 17'(c + d)};
+    end
+  endfunction
+
+  localparam factor_table_t FACTORS = factor_table();
 
   // Number the samples from the first-sample strobe
   assign sample_index = x_first ? 7'd0 : sample_count;
@@ -54,7 +71,7 @@ module acq_front_radix4 (
     end
   end
 
-  // Register the samples and look up W(n m)
+  // Register the samples and delay n to its twiddle lookup
   for (genvar quarter = 0; quarter < 4; quarter++) begin : g_input
     always_ff @(posedge clk) begin
       in_re[quarter] <= x[quarter][7:0];
@@ -62,30 +79,14 @@ module acq_front_radix4 (
     end
   end
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_twiddle
-    always_ff @(posedge clk) begin
-      twiddle_1[lane] <= w512(9'(sample_index * lane));
-      twiddle_2[lane] <= twiddle_1[lane];
-    end
+  always_ff @(posedge clk) begin
+    index_pipe[0] <= sample_index;
+    index_pipe[1] <= index_pipe[0];
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic signed [9:0]  s_re;
     logic signed [9:0]  s_im;
-    logic signed [15:0] w_re;
-    logic signed [15:0] w_im;
-    logic signed [18:0] re_re_low;
-    logic signed [18:0] re_re_high;
-    logic signed [18:0] im_im_low;
-    logic signed [18:0] im_im_high;
-    logic signed [18:0] re_im_low;
-    logic signed [18:0] re_im_high;
-    logic signed [18:0] im_re_low;
-    logic signed [18:0] im_re_high;
-    logic signed [27:0] product_re;
-    logic signed [27:0] product_im;
-    logic signed [28:0] rounded_re;
-    logic signed [28:0] rounded_im;
 
     // Rotate quarter r by (-j)^(r m)
     for (genvar quarter = 0; quarter < 4; quarter++) begin : g_rotate
@@ -114,30 +115,50 @@ module acq_front_radix4 (
       s_im <= (g_rotate[0].term_im + g_rotate[1].term_im) + (g_rotate[2].term_im + g_rotate[3].term_im);
     end
 
-    // Form the twiddle products in byte halves of W
-    assign w_re = twiddle_2[lane][31:16];
-    assign w_im = twiddle_2[lane][15:0];
+    if (lane == 0) begin : g_unit
+      // W(0) is 16384, so the rounded product is exactly 2 s
+      logic signed [9:0] held_re;
+      logic signed [9:0] held_im;
 
-    always_ff @(posedge clk) begin
-      re_re_low <= s_re * $signed({1'b0, w_re[7:0]});
-      re_re_high <= s_re * $signed(w_re[15:8]);
-      im_im_low <= s_im * $signed({1'b0, w_im[7:0]});
-      im_im_high <= s_im * $signed(w_im[15:8]);
-      re_im_low <= s_re * $signed({1'b0, w_im[7:0]});
-      re_im_high <= s_re * $signed(w_im[15:8]);
-      im_re_low <= s_im * $signed({1'b0, w_re[7:0]});
-      im_re_high <= s_im * $signed(w_re[15:8]);
-    end
+      always_ff @(posedge clk) begin
+        held_re <= s_re;
+        held_im <= s_im;
+        lane_re[lane] <= {held_re[9], held_re, 1'b0};
+        lane_im[lane] <= {held_im[9], held_im, 1'b0};
+      end
+    end else begin : g_rotate_product
+      logic [15:0]        entry_re;
+      logic signed [16:0] w_re;
+      logic signed [16:0] w_diff;
+      logic signed [16:0] w_sum;
+      logic signed [10:0] s_sum;
+      logic signed [24:0] product_sum;
+      logic signed [24:0] product_re;
+      logic signed [24:0] product_im;
+      logic signed [25:0] rounded_re;
+      logic signed [25:0] rounded_im;
 
-    // Combine, double and round
-    assign product_re = ((28'(re_re_high) - 28'(im_im_high)) <<< 8) + 28'(re_re_low) - 28'(im_im_low);
-    assign product_im = ((28'(re_im_high) + 28'(im_re_high)) <<< 8) + 28'(re_im_low) + 28'(im_re_low);
-    assign rounded_re = (29'(product_re) <<< 1) + 29'sd8192;
-    assign rounded_im = (29'(product_im) <<< 1) + 29'sd8192;
+      // Look up W(n m)
+      assign {entry_re, w_diff, w_sum} = FACTORS[9'(index_pipe[1] * lane)];
+      assign w_re = 17'($signed(entry_re));
+      assign s_sum = 11'(s_re) + 11'(s_im);
 
-    always_ff @(posedge clk) begin
-      lane_re[lane] <= rounded_re[25:14];
-      lane_im[lane] <= rounded_im[25:14];
+      // Multiply three times, for c (a + b), a (d - c) and b (c + d)
+      // Only bits 24:13 of the sums are kept, so the products wrap at 25 bits.
+      always_ff @(posedge clk) begin
+        product_sum <= 25'(w_re * s_sum);
+        product_re <= 25'(s_re * w_diff);
+        product_im <= 25'(s_im * w_sum);
+      end
+
+      // Combine, double and round
+      assign rounded_re = (26'(product_sum - product_im) <<< 1) + 26'sd8192;
+      assign rounded_im = (26'(product_sum + product_re) <<< 1) + 26'sd8192;
+
+      always_ff @(posedge clk) begin
+        lane_re[lane] <= rounded_re[25:14];
+        lane_im[lane] <= rounded_im[25:14];
+      end
     end
   end
 

@@ -29,8 +29,6 @@ module acq_recombine
   logic [2:0]  first_pipe;
   logic [6:0]  lag_pipe [3];
 
-  logic [3:0][31:0] twiddle;
-
   // Number the lags from the first-sample strobe
   assign lag = z_first ? 7'd0 : lag_count;
 
@@ -62,30 +60,28 @@ module acq_recombine
     lag_pipe[2] <= lag_pipe[1];
   end
 
-  // Look up W(l' m) with the input register
-  for (genvar lane = 0; lane < 4; lane++) begin : g_twiddle
-    always_ff @(posedge clk) begin
-      twiddle[lane] <= w512(9'(lag * lane));
+  typedef logic [49:0] factor_table_t [512];
+
+  // Tabulate c, d - c and c + d for every conjugate twiddle c + jd of W(-k)
+  function automatic factor_table_t factor_table();
+    logic [31:0]        entry;
+    logic signed [16:0] c;
+    logic signed [16:0] d;
+    for (int k = 0; k < 512; k++) begin
+      entry = w512(9'(k));
+      c = 17'($signed(entry[31:16]));
+      d = -17'($signed(entry[15:0]));
+      factor_table[k] = {c[15:0], 17'(d - c), 17'(c + d)};
     end
-  end
+  endfunction
+
+  localparam factor_table_t FACTORS = factor_table();
 
   for (genvar branch = 0; branch < BRANCHES; branch++) begin : g_branch
     // Rotate each lane by W(-l' m), the conjugate table entry
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
       logic signed [15:0] in_re;
       logic signed [15:0] in_im;
-      logic signed [15:0] w_re;
-      logic signed [15:0] w_im;
-      logic signed [24:0] re_re_low;
-      logic signed [23:0] re_re_high;
-      logic signed [24:0] im_im_low;
-      logic signed [23:0] im_im_high;
-      logic signed [24:0] re_im_low;
-      logic signed [23:0] re_im_high;
-      logic signed [24:0] im_re_low;
-      logic signed [23:0] im_re_high;
-      logic signed [32:0] product_re;
-      logic signed [32:0] product_im;
       logic signed [17:0] u_re;
       logic signed [17:0] u_im;
 
@@ -94,26 +90,48 @@ module acq_recombine
         in_im <= z_im[lane][16*branch +: 16];
       end
 
-      assign w_re = twiddle[lane][31:16];
-      assign w_im = twiddle[lane][15:0];
+      if (lane == 0) begin : g_unit
+        // W(0) is 16384, so the rounded product is exactly z
+        logic signed [15:0] held_re;
+        logic signed [15:0] held_im;
 
-      always_ff @(posedge clk) begin
-        re_re_low <= in_re * $signed({1'b0, w_re[7:0]});
-        re_re_high <= in_re * $signed(w_re[15:8]);
-        im_im_low <= in_im * $signed({1'b0, w_im[7:0]});
-        im_im_high <= in_im * $signed(w_im[15:8]);
-        re_im_low <= in_re * $signed({1'b0, w_im[7:0]});
-        re_im_high <= in_re * $signed(w_im[15:8]);
-        im_re_low <= in_im * $signed({1'b0, w_re[7:0]});
-        im_re_high <= in_im * $signed(w_re[15:8]);
-      end
+        always_ff @(posedge clk) begin
+          held_re <= in_re;
+          held_im <= in_im;
+          u_re <= 18'(held_re);
+          u_im <= 18'(held_im);
+        end
+      end else begin : g_rotate_product
+        logic [15:0]        entry_re;
+        logic signed [16:0] w_re;
+        logic signed [16:0] w_diff;
+        logic signed [16:0] w_sum;
+        logic signed [16:0] in_sum;
+        logic signed [31:0] product_sum;
+        logic signed [31:0] product_re;
+        logic signed [31:0] product_im;
+        logic signed [31:0] rounded_re;
+        logic signed [31:0] rounded_im;
 
-      assign product_re = ((33'(re_re_high) + 33'(im_im_high)) <<< 8) + 33'(re_re_low) + 33'(im_im_low) + 33'sd8192;
-      assign product_im = ((33'(im_re_high) - 33'(re_im_high)) <<< 8) + 33'(im_re_low) - 33'(re_im_low) + 33'sd8192;
+        assign {entry_re, w_diff, w_sum} = FACTORS[9'(lag_pipe[0] * lane)];
+        assign w_re = 17'($signed(entry_re));
+        assign in_sum = 17'(in_re) + 17'(in_im);
 
-      always_ff @(posedge clk) begin
-        u_re <= product_re[31:14];
-        u_im <= product_im[31:14];
+        // Multiply three times, for c (a + b), a (d - c) and b (c + d)
+        // Only bits 31:14 of the sums are kept, so the products wrap at 32 bits.
+        always_ff @(posedge clk) begin
+          product_sum <= 32'(w_re * in_sum);
+          product_re <= 32'(in_re * w_diff);
+          product_im <= 32'(in_im * w_sum);
+        end
+
+        assign rounded_re = product_sum - product_im + 32'sd8192;
+        assign rounded_im = product_sum + product_re + 32'sd8192;
+
+        always_ff @(posedge clk) begin
+          u_re <= rounded_re[31:14];
+          u_im <= rounded_im[31:14];
+        end
       end
     end
 

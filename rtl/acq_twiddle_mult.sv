@@ -18,51 +18,128 @@ module acq_twiddle_mult #(
   localparam int SPAN_BIT = $clog2(HALF);
   localparam int STEP = 128 / HALF;
 
+  typedef logic [49:0] factor_table_t [512];
+
+  // Tabulate c, d - c and c + d for every twiddle c + jd
+  function automatic factor_table_t factor_table();
+    logic [31:0]        entry;
+    logic signed [16:0] c;
+    logic signed [16:0] d;
+    for (int k = 0; k < 512; k++) begin
+      entry = acq_twiddle_pkg::w512(9'(k));
+      c = 17'($signed(entry[31:16]));
+      d = CONJUGATE ? -17'($signed(entry[15:0])) : 17'($signed(entry[15:0]));
+      factor_table[k] = {c[15:0], 17'(d - c), 17'(c + d)};
+    end
+  endfunction
+
+  localparam factor_table_t FACTORS = factor_table();
+
   logic [8:0]         index;
-  logic [31:0]        entry;
+  logic [8:0]         index_held;
   logic [1:0]         hold_first;
   logic signed [15:0] data_re;
   logic signed [15:0] data_im;
-  logic signed [15:0] factor_re;
-  logic signed [15:0] factor_im;
-  logic signed [31:0] product_rr;
-  logic signed [31:0] product_ii;
-  logic signed [31:0] product_ri;
-  logic signed [31:0] product_ir;
-  logic signed [31:0] product_re;
-  logic signed [31:0] product_im;
 
   // Look up W(STEP n3 (k1 + 2 k2)) for the incoming position
   always_comb begin
     index = 9'(STEP * (32'(in_position) % HALF) *
                (32'(in_position[SPAN_BIT+1]) + 2 * 32'(in_position[SPAN_BIT])));
   end
-  assign entry = acq_twiddle_pkg::w512(index);
 
   // Register the operands
   always_ff @(posedge clk) begin
     data_re <= in_re;
     data_im <= in_im;
-    factor_re <= entry[31:16];
-    factor_im <= CONJUGATE ? -entry[15:0] : entry[15:0];
+    index_held <= index;
   end
 
-  // Multiply
-  always_ff @(posedge clk) begin
-    product_rr <= data_re * factor_re;
-    product_ii <= data_im * factor_im;
-    product_ri <= data_re * factor_im;
-    product_ir <= data_im * factor_re;
-  end
+  if (HALF == 2) begin : g_eighth
+    // Only W(0), W(64), W(128) and W(192) occur here, so every product is a
+    // shift by 14 or a multiply by the table's 11585 = 16384 / sqrt 2.
+    logic               diagonal;
+    logic signed [17:0] operand_re;
+    logic signed [17:0] operand_im;
+    logic signed [29:0] rounded_re;
+    logic signed [29:0] rounded_im;
 
-  // Add and round half up at 2^14
-  // W(0) needs no bypass, because (16384 a + 2^13) >>> 14 is a. A result beyond 16 bits wraps.
-  assign product_re = product_rr - product_ii + 32'sd8192;
-  assign product_im = product_ri + product_ir + 32'sd8192;
+    // Rotate and sum the parts into the operands of each output part
+    // Negate before rounding, because the rounding of a negated product differs on ties.
+    always_ff @(posedge clk) begin
+      diagonal <= index_held[6];
+      case ({CONJUGATE, index_held[7:6]})
+        3'b0_01: begin
+          operand_re <= 18'(data_re) + 18'(data_im);
+          operand_im <= 18'(data_im) - 18'(data_re);
+        end
+        3'b0_10: begin
+          operand_re <= 18'(data_im);
+          operand_im <= -18'(data_re);
+        end
+        3'b0_11: begin
+          operand_re <= 18'(data_im) - 18'(data_re);
+          operand_im <= -18'(data_re) - 18'(data_im);
+        end
+        3'b1_01: begin
+          operand_re <= 18'(data_re) - 18'(data_im);
+          operand_im <= 18'(data_re) + 18'(data_im);
+        end
+        3'b1_10: begin
+          operand_re <= -18'(data_im);
+          operand_im <= 18'(data_re);
+        end
+        3'b1_11: begin
+          operand_re <= -18'(data_re) - 18'(data_im);
+          operand_im <= 18'(data_re) - 18'(data_im);
+        end
+        default: begin
+          operand_re <= 18'(data_re);
+          operand_im <= 18'(data_im);
+        end
+      endcase
+    end
 
-  always_ff @(posedge clk) begin
-    out_re <= product_re[29:14];
-    out_im <= product_im[29:14];
+    // Scale by 11585 on the diagonals and round half up at 2^14
+    assign rounded_re = 30'(operand_re * 18'sd11585) + 30'sd8192;
+    assign rounded_im = 30'(operand_im * 18'sd11585) + 30'sd8192;
+
+    always_ff @(posedge clk) begin
+      out_re <= diagonal ? rounded_re[29:14] : operand_re[15:0];
+      out_im <= diagonal ? rounded_im[29:14] : operand_im[15:0];
+    end
+  end else begin : g_general
+    // Multiply three times, for c (a + b), a (d - c) and b (c + d)
+    // Only bits 29:14 of the sums are kept, so the products wrap at 30 bits.
+    logic [15:0]        entry_re;
+    logic signed [16:0] factor_re;
+    logic signed [16:0] factor_diff;
+    logic signed [16:0] factor_sum;
+    logic signed [16:0] data_sum;
+    logic signed [29:0] product_sum;
+    logic signed [29:0] product_re;
+    logic signed [29:0] product_im;
+    logic signed [29:0] rounded_re;
+    logic signed [29:0] rounded_im;
+
+    assign {entry_re, factor_diff, factor_sum} = FACTORS[index_held];
+    assign factor_re = 17'($signed(entry_re));
+    assign data_sum = 17'(data_re) + 17'(data_im);
+
+    always_ff @(posedge clk) begin
+      product_sum <= 30'(factor_re * data_sum);
+      product_re <= 30'(data_re * factor_diff);
+      product_im <= 30'(data_im * factor_sum);
+    end
+
+    // Add and round half up at 2^14
+    // W(0) needs no bypass, because (16384 a + 2^13) >>> 14 is a. A result beyond 16 bits wraps.
+    assign rounded_re = product_sum - product_im + 30'sd8192;
+    assign rounded_im = product_sum + product_re + 30'sd8192;
+
+    always_ff @(posedge clk) begin
+      out_re <= rounded_re[29:14];
+      out_im <= rounded_im[29:14];
+    end
   end
 
   always_ff @(posedge clk) begin
