@@ -18,14 +18,15 @@ LIMIT_DB = 0.5
 
 # Transform width, code width and the code multiply's shift
 CONFIGS = [
-    ("chosen", 16, 16, 14),
-    ("FFT_W 15", 15, 16, 14),
-    ("FFT_W 14", 14, 16, 14),
-    ("FFT_W 12", 12, 16, 14),
-    ("CODE_W 14", 16, 14, 14),
-    ("CODE_W 12", 16, 12, 14),
-    ("shift 12", 16, 16, 12),
-    ("FFT_W 14, shift 12", 14, 16, 12),
+    ("chosen", 16, 16, 12),
+    ("FFT_W 15", 15, 16, 12),
+    ("FFT_W 14", 14, 16, 12),
+    ("FFT_W 12", 12, 16, 12),
+    ("CODE_W 14", 16, 14, 12),
+    ("CODE_W 12", 16, 12, 12),
+    ("shift 14", 16, 16, 14),
+    ("shift 13", 16, 16, 13),
+    ("FFT_W 15, shift 14", 15, 16, 14),
 ]
 
 

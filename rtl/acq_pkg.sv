@@ -22,7 +22,7 @@ package acq_pkg;
   localparam int TW_W = 16;
   localparam int TW_FRAC = 14;
   localparam int FFT_IN_SHIFT = 3;
-  localparam int CODE_SHIFT = 14;
+  localparam int CODE_SHIFT = 12;
   localparam int POW_W = 32;
   localparam int SUM_W = 39;
   localparam int THR_W = 32;
