@@ -1,0 +1,129 @@
+Sunward-ACQ design review
+=========================
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. A second review of the plan added the cases
+R-1 to R-5. Each finding below holds for the plan as first written, and the
+specification carries its fix. Severity is one of: blocks sign-off, breaks
+function, costs margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Each 128-point SDF transform holds 127 complex words in flops. A lane
+       with one forward and two inverse transforms needs 1.4 to 2.0 mm2, and
+       two branches push the die to 8 to 11 mm2 against 7.
+     - blocks sign-off
+     - The first synthesis counts cells and area at both branch counts, and the
+       larger count that fits 7 mm2 at 62% is taken. Word widths are fixed from
+       the model's correlation SNR. The code memory's width follows the branch
+       count.
+     - First-synthesis size table in the specification; floorplan check in CI
+   * - DR-2
+     - Four rows of accumulation banks take 548 um of a 650 um spine, leaving
+       102 um for two pin channels of 744 pins each, and two lanes face the
+       backs of SRAM rows, where Metal1 to Metal4 are blocked.
+     - blocks sign-off
+     - The spine height is derived from the SRAM stack with pin channels of at
+       least 80 um, the recombine logic, and a row strip along each lane edge.
+     - Top placement and global route with no overflow; floorplan check
+   * - DR-3
+     - Pipelines that step on valid samples or a lane clock gated between
+       symbols add each 27-cycle gap to the latency, close the gap at
+       excision, strand the last symbol of a burst, and never drain code
+       writes queued with no samples flowing.
+     - breaks function
+     - Every stage advances on every cycle while acquisition is enabled, and
+       counters start from the delayed first-sample strobe. Clock gates stay
+       open in reset, until the last lag is written, while work is pending and
+       in test.
+     - Latency figures of the workload run; end_of_burst case
+   * - DR-4
+     - A dwell boundary taken as one event at capture puts the dwell's last
+       symbol into the next dwell's half with the new code.
+     - breaks function
+     - A tag travels with each symbol's first-sample strobe and every stage
+       switches as it passes.
+     - dwell_boundary case
+   * - DR-5
+     - After reset the first symbol reads a never-written smoothed-power half,
+       and the first threshold is undefined.
+     - breaks function
+     - The first symbol after a reset or start writes without reading, and
+       nothing is notched until the first threshold returns.
+     - jammer_after_reset case; gate-level runs from random starts
+   * - DR-6
+     - Broadcast scan compare flags every pattern on a good die, because lane
+       inputs and SRAM outputs differ per lane in capture.
+     - breaks function
+     - Boundary cells on every lane port, SRAMs off in scan with their output
+       registers capturing the write data, and a compare enable set after the
+       first load.
+     - Scan simulation on the final netlist (open)
+   * - DR-7
+     - A synchronized BIST select can switch on an access cycle, the wrapper
+       reset alone drops the select in mid-BIST, and BIST status crosses
+       clocks unsynchronized.
+     - breaks function
+     - A sequencer applies instruction changes with the core in reset and every
+       macro enable low around the switch. Status is synchronized into ``tck``.
+     - test_modes case; BIST on the final netlist (open)
+   * - DR-8
+     - With one-symbol dwells a swap accepted while code words are queued takes
+       effect before they drain.
+     - breaks function
+     - The swap applies at the first dwell boundary with every lane's write
+       credit returned.
+     - swap_after_load case
+   * - DR-9
+     - SRAM clock-to-output leaves about 0.4 ns of the period, so any gate
+       before the capturing register or a remote BIST compare fails.
+     - costs margin
+     - Every ``DOUT`` goes straight into a register in its wrapper, and BIST
+       compares are local.
+     - Placed slow-corner timing of each macro read path
+   * - R-1
+     - A swap sent before the start command held ``cmd_tready`` low until a
+       dwell boundary that never comes, so the usual load, swap, start order
+       hangs the command port.
+     - breaks function
+     - A swap applies at once when acquisition is stopped and drained. While it
+       is pending, only code writes and swaps stall.
+     - swap_after_load case
+   * - R-2
+     - A register write shortly after a dwell boundary landed in a set that an
+       earlier dwell's search still used, or reached later stages one dwell
+       early.
+     - breaks function
+     - Writes are staged, and a dwell's first tag commits them into the set
+       that no stage or search still uses.
+     - dwell_boundary case
+   * - R-3
+     - Nothing marked a symbol's first beat, so a start in mid-symbol rotated
+       every reported lag and could read a capture group before it was
+       written.
+     - breaks function
+     - ``smp_tlast`` marks beat 127, and capture discards beats until it has
+       passed after a reset or start.
+     - midsymbol_start case
+   * - R-4
+     - The first-path window was undefined where it crosses lag 0, so a path
+       at lag 509 before a peak at lag 3 was missed.
+     - breaks function
+     - The window is taken modulo 512, and the first path is the qualifying lag
+       with the largest distance before the peak.
+     - wrap_window case
+   * - R-5
+     - A report FIFO that fills in mid-packet cut reports and lost ``tlast``,
+       and a spectrum dump could mix two dwells without notice.
+     - breaks function
+     - Short reports are admitted only whole, dumps wait for space, and a dump
+       ends with a status word that flags a dwell boundary during it.
+     - fifo_full case

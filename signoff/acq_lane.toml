@@ -1,0 +1,31 @@
+include = "signoff/acq_lane.limits.toml"
+design = "designs/acq_lane.json"
+
+[files]
+synth = "build/acq_lane/synth/acq_lane.v"
+def = "build/acq_lane/final.def"
+gds = "build/acq_lane/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/acq_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acq_lane.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/acq_lane.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout after the floorplan"

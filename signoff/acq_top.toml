@@ -1,0 +1,41 @@
+include = "signoff/acq_top.limits.toml"
+design = "designs/acq_top.json"
+
+[files]
+synth = "build/acq_top/synth/acq_top.v"
+def = "build/acq_top/final.def"
+gds = "build/acq_top/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "acq_lane"
+lef = "build/acq_lane/acq_lane.lef"
+gds = "build/acq_lane/final.gds"
+lib = { slow = "build/acq_lane/acq_lane_slow.lib", typical = "build/acq_lane/acq_lane_typ.lib", fast = "build/acq_lane/acq_lane_fast.lib" }
+model = ["rtl/acq_sram_2p_256x32.sv", "rtl/acq_sram_1p_code.sv", "rtl/acq_wbc_in.sv", "rtl/acq_wbc_out.sv", "rtl/acq_sdf_stage.sv", "rtl/acq_twiddle_mult.sv", "rtl/acq_fft128.sv", "rtl/acq_ifft128.sv", "rtl/acq_excision.sv", "rtl/acq_code_mult.sv", "rtl/acq_lane.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/acq_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acq_top.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/acq_top.sdc"]
+
+[[inserted]]
+hold = { test_scan_en = 0 }
+ports = ["test_scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout after the floorplan"
