@@ -33,7 +33,7 @@ if {$mode eq "shift"} {
 }
 
 # Drive and load every port
-set_driving_cell -lib_cell sg13g2_buf_4 [remove_from_collection [all_inputs] [get_ports clk]]
+set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
 set_load 0.010 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -42,8 +42,10 @@ set clk_outside [at_mean_arrival clk]
 # Budget the links to the top
 # Both ends of every link are registers, so each side takes half the period
 # less the top's own wire.
-set link_inputs [remove_from_collection [all_inputs] [get_ports {clk scan_en scan_in[*]}]]
-set link_outputs [remove_from_collection [all_outputs] [get_ports {scan_out[*]}]]
+set link_inputs [get_ports {lane_rst in_* thr_valid thr[*] code_wr_valid code_wr_addr[*] code_wr_mask[*] code_wr_data[*]
+  dump_req dump_addr[*] test_mode wbc_* quiet bist_en bist_men bist_wen bist_ren bist_addr[*] bist_data[*]
+  bist_cmp bist_expect[*] bist_clear}]
+set link_outputs [get_ports {sum_valid sum[*] out_* code_wr_done dump_valid dump_data[*] bist_fail[*]}]
 set_input_delay {*}$clk_outside -max 3.0 $link_inputs
 set_input_delay {*}$clk_outside -min 0.0 $link_inputs
 set_output_delay {*}$clk_outside -max 3.0 $link_outputs

@@ -39,9 +39,9 @@ if {$mode eq "shift"} {
 }
 
 # Drive and load every port
-set_driving_cell -lib_cell sg13g2_buf_4 [remove_from_collection [all_inputs] [get_ports {clk tck}]]
-set_load 0.010 [remove_from_collection [all_outputs] [get_ports test_*]]
-set_load 0.020 [get_ports test_*]
+set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+set_load 0.010 [get_ports {smp_tready cmd_tready rpt_*}]
+set_load 0.020 [get_ports {test_wso test_scan_out[*]}]
 
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]

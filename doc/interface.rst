@@ -211,3 +211,36 @@ wrapper instruction change in mid-traffic              the core is held in reset
 transfer offered while the logic behind a port is in   not accepted: ``smp_tready`` and
 reset                                                  ``cmd_tready`` are low, ``rpt_tvalid`` is low
 =====================================================  ==========================================
+
+Wrapper registers
+-----------------
+
+The wrapper serial port follows the usual wrapper protocol on ``tck``: with
+``test_select_wir`` high the instruction register is selected, otherwise the
+data register of the instruction in force. ``test_capture_wr`` loads the
+selected register, ``test_shift_wr`` shifts it from ``test_wsi`` toward
+``test_wso`` (least significant bit out first), and ``test_update_wr`` makes a
+shifted instruction or compare enable take effect. ``test_wso`` changes on the
+falling edge of ``tck``.
+
+===========  ===============  ==========================================================
+Register     Selected by      Bits
+===========  ===============  ==========================================================
+instruction  select high      3 bits: 0 bypass, 1 internal test, 2 external test,
+                              3 memory BIST; 4 to 7 act as bypass. Capture reads back
+                              the instruction in force
+bypass       0 and 4 to 7     1 bit, captures 0
+scan         1 and 2          12: compare enable (written on update); 11:0 mismatch
+                              flags, bit 4 (lane - 1) + chain
+BIST         3                0: done; 10:1 fail flags: capture banks, accumulation
+                              banks, lane 0 to 3 smoothed power, lane 0 to 3 code
+===========  ===============  ==========================================================
+
+The status bits cross into ``tck`` through synchronizers of their own, and the
+fail flags are taken one cycle before done rises, so a tester that sees done
+also sees the final flags. Memory BIST runs March C- over a solid and then a
+checkerboard background in 5,129 cycles of ``clk``. An instruction change holds
+the core in reset: ``smp_tready`` and ``cmd_tready`` fall within 60 cycles of
+``clk`` after the update and stay low until bypass has been back in force for
+about 10 cycles.
+

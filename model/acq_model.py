@@ -12,9 +12,9 @@ LANES = 4
 LANE_POINTS = 128
 SYMBOL_SAMPLES = 512
 Y_W = 12
-FFT_W = 16
-FFT_IN_SHIFT = 3
-CODE_SHIFT = 12
+FFT_W = 15
+FFT_IN_SHIFT = FFT_W - Y_W - 1
+CODE_SHIFT = 11
 TW_FRAC = 14
 CORR_W = 16
 ENERGY_SHIFT = 8
@@ -39,7 +39,7 @@ def bitrev7(p):
 WRAPPED = {"count": 0}
 
 
-def wrap(value, width=16):
+def wrap(value, width=FFT_W):
     """Two's complement wrap of an int or int64 array to width bits."""
     value = np.asarray(value, dtype=np.int64)
     half = 1 << (width - 1)
@@ -48,7 +48,7 @@ def wrap(value, width=16):
     return result
 
 
-def saturate(value, width=16):
+def saturate(value, width=FFT_W):
     high = (1 << (width - 1)) - 1
     return np.clip(np.asarray(value, dtype=np.int64), -high - 1, high)
 
@@ -61,7 +61,7 @@ def _out(values):
     return [int(v) for v in np.asarray(values).ravel()]
 
 
-def _rotate(re, im, k, conjugate=False, width=16):
+def _rotate(re, im, k, conjugate=False, width=FFT_W):
     """Multiply by W(k), or by W(-k) with conjugate set, rounded as (p + 2^13) >>> 14."""
     w_re = TWIDDLE_RE[k]
     w_im = -TWIDDLE_IM[k] if conjugate else TWIDDLE_IM[k]
@@ -158,7 +158,7 @@ def _apply_factor(re, im, stage, inverse, width):
 
 
 def lane_fft(re, im, width=FFT_W):
-    """Forward lane transform of 128 words (already y << 3), outputs in stream order."""
+    """Forward lane transform of 128 words (already y << FFT_IN_SHIFT), outputs in stream order."""
     re = _array(re).copy()
     im = _array(im).copy()
     for stage in range(7):
@@ -205,7 +205,7 @@ def threshold(sums4, k):
 
 
 def code_multiply(x_re, x_im, c_re, c_im, width=FFT_W, shift=CODE_SHIFT):
-    """Z = sat16((X C) >>> 14) on each part, for ints or lists."""
+    """Z = (X C) >>> shift on each part, saturated to width bits, for ints or lists."""
     x_re, x_im, c_re, c_im = (_array(v) for v in (x_re, x_im, c_re, c_im))
     z_re = saturate((x_re * c_re - x_im * c_im) >> shift, width)
     z_im = saturate((x_re * c_im + x_im * c_re) >> shift, width)
@@ -1048,7 +1048,7 @@ class Engine:
                                              alpha=tag["alpha"], fresh=tag["fresh"],
                                              notch=tag["notch"], thr=thr)
         if WRAPPED["count"] != wrapped:
-            self.hazard(cycle, f"symbol {symbol.index} wraps a 16-bit word, which the specification leaves open")
+            self.hazard(cycle, f"symbol {symbol.index} wraps a word, which the specification leaves open")
         for lane in range(LANES):
             self.power[lane][tag["parity"]] = list(lanes[lane]["s"])
         self.threshold_sums = [lane["sum"] for lane in lanes]
@@ -1351,6 +1351,9 @@ def self_check(seed=2024, trials=8, fault=None):
     """Compare the fixed-point chain with numpy; return the list of failures."""
     rng = np.random.default_rng(seed)
     failures = []
+    # Scale the references by the lane input shift, and keep inverse inputs at 3/4 of full scale
+    split_scale = LANE_POINTS >> (FFT_IN_SHIFT + 1)
+    inverse_span = 3 << (FFT_W - 3)
 
     def check(name, value, limit):
         state = "ok" if value <= limit else "FAIL"
@@ -1362,11 +1365,11 @@ def self_check(seed=2024, trials=8, fault=None):
     worst_forward = worst_inverse = 0.0
     for _ in range(trials):
         y = rng.integers(-2047, 2048, (2, LANE_POINTS))
-        out_re, out_im = lane_fft(_out(y[0] << 3), _out(y[1] << 3))
-        reference = np.fft.fft((y[0] + 1j * y[1]) * 8) / LANE_POINTS
+        out_re, out_im = lane_fft(_out(y[0] << FFT_IN_SHIFT), _out(y[1] << FFT_IN_SHIFT))
+        reference = np.fft.fft((y[0] + 1j * y[1]) * (1 << FFT_IN_SHIFT)) / LANE_POINTS
         order = BITREV7 if fault != "order" else np.arange(LANE_POINTS)
         worst_forward = max(worst_forward, _max_error(out_re, out_im, reference[order]))
-        spectrum = rng.integers(-24000, 24000, (2, LANE_POINTS))
+        spectrum = rng.integers(-inverse_span, inverse_span, (2, LANE_POINTS))
         out_re, out_im = lane_ifft(_out(spectrum[0]), _out(spectrum[1]))
         natural = np.zeros(LANE_POINTS, dtype=complex)
         natural[BITREV7] = spectrum[0] + 1j * spectrum[1]
@@ -1380,9 +1383,9 @@ def self_check(seed=2024, trials=8, fault=None):
     for _ in range(trials):
         x = rng.integers(-128, 128, (2, SYMBOL_SAMPLES))
         y_re, y_im = front_radix4(x[0], x[1])
-        reference = np.fft.fft(x[0] + 1j * x[1]) / 8
+        reference = np.fft.fft(x[0] + 1j * x[1]) / split_scale
         for m in range(LANES):
-            out_re, out_im = lane_fft([v << 3 for v in y_re[m]], [v << 3 for v in y_im[m]])
+            out_re, out_im = lane_fft([v << FFT_IN_SHIFT for v in y_re[m]], [v << FFT_IN_SHIFT for v in y_im[m]])
             worst_split = max(worst_split, _max_error(out_re, out_im, reference[LANES * BITREV7 + m]))
     check("512-point split transform, LSB", worst_split, 4.0)
 
@@ -1393,7 +1396,7 @@ def self_check(seed=2024, trials=8, fault=None):
         x = rng.integers(-128, 128, (2, SYMBOL_SAMPLES))
         code = rng.integers(-16384, 16384, (2, SYMBOL_SAMPLES))
         c_re, c_im, _ = correlate_symbol(x[0], x[1], [code[0]], [code[1]])
-        spectrum = np.fft.fft(x[0] + 1j * x[1]) * (code[0] + 1j * code[1]) / (8 << CODE_SHIFT)
+        spectrum = np.fft.fft(x[0] + 1j * x[1]) * (code[0] + 1j * code[1]) / (split_scale << CODE_SHIFT)
         reference = np.fft.ifft(spectrum)
         if fault == "recombine":
             reference = np.roll(reference, 1)

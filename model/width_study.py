@@ -17,16 +17,19 @@ GUARD = 3
 LIMIT_DB = 0.5
 
 # Transform width, code width and the code multiply's shift
+# A narrower transform keeps the same scale with a shift one smaller per bit.
+W = model.FFT_W
+SHIFT = model.CODE_SHIFT
 CONFIGS = [
-    ("chosen", 16, 16, 12),
-    ("FFT_W 15", 15, 16, 12),
-    ("FFT_W 14", 14, 16, 12),
-    ("FFT_W 12", 12, 16, 12),
-    ("CODE_W 14", 16, 14, 12),
-    ("CODE_W 12", 16, 12, 12),
-    ("shift 14", 16, 16, 14),
-    ("shift 13", 16, 16, 13),
-    ("FFT_W 15, shift 14", 15, 16, 14),
+    ("chosen", W, 16, SHIFT),
+    (f"FFT_W {W + 1}", W + 1, 16, SHIFT + 1),
+    (f"FFT_W {W - 1}", W - 1, 16, SHIFT - 1),
+    (f"FFT_W {W - 2}", W - 2, 16, SHIFT - 2),
+    (f"FFT_W {W - 3}", W - 3, 16, SHIFT - 3),
+    ("CODE_W 14", W, 14, SHIFT),
+    ("CODE_W 12", W, 12, SHIFT),
+    (f"shift {SHIFT + 1}", W, 16, SHIFT + 1),
+    (f"shift {SHIFT + 2}", W, 16, SHIFT + 2),
 ]
 
 

@@ -26,8 +26,8 @@ module acq_code_mult
 
   output logic                     out_valid,
   output logic                     out_first,
-  output logic [IFFT_W*BRANCHES-1:0] out_re,
-  output logic [IFFT_W*BRANCHES-1:0] out_im,
+  output logic [FFT_W*BRANCHES-1:0] out_re,
+  output logic [FFT_W*BRANCHES-1:0] out_im,
 
   input  logic                     bist_en,
   input  logic                     bist_men,
@@ -44,6 +44,8 @@ module acq_code_mult
   localparam int PRODUCT_W = FFT_W + CODE_W + 1;
   localparam int SHIFTED_W = PRODUCT_W - CODE_SHIFT;
   localparam int DEPTH = 6;
+  localparam logic signed [FFT_W-1:0] MOST_POSITIVE = {1'b0, {(FFT_W-1){1'b1}}};
+  localparam logic signed [FFT_W-1:0] MOST_NEGATIVE = {1'b1, {(FFT_W-1){1'b0}}};
 
   logic                       code_half_held;
   logic                       code_half;
@@ -76,17 +78,17 @@ module acq_code_mult
   logic signed [PRODUCT_W-1:0] product_im [BRANCHES];
   logic signed [SHIFTED_W-1:0] shifted_re [BRANCHES];
   logic signed [SHIFTED_W-1:0] shifted_im [BRANCHES];
-  logic [IFFT_W-1:0]          scaled_re [BRANCHES];
-  logic [IFFT_W-1:0]          scaled_im [BRANCHES];
+  logic [FFT_W-1:0]           scaled_re [BRANCHES];
+  logic [FFT_W-1:0]           scaled_im [BRANCHES];
 
-  // Saturate a shifted product part to 16 bits
-  function automatic logic [IFFT_W-1:0] sat16(input logic signed [SHIFTED_W-1:0] value);
-    if (value > SHIFTED_W'(32767))
-      return 16'h7FFF;
-    else if (value < -SHIFTED_W'(32768))
-      return 16'h8000;
+  // Saturate a shifted product part to FFT_W bits
+  function automatic logic [FFT_W-1:0] saturate(input logic signed [SHIFTED_W-1:0] value);
+    if (value > SHIFTED_W'(MOST_POSITIVE))
+      return MOST_POSITIVE;
+    else if (value < SHIFTED_W'(MOST_NEGATIVE))
+      return MOST_NEGATIVE;
     else
-      return value[IFFT_W-1:0];
+      return value[FFT_W-1:0];
   endfunction
 
   // Track the output position and its bin
@@ -222,14 +224,14 @@ module acq_code_mult
 
     // Saturate
     always_ff @(posedge clk) begin
-      scaled_re[b] <= sat16(shifted_re[b]);
-      scaled_im[b] <= sat16(shifted_im[b]);
+      scaled_re[b] <= saturate(shifted_re[b]);
+      scaled_im[b] <= saturate(shifted_im[b]);
     end
 
     // Clear a notched bin
     always_ff @(posedge clk) begin
-      out_re[IFFT_W*b +: IFFT_W] <= notch ? '0 : scaled_re[b];
-      out_im[IFFT_W*b +: IFFT_W] <= notch ? '0 : scaled_im[b];
+      out_re[FFT_W*b +: FFT_W] <= notch ? '0 : scaled_re[b];
+      out_im[FFT_W*b +: FFT_W] <= notch ? '0 : scaled_im[b];
     end
   end
 

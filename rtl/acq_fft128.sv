@@ -1,57 +1,59 @@
 // Lane forward transform, 128 points
 
-module acq_fft128 (
-  input  logic        clk,
-  input  logic        rst,
-  input  logic        in_valid,
-  input  logic        in_first,
-  input  logic [15:0] in_re,
-  input  logic [15:0] in_im,
-  output logic        out_valid,
-  output logic        out_first,
-  output logic [15:0] out_re,
-  output logic [15:0] out_im
+module acq_fft128
+  import acq_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             in_valid,
+  input  logic             in_first,
+  input  logic [FFT_W-1:0] in_re,
+  input  logic [FFT_W-1:0] in_im,
+  output logic             out_valid,
+  output logic             out_first,
+  output logic [FFT_W-1:0] out_re,
+  output logic [FFT_W-1:0] out_im
 );
 
-  logic        stage0_first;
-  logic [6:0]  stage0_position;
-  logic [15:0] stage0_re;
-  logic [15:0] stage0_im;
-  logic        stage1_first;
-  logic [6:0]  stage1_position;
-  logic [15:0] stage1_re;
-  logic [15:0] stage1_im;
-  logic        twiddle1_first;
-  logic [15:0] twiddle1_re;
-  logic [15:0] twiddle1_im;
-  logic        stage2_first;
-  logic [6:0]  stage2_position;
-  logic [15:0] stage2_re;
-  logic [15:0] stage2_im;
-  logic        stage3_first;
-  logic [6:0]  stage3_position;
-  logic [15:0] stage3_re;
-  logic [15:0] stage3_im;
-  logic        twiddle3_first;
-  logic [15:0] twiddle3_re;
-  logic [15:0] twiddle3_im;
-  logic        stage4_first;
-  logic [6:0]  stage4_position;
-  logic [15:0] stage4_re;
-  logic [15:0] stage4_im;
-  logic        stage5_first;
-  logic [6:0]  stage5_position;
-  logic [15:0] stage5_re;
-  logic [15:0] stage5_im;
-  logic        twiddle5_first;
-  logic [15:0] twiddle5_re;
-  logic [15:0] twiddle5_im;
-  logic        stage6_first;
-  logic [6:0]  stage6_position;
-  logic [15:0] stage6_re;
-  logic [15:0] stage6_im;
-  logic        start;
-  logic        last_position;
+  logic             stage0_first;
+  logic [6:0]       stage0_position;
+  logic [FFT_W-1:0] stage0_re;
+  logic [FFT_W-1:0] stage0_im;
+  logic             stage1_first;
+  logic [6:0]       stage1_position;
+  logic [FFT_W-1:0] stage1_re;
+  logic [FFT_W-1:0] stage1_im;
+  logic             twiddle1_first;
+  logic [FFT_W-1:0] twiddle1_re;
+  logic [FFT_W-1:0] twiddle1_im;
+  logic             stage2_first;
+  logic [6:0]       stage2_position;
+  logic [FFT_W-1:0] stage2_re;
+  logic [FFT_W-1:0] stage2_im;
+  logic             stage3_first;
+  logic [6:0]       stage3_position;
+  logic [FFT_W-1:0] stage3_re;
+  logic [FFT_W-1:0] stage3_im;
+  logic             twiddle3_first;
+  logic [FFT_W-1:0] twiddle3_re;
+  logic [FFT_W-1:0] twiddle3_im;
+  logic             stage4_first;
+  logic [6:0]       stage4_position;
+  logic [FFT_W-1:0] stage4_re;
+  logic [FFT_W-1:0] stage4_im;
+  logic             stage5_first;
+  logic [6:0]       stage5_position;
+  logic [FFT_W-1:0] stage5_re;
+  logic [FFT_W-1:0] stage5_im;
+  logic             twiddle5_first;
+  logic [FFT_W-1:0] twiddle5_re;
+  logic [FFT_W-1:0] twiddle5_im;
+  logic             stage6_first;
+  logic [6:0]       stage6_position;
+  logic [FFT_W-1:0] stage6_re;
+  logic [FFT_W-1:0] stage6_im;
+  logic             start;
+  logic             last_position;
 
   // Take a symbol only with its valid strobe
   assign start = in_valid && in_first;

@@ -54,7 +54,8 @@ module acq_lane
   output logic [1:0]                    bist_fail
 );
 
-  localparam int ZW = IFFT_W * BRANCHES;
+  localparam int ZW = FFT_W * BRANCHES;
+  localparam int OUT_W = IFFT_W * BRANCHES;
 
   logic                 y_valid;
   logic                 y_first;
@@ -73,6 +74,8 @@ module acq_lane
   logic                 fft_in_first;
   logic [TAG_W-1:0]     fft_tag;
   logic                 fft_busy;
+  logic [FFT_W-1:0]     a_re;
+  logic [FFT_W-1:0]     a_im;
   logic                 x_valid;
   logic                 x_first;
   logic [FFT_W-1:0]     x_re;
@@ -96,6 +99,8 @@ module acq_lane
   logic [BRANCHES-1:0]  w_first;
   logic [ZW-1:0]        w_re;
   logic [ZW-1:0]        w_im;
+  logic [OUT_W-1:0]     wide_re;
+  logic [OUT_W-1:0]     wide_im;
 
   // Register the inputs in their boundary cells
   acq_wbc_in #(.W(1)) u_wbc_in_valid (.clk(clk), .intest(wbc_intest), .pin(in_valid), .q(y_valid));
@@ -120,13 +125,17 @@ module acq_lane
       fft_tag <= y_tag;
   end
 
+  // Scale the input into the transform's words
+  assign a_re = FFT_W'($signed(y_re)) << FFT_IN_SHIFT;
+  assign a_im = FFT_W'($signed(y_im)) << FFT_IN_SHIFT;
+
   acq_fft128 u_fft (
     .clk(clk),
     .rst(lane_rst),
     .in_valid(y_valid),
     .in_first(fft_in_first),
-    .in_re({y_re[Y_W-1], y_re, FFT_IN_SHIFT'(0)}),
-    .in_im({y_im[Y_W-1], y_im, FFT_IN_SHIFT'(0)}),
+    .in_re(a_re),
+    .in_im(a_im),
     .out_valid(x_valid),
     .out_first(x_first),
     .out_re(x_re),
@@ -216,13 +225,17 @@ module acq_lane
       .rst(lane_rst),
       .in_valid(z_valid),
       .in_first(z_first),
-      .in_re(z_re[IFFT_W*b +: IFFT_W]),
-      .in_im(z_im[IFFT_W*b +: IFFT_W]),
+      .in_re(z_re[FFT_W*b +: FFT_W]),
+      .in_im(z_im[FFT_W*b +: FFT_W]),
       .out_valid(w_valid[b]),
       .out_first(w_first[b]),
-      .out_re(w_re[IFFT_W*b +: IFFT_W]),
-      .out_im(w_im[IFFT_W*b +: IFFT_W])
+      .out_re(w_re[FFT_W*b +: FFT_W]),
+      .out_im(w_im[FFT_W*b +: FFT_W])
     );
+
+    // Sign-extend to the port's word
+    assign wide_re[IFFT_W*b +: IFFT_W] = IFFT_W'($signed(w_re[FFT_W*b +: FFT_W]));
+    assign wide_im[IFFT_W*b +: IFFT_W] = IFFT_W'($signed(w_im[FFT_W*b +: FFT_W]));
   end
 
   // Register the outputs in their boundary cells
@@ -231,8 +244,8 @@ module acq_lane
   acq_wbc_out #(.W(1)) u_wbc_out_valid (.clk(clk), .extest(wbc_extest), .core(w_valid[0]), .q(out_valid));
   acq_wbc_out #(.W(1)) u_wbc_out_first (.clk(clk), .extest(wbc_extest), .core(w_first[0]), .q(out_first));
   acq_wbc_out #(.W(TAG_W)) u_wbc_out_tag (.clk(clk), .extest(wbc_extest), .core(ifft_tag), .q(out_tag));
-  acq_wbc_out #(.W(ZW)) u_wbc_out_re (.clk(clk), .extest(wbc_extest), .core(w_re), .q(out_re));
-  acq_wbc_out #(.W(ZW)) u_wbc_out_im (.clk(clk), .extest(wbc_extest), .core(w_im), .q(out_im));
+  acq_wbc_out #(.W(OUT_W)) u_wbc_out_re (.clk(clk), .extest(wbc_extest), .core(wide_re), .q(out_re));
+  acq_wbc_out #(.W(OUT_W)) u_wbc_out_im (.clk(clk), .extest(wbc_extest), .core(wide_im), .q(out_im));
   acq_wbc_out #(.W(1)) u_wbc_code_wr_done (.clk(clk), .extest(wbc_extest), .core(core_code_wr_done), .q(code_wr_done));
   acq_wbc_out #(.W(1)) u_wbc_dump_valid (.clk(clk), .extest(wbc_extest), .core(core_dump_valid), .q(dump_valid));
   acq_wbc_out #(.W(POW_W)) u_wbc_dump_data (.clk(clk), .extest(wbc_extest), .core(core_dump_data), .q(dump_data));

@@ -16,13 +16,13 @@ package acq_pkg;
   // Word widths
   localparam int SMP_W = 8;
   localparam int Y_W = 12;
-  localparam int FFT_W = 16;
+  localparam int FFT_W = 15;
   localparam int CODE_W = 16;
   localparam int IFFT_W = 16;
   localparam int TW_W = 16;
   localparam int TW_FRAC = 14;
-  localparam int FFT_IN_SHIFT = 3;
-  localparam int CODE_SHIFT = 12;
+  localparam int FFT_IN_SHIFT = FFT_W - Y_W - 1;
+  localparam int CODE_SHIFT = 11;
   localparam int POW_W = 32;
   localparam int SUM_W = 39;
   localparam int THR_W = 32;

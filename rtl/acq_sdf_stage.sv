@@ -1,42 +1,44 @@
 // Radix-2 SDF butterfly stage
 
-module acq_sdf_stage #(
+module acq_sdf_stage
+  import acq_pkg::*;
+#(
   parameter int HALF = 64,
   parameter int ROTATE = 0,
   parameter logic [6:0] ROTATE_MASK = 7'd0
 ) (
-  input  logic        clk,
-  input  logic        rst,
-  input  logic        in_first,
-  input  logic [15:0] in_re,
-  input  logic [15:0] in_im,
-  output logic        out_first,
-  output logic [6:0]  out_position,
-  output logic [15:0] out_re,
-  output logic [15:0] out_im
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             in_first,
+  input  logic [FFT_W-1:0] in_re,
+  input  logic [FFT_W-1:0] in_im,
+  output logic             out_first,
+  output logic [6:0]       out_position,
+  output logic [FFT_W-1:0] out_re,
+  output logic [FFT_W-1:0] out_im
 );
 
   // ROTATE: 0 none, 1 multiply by -j, 2 multiply by +j
   localparam int SPAN_BIT = $clog2(HALF);
 
-  logic [6:0]  in_count;
-  logic [6:0]  in_position;
-  logic [6:0]  out_count;
-  logic        armed;
-  logic        butterfly;
-  logic        rotate;
-  logic [15:0] line_re [HALF];
-  logic [15:0] line_im [HALF];
-  logic [15:0] head_re;
-  logic [15:0] head_im;
-  logic [16:0] sum_re;
-  logic [16:0] sum_im;
-  logic [16:0] diff_re;
-  logic [16:0] diff_im;
-  logic [15:0] turned_re;
-  logic [15:0] turned_im;
-  logic [15:0] feed_re;
-  logic [15:0] feed_im;
+  logic [6:0]       in_count;
+  logic [6:0]       in_position;
+  logic [6:0]       out_count;
+  logic             armed;
+  logic             butterfly;
+  logic             rotate;
+  logic [FFT_W-1:0] line_re [HALF];
+  logic [FFT_W-1:0] line_im [HALF];
+  logic [FFT_W-1:0] head_re;
+  logic [FFT_W-1:0] head_im;
+  logic [FFT_W:0]   sum_re;
+  logic [FFT_W:0]   sum_im;
+  logic [FFT_W:0]   diff_re;
+  logic [FFT_W:0]   diff_im;
+  logic [FFT_W-1:0] turned_re;
+  logic [FFT_W-1:0] turned_im;
+  logic [FFT_W-1:0] feed_re;
+  logic [FFT_W-1:0] feed_im;
 
   // Track input and output positions
   assign in_position = in_first ? 7'd0 : in_count;
@@ -61,13 +63,13 @@ module acq_sdf_stage #(
     end
   end
 
-  // Form sum and difference at 17 bits
+  // Form sum and difference one bit wider
   assign head_re = line_re[HALF-1];
   assign head_im = line_im[HALF-1];
-  assign sum_re = {head_re[15], head_re} + {in_re[15], in_re};
-  assign sum_im = {head_im[15], head_im} + {in_im[15], in_im};
-  assign diff_re = {head_re[15], head_re} - {in_re[15], in_re};
-  assign diff_im = {head_im[15], head_im} - {in_im[15], in_im};
+  assign sum_re = {head_re[FFT_W-1], head_re} + {in_re[FFT_W-1], in_re};
+  assign sum_im = {head_im[FFT_W-1], head_im} + {in_im[FFT_W-1], in_im};
+  assign diff_re = {head_re[FFT_W-1], head_re} - {in_re[FFT_W-1], in_re};
+  assign diff_im = {head_im[FFT_W-1], head_im} - {in_im[FFT_W-1], in_im};
 
   // Rotate the stored word on its way out
   always_comb begin
@@ -84,10 +86,10 @@ module acq_sdf_stage #(
   end
 
   // Select the stage output and the word fed back
-  assign out_re = butterfly ? sum_re[16:1] : turned_re;
-  assign out_im = butterfly ? sum_im[16:1] : turned_im;
-  assign feed_re = butterfly ? diff_re[16:1] : in_re;
-  assign feed_im = butterfly ? diff_im[16:1] : in_im;
+  assign out_re = butterfly ? sum_re[FFT_W:1] : turned_re;
+  assign out_im = butterfly ? sum_im[FFT_W:1] : turned_im;
+  assign feed_re = butterfly ? diff_re[FFT_W:1] : in_re;
+  assign feed_im = butterfly ? diff_im[FFT_W:1] : in_im;
 
   // Shift the delay line every cycle
   always_ff @(posedge clk) begin

@@ -1,22 +1,26 @@
 // Twiddle multiplier between SDF stage pairs
 
-module acq_twiddle_mult #(
+module acq_twiddle_mult
+  import acq_pkg::*;
+#(
   parameter int HALF = 32,
   parameter bit CONJUGATE = 1'b0
 ) (
-  input  logic        clk,
-  input  logic        rst,
-  input  logic        in_first,
-  input  logic [6:0]  in_position,
-  input  logic [15:0] in_re,
-  input  logic [15:0] in_im,
-  output logic        out_first,
-  output logic [15:0] out_re,
-  output logic [15:0] out_im
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             in_first,
+  input  logic [6:0]       in_position,
+  input  logic [FFT_W-1:0] in_re,
+  input  logic [FFT_W-1:0] in_im,
+  output logic             out_first,
+  output logic [FFT_W-1:0] out_re,
+  output logic [FFT_W-1:0] out_im
 );
 
   localparam int SPAN_BIT = $clog2(HALF);
   localparam int STEP = 128 / HALF;
+  localparam int PRODUCT_W = FFT_W + TW_FRAC;
+  localparam int OPERAND_W = FFT_W + 2;
 
   typedef logic [49:0] factor_table_t [512];
 
@@ -38,8 +42,8 @@ module acq_twiddle_mult #(
   logic [8:0]         index;
   logic [8:0]         index_held;
   logic [1:0]         hold_first;
-  logic signed [15:0] data_re;
-  logic signed [15:0] data_im;
+  logic signed [FFT_W-1:0] data_re;
+  logic signed [FFT_W-1:0] data_im;
 
   // Look up W(STEP n3 (k1 + 2 k2)) for the incoming position
   always_comb begin
@@ -57,11 +61,13 @@ module acq_twiddle_mult #(
   if (HALF == 2) begin : g_eighth
     // Only W(0), W(64), W(128) and W(192) occur here, so every product is a
     // shift by 14 or a multiply by the table's 11585 = 16384 / sqrt 2.
-    logic               diagonal;
-    logic signed [17:0] operand_re;
-    logic signed [17:0] operand_im;
-    logic signed [29:0] rounded_re;
-    logic signed [29:0] rounded_im;
+    localparam logic signed [OPERAND_W-1:0] DIAGONAL = OPERAND_W'(11585);
+
+    logic                          diagonal;
+    logic signed [OPERAND_W-1:0]   operand_re;
+    logic signed [OPERAND_W-1:0]   operand_im;
+    logic signed [PRODUCT_W-1:0]   rounded_re;
+    logic signed [PRODUCT_W-1:0]   rounded_im;
 
     // Rotate and sum the parts into the operands of each output part
     // Negate before rounding, because the rounding of a negated product differs on ties.
@@ -69,76 +75,76 @@ module acq_twiddle_mult #(
       diagonal <= index_held[6];
       case ({CONJUGATE, index_held[7:6]})
         3'b0_01: begin
-          operand_re <= 18'(data_re) + 18'(data_im);
-          operand_im <= 18'(data_im) - 18'(data_re);
+          operand_re <= OPERAND_W'(data_re) + OPERAND_W'(data_im);
+          operand_im <= OPERAND_W'(data_im) - OPERAND_W'(data_re);
         end
         3'b0_10: begin
-          operand_re <= 18'(data_im);
-          operand_im <= -18'(data_re);
+          operand_re <= OPERAND_W'(data_im);
+          operand_im <= -OPERAND_W'(data_re);
         end
         3'b0_11: begin
-          operand_re <= 18'(data_im) - 18'(data_re);
-          operand_im <= -18'(data_re) - 18'(data_im);
+          operand_re <= OPERAND_W'(data_im) - OPERAND_W'(data_re);
+          operand_im <= -OPERAND_W'(data_re) - OPERAND_W'(data_im);
         end
         3'b1_01: begin
-          operand_re <= 18'(data_re) - 18'(data_im);
-          operand_im <= 18'(data_re) + 18'(data_im);
+          operand_re <= OPERAND_W'(data_re) - OPERAND_W'(data_im);
+          operand_im <= OPERAND_W'(data_re) + OPERAND_W'(data_im);
         end
         3'b1_10: begin
-          operand_re <= -18'(data_im);
-          operand_im <= 18'(data_re);
+          operand_re <= -OPERAND_W'(data_im);
+          operand_im <= OPERAND_W'(data_re);
         end
         3'b1_11: begin
-          operand_re <= -18'(data_re) - 18'(data_im);
-          operand_im <= 18'(data_re) - 18'(data_im);
+          operand_re <= -OPERAND_W'(data_re) - OPERAND_W'(data_im);
+          operand_im <= OPERAND_W'(data_re) - OPERAND_W'(data_im);
         end
         default: begin
-          operand_re <= 18'(data_re);
-          operand_im <= 18'(data_im);
+          operand_re <= OPERAND_W'(data_re);
+          operand_im <= OPERAND_W'(data_im);
         end
       endcase
     end
 
     // Scale by 11585 on the diagonals and round half up at 2^14
-    assign rounded_re = 30'(operand_re * 18'sd11585) + 30'sd8192;
-    assign rounded_im = 30'(operand_im * 18'sd11585) + 30'sd8192;
+    assign rounded_re = PRODUCT_W'(operand_re * DIAGONAL) + PRODUCT_W'(1 << (TW_FRAC - 1));
+    assign rounded_im = PRODUCT_W'(operand_im * DIAGONAL) + PRODUCT_W'(1 << (TW_FRAC - 1));
 
     always_ff @(posedge clk) begin
-      out_re <= diagonal ? rounded_re[29:14] : operand_re[15:0];
-      out_im <= diagonal ? rounded_im[29:14] : operand_im[15:0];
+      out_re <= diagonal ? rounded_re[PRODUCT_W-1:TW_FRAC] : operand_re[FFT_W-1:0];
+      out_im <= diagonal ? rounded_im[PRODUCT_W-1:TW_FRAC] : operand_im[FFT_W-1:0];
     end
   end else begin : g_general
     // Multiply three times, for c (a + b), a (d - c) and b (c + d)
-    // Only bits 29:14 of the sums are kept, so the products wrap at 30 bits.
-    logic [15:0]        entry_re;
-    logic signed [16:0] factor_re;
-    logic signed [16:0] factor_diff;
-    logic signed [16:0] factor_sum;
-    logic signed [16:0] data_sum;
-    logic signed [29:0] product_sum;
-    logic signed [29:0] product_re;
-    logic signed [29:0] product_im;
-    logic signed [29:0] rounded_re;
-    logic signed [29:0] rounded_im;
+    // Only the top FFT_W bits of the sums are kept, so the products wrap at PRODUCT_W bits.
+    logic [TW_W-1:0]             entry_re;
+    logic signed [TW_W:0]        factor_re;
+    logic signed [TW_W:0]        factor_diff;
+    logic signed [TW_W:0]        factor_sum;
+    logic signed [FFT_W:0]       data_sum;
+    logic signed [PRODUCT_W-1:0] product_sum;
+    logic signed [PRODUCT_W-1:0] product_re;
+    logic signed [PRODUCT_W-1:0] product_im;
+    logic signed [PRODUCT_W-1:0] rounded_re;
+    logic signed [PRODUCT_W-1:0] rounded_im;
 
     assign {entry_re, factor_diff, factor_sum} = FACTORS[index_held];
-    assign factor_re = 17'($signed(entry_re));
-    assign data_sum = 17'(data_re) + 17'(data_im);
+    assign factor_re = (TW_W+1)'($signed(entry_re));
+    assign data_sum = (FFT_W+1)'(data_re) + (FFT_W+1)'(data_im);
 
     always_ff @(posedge clk) begin
-      product_sum <= 30'(factor_re * data_sum);
-      product_re <= 30'(data_re * factor_diff);
-      product_im <= 30'(data_im * factor_sum);
+      product_sum <= PRODUCT_W'(factor_re * data_sum);
+      product_re <= PRODUCT_W'(data_re * factor_diff);
+      product_im <= PRODUCT_W'(data_im * factor_sum);
     end
 
     // Add and round half up at 2^14
-    // W(0) needs no bypass, because (16384 a + 2^13) >>> 14 is a. A result beyond 16 bits wraps.
-    assign rounded_re = product_sum - product_im + 30'sd8192;
-    assign rounded_im = product_sum + product_re + 30'sd8192;
+    // W(0) needs no bypass, because (16384 a + 2^13) >>> 14 is a. A result beyond FFT_W bits wraps.
+    assign rounded_re = product_sum - product_im + PRODUCT_W'(1 << (TW_FRAC - 1));
+    assign rounded_im = product_sum + product_re + PRODUCT_W'(1 << (TW_FRAC - 1));
 
     always_ff @(posedge clk) begin
-      out_re <= rounded_re[29:14];
-      out_im <= rounded_im[29:14];
+      out_re <= rounded_re[PRODUCT_W-1:TW_FRAC];
+      out_im <= rounded_im[PRODUCT_W-1:TW_FRAC];
     end
   end
 

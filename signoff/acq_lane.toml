@@ -12,6 +12,20 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# Links to the top: registered at both ends, half the period each side
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Scan chains at the tester's 25 MHz
+[[timing.port]]
+name = ["scan_*"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/acq_lane.sdc"]

@@ -13,15 +13,20 @@ import acq_model  # noqa: E402
 POINTS = 128
 Y_MAX = 2047
 Y_MIN = -2048
+WORD_MAX = (1 << (acq_model.FFT_W - 1)) - 1
+WORD_MIN = -(1 << (acq_model.FFT_W - 1))
+WORD_NAME = f"{acq_model.FFT_W}-bit"
 
 
 def pack(re, im):
+    """Pack both parts as 16-bit fields, sign-extended from the transform's width."""
     return f"{re & 0xFFFF:04x}{im & 0xFFFF:04x}"
 
 
 def lane_input(y_re, y_im):
-    """Shift 12-bit lane samples into the forward transform's 16-bit words."""
-    return [v << 3 for v in y_re], [v << 3 for v in y_im]
+    """Shift 12-bit lane samples into the forward transform's words."""
+    shift = acq_model.FFT_IN_SHIFT
+    return [v << shift for v in y_re], [v << shift for v in y_im]
 
 
 def random_symbol(rng, low, high):
@@ -64,34 +69,34 @@ def forward_inputs(rng):
     symbols.append(("most negative", lane_input(*constant(Y_MIN, Y_MIN))))
     symbols.append(("alternating", lane_input([Y_MAX if n % 2 else Y_MIN for n in range(POINTS)],
                                               [Y_MIN if n % 3 else Y_MAX for n in range(POINTS)])))
-    # Words beyond the lane's range exercise the 16-bit wrap of the products
-    symbols.append(("random 16-bit", random_symbol(rng, -32768, 32767)))
-    symbols.append(("random 16-bit", random_symbol(rng, -32768, 32767)))
-    symbols.append(("extreme 16-bit", ([rng.choice((-32768, 32767)) for _ in range(POINTS)],
-                                       [rng.choice((-32768, 32767)) for _ in range(POINTS)])))
+    # Words beyond the lane's range exercise the wrap of the products
+    symbols.append((f"random {WORD_NAME}", random_symbol(rng, WORD_MIN, WORD_MAX)))
+    symbols.append((f"random {WORD_NAME}", random_symbol(rng, WORD_MIN, WORD_MAX)))
+    symbols.append((f"extreme {WORD_NAME}", ([rng.choice((WORD_MIN, WORD_MAX)) for _ in range(POINTS)],
+                                             [rng.choice((WORD_MIN, WORD_MAX)) for _ in range(POINTS)])))
     while len(symbols) < 24:
         symbols.append(("random", lane_input(*random_symbol(rng, Y_MIN, Y_MAX))))
     return symbols
 
 
 def inverse_inputs(rng, forward_outputs):
-    """Inverse transform symbols, over the full 16-bit range of the code product."""
+    """Inverse transform symbols, over the full range of the code product."""
     symbols = []
     for _ in range(6):
-        symbols.append(("random 16-bit", random_symbol(rng, -32768, 32767)))
-    symbols.append(("tone 9", tone(9, 32767)))
-    symbols.append(("tone 100", tone(100, 32767)))
-    symbols.append(("impulse 0", impulse(0, 32767, -32768)))
-    symbols.append(("impulse 1", impulse(1, -32768, 32767)))
-    symbols.append(("impulse 90", impulse(90, 12345, -23456)))
-    symbols.append(("most negative", constant(-32768, -32768)))
-    symbols.append(("most positive", constant(32767, 32767)))
-    symbols.append(("extreme 16-bit", ([rng.choice((-32768, 32767)) for _ in range(POINTS)],
-                                       [rng.choice((-32768, 32767)) for _ in range(POINTS)])))
+        symbols.append((f"random {WORD_NAME}", random_symbol(rng, WORD_MIN, WORD_MAX)))
+    symbols.append(("tone 9", tone(9, WORD_MAX)))
+    symbols.append(("tone 100", tone(100, WORD_MAX)))
+    symbols.append(("impulse 0", impulse(0, WORD_MAX, WORD_MIN)))
+    symbols.append(("impulse 1", impulse(1, WORD_MIN, WORD_MAX)))
+    symbols.append(("impulse 90", impulse(90, WORD_MAX * 3 // 8, -(WORD_MAX * 5 // 7))))
+    symbols.append(("most negative", constant(WORD_MIN, WORD_MIN)))
+    symbols.append(("most positive", constant(WORD_MAX, WORD_MAX)))
+    symbols.append((f"extreme {WORD_NAME}", ([rng.choice((WORD_MIN, WORD_MAX)) for _ in range(POINTS)],
+                                             [rng.choice((WORD_MIN, WORD_MAX)) for _ in range(POINTS)])))
     for re, im in forward_outputs[:4]:
         symbols.append(("forward output", (re, im)))
     while len(symbols) < 24:
-        symbols.append(("random 16-bit", random_symbol(rng, -32768, 32767)))
+        symbols.append((f"random {WORD_NAME}", random_symbol(rng, WORD_MIN, WORD_MAX)))
     return symbols
 
 

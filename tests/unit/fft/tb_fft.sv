@@ -2,27 +2,31 @@
 
 module tb_fft;
 
+  import acq_pkg::*;
+
   localparam int POINTS = 128;
   localparam int MAX_SYMBOLS = 64;
   localparam longint LATENCY = 137;
   localparam longint RESET_CYCLES = 20;
 
-  logic        clk = 1'b0;
-  logic        rst = 1'b1;
-  logic        in_valid = 1'b0;
-  logic        in_first = 1'b0;
-  logic [15:0] fft_in_re = '0;
-  logic [15:0] fft_in_im = '0;
-  logic [15:0] ifft_in_re = '0;
-  logic [15:0] ifft_in_im = '0;
-  logic        fft_out_valid;
-  logic        fft_out_first;
-  logic [15:0] fft_out_re;
-  logic [15:0] fft_out_im;
-  logic        ifft_out_valid;
-  logic        ifft_out_first;
-  logic [15:0] ifft_out_re;
-  logic [15:0] ifft_out_im;
+  logic             clk = 1'b0;
+  logic             rst = 1'b1;
+  logic             in_valid = 1'b0;
+  logic             in_first = 1'b0;
+  logic [FFT_W-1:0] fft_in_re = '0;
+  logic [FFT_W-1:0] fft_in_im = '0;
+  logic [FFT_W-1:0] ifft_in_re = '0;
+  logic [FFT_W-1:0] ifft_in_im = '0;
+  logic             fft_out_valid;
+  logic             fft_out_first;
+  logic [FFT_W-1:0] fft_out_re;
+  logic [FFT_W-1:0] fft_out_im;
+  logic             ifft_out_valid;
+  logic             ifft_out_first;
+  logic [FFT_W-1:0] ifft_out_re;
+  logic [FFT_W-1:0] ifft_out_im;
+  logic [31:0]      fft_out_word;
+  logic [31:0]      ifft_out_word;
 
   logic [31:0] fft_in_words [MAX_SYMBOLS*POINTS];
   logic [31:0] fft_expected [MAX_SYMBOLS*POINTS];
@@ -115,17 +119,19 @@ module tb_fft;
     end else if (drive_count < int'(gaps[drive_symbol])) begin
       in_valid <= 1'b0;
       in_first <= drive_count == 0 || $urandom % 16 == 0;
-      fft_in_re <= 16'($urandom);
-      fft_in_im <= 16'($urandom);
-      ifft_in_re <= 16'($urandom);
-      ifft_in_im <= 16'($urandom);
+      fft_in_re <= FFT_W'($urandom);
+      fft_in_im <= FFT_W'($urandom);
+      ifft_in_re <= FFT_W'($urandom);
+      ifft_in_im <= FFT_W'($urandom);
       drive_count++;
     end else begin
       automatic int position = drive_count - int'(gaps[drive_symbol]);
       in_valid <= 1'b1;
       in_first <= position == 0;
-      {fft_in_re, fft_in_im} <= fft_in_words[drive_symbol*POINTS+position];
-      {ifft_in_re, ifft_in_im} <= ifft_in_words[drive_symbol*POINTS+position];
+      fft_in_re <= fft_in_words[drive_symbol*POINTS+position][16 +: FFT_W];
+      fft_in_im <= fft_in_words[drive_symbol*POINTS+position][0 +: FFT_W];
+      ifft_in_re <= ifft_in_words[drive_symbol*POINTS+position][16 +: FFT_W];
+      ifft_in_im <= ifft_in_words[drive_symbol*POINTS+position][0 +: FFT_W];
       if (position == 0) begin
         first_cycle[drive_symbol] = cycle + 1;
       end
@@ -139,6 +145,10 @@ module tb_fft;
       end
     end
   end
+
+  // Sign-extend the outputs to the 16-bit fields of the vectors
+  assign fft_out_word = {16'($signed(fft_out_re)), 16'($signed(fft_out_im))};
+  assign ifft_out_word = {16'($signed(ifft_out_re)), 16'($signed(ifft_out_im))};
 
   // Check that the strobes are never unknown after reset
   always @(posedge clk) begin
@@ -167,7 +177,7 @@ module tb_fft;
           $error("tb_fft: forward latency %0d, expected %0d", cycle - first_cycle[symbol], LATENCY);
           fft_failed++;
         end
-        if ({fft_out_re, fft_out_im} !== expected) begin
+        if (fft_out_word !== expected) begin
           if (fft_failed < 10) begin
             $error("tb_fft: forward symbol %0d position %0d got %0d %0d expected %0d %0d", symbol, position,
                    $signed(fft_out_re), $signed(fft_out_im), $signed(expected[31:16]), $signed(expected[15:0]));
@@ -201,7 +211,7 @@ module tb_fft;
           $error("tb_fft: inverse latency %0d, expected %0d", cycle - first_cycle[symbol], LATENCY);
           ifft_failed++;
         end
-        if ({ifft_out_re, ifft_out_im} !== expected) begin
+        if (ifft_out_word !== expected) begin
           if (ifft_failed < 10) begin
             $error("tb_fft: inverse symbol %0d position %0d got %0d %0d expected %0d %0d", symbol, position,
                    $signed(ifft_out_re), $signed(ifft_out_im), $signed(expected[31:16]), $signed(expected[15:0]));

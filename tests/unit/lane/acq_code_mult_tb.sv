@@ -30,8 +30,8 @@ module acq_code_mult_tb;
   logic                  code_wr_done;
   logic                  out_valid;
   logic                  out_first;
-  logic [IFFT_W*BRANCHES-1:0] out_re;
-  logic [IFFT_W*BRANCHES-1:0] out_im;
+  logic [FFT_W*BRANCHES-1:0] out_re;
+  logic [FFT_W*BRANCHES-1:0] out_im;
   logic                  bist_fail;
 
   int rows;
@@ -112,8 +112,8 @@ module acq_code_mult_tb;
       in_valid <= word[0];
       in_first <= word[1];
       in_tag <= word[10:2];
-      in_re <= word[26:11];
-      in_im <= word[42:27];
+      in_re <= word[11 +: FFT_W];
+      in_im <= word[27 +: FFT_W];
       notch_pipe <= {notch_pipe[NOTCH_DELAY-1:1], word[43]};
       rst <= word[87];
       if (word[44])
@@ -160,8 +160,8 @@ module acq_code_mult_tb;
       expected = out_expected[out_index + 1];
       seen[0] = out_first;
       for (int b = 0; b < BRANCHES; b++) begin
-        seen[32*b+1 +: 16] = out_re[16*b +: 16];
-        seen[32*b+17 +: 16] = out_im[16*b +: 16];
+        seen[32*b+1 +: 16] = 16'($signed(out_re[FFT_W*b +: FFT_W]));
+        seen[32*b+17 +: 16] = 16'($signed(out_im[FFT_W*b +: FFT_W]));
       end
       if (seen !== expected) begin
         $error("code multiply: output %0d is %h, expected %h", out_index, seen, expected);

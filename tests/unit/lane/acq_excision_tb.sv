@@ -109,8 +109,8 @@ module acq_excision_tb;
       in_valid <= word[0];
       in_first <= word[1];
       in_tag <= word[10:2];
-      in_re <= word[26:11];
-      in_im <= word[42:27];
+      in_re <= word[11 +: FFT_W];
+      in_im <= word[27 +: FFT_W];
       rst <= word[52];
       if (word[43])
         dump_queue.push_back(word[51:44]);

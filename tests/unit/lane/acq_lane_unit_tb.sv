@@ -223,8 +223,8 @@ module acq_lane_unit_tb;
       seen[0] = out_first;
       seen[9:1] = out_first ? out_tag : '0;
       for (int b = 0; b < BRANCHES; b++) begin
-        seen[32*b+10 +: 16] = out_re[16*b +: 16];
-        seen[32*b+26 +: 16] = out_im[16*b +: 16];
+        seen[32*b+10 +: 16] = out_re[IFFT_W*b +: IFFT_W];
+        seen[32*b+26 +: 16] = out_im[IFFT_W*b +: IFFT_W];
       end
       if (seen !== expected) begin
         $error("lane: output %0d is %h, expected %h", out_index, seen, expected);

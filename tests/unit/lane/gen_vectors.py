@@ -8,10 +8,17 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(ROOT / "model"))
+import acq_model as model  # noqa: E402
 
 TAG_FIRST, TAG_LAST, TAG_PARITY, TAG_CODE_HALF, TAG_FRESH, TAG_NOTCH = 1, 2, 4, 8, 16, 32
 SYMBOL_PERIOD = 155
 BEATS = 128
+
+# Transform words, carried in 16-bit stimulus fields
+WORD_MAX = (1 << (model.FFT_W - 1)) - 1
+WORD_MIN = -(1 << (model.FFT_W - 1))
+WORD_LARGE = WORD_MAX * 9 // 10
 
 
 def tag(first=0, last=0, parity=0, code_half=0, fresh=0, notch=1, alpha=3):
@@ -61,7 +68,7 @@ def write_hex(path, words, width, title):
             out.write(f"{to_unsigned(word, width):0{digits}x}\n")
 
 
-def random_bins(rng, jammers=3, small=1500, large=30000):
+def random_bins(rng, jammers=3, small=1500, large=WORD_LARGE):
     bins = [(rng.randint(-small, small), rng.randint(-small, small)) for _ in range(BEATS)]
     for _ in range(jammers):
         bins[rng.randrange(BEATS)] = (rng.randint(-large, large), rng.randint(-large, large))
@@ -69,7 +76,7 @@ def random_bins(rng, jammers=3, small=1500, large=30000):
 
 
 def extreme_bins(rng):
-    corners = [-32768, 32767, 0, -1]
+    corners = [WORD_MIN, WORD_MAX, 0, -1]
     return [(rng.choice(corners), rng.choice(corners)) for _ in range(BEATS)]
 
 
@@ -177,7 +184,7 @@ def excision_vectors(model, rng, out):
 
     # A stale threshold is dropped by the next fresh symbol, from its first bin on
     bins = random_bins(rng, jammers=10)
-    bins[0] = (30000, -30000)
+    bins[0] = (WORD_LARGE, -WORD_LARGE)
     symbol(tag(first=1, fresh=1, parity=0, alpha=2), bins, returns=False)
     symbol(tag(parity=0, alpha=2), random_bins(rng, jammers=10))
     symbol(tag(parity=0, last=1, alpha=2), random_bins(rng, jammers=10), gap=60)
@@ -188,7 +195,7 @@ def excision_vectors(model, rng, out):
     stim.idle(20)
     symbol(tag(first=1, parity=1, alpha=4), random_bins(rng, jammers=10))
     symbol(tag(parity=1, alpha=4), random_bins(rng, jammers=10))
-    symbol(tag(parity=1, last=1, alpha=5), random_bins(rng, jammers=20, large=32767), gap=400)
+    symbol(tag(parity=1, last=1, alpha=5), random_bins(rng, jammers=20, large=WORD_MAX), gap=400)
     dump_all()
 
     # A threshold that lands with a fresh symbol's first bin is dropped too
@@ -271,15 +278,15 @@ def code_mult_vectors(model, rng, out, branches):
         write(*item)
     chunks = [half1[i:i + 20] for i in range(0, 128, 20)]
     for index, chunk in enumerate(chunks):
-        bins = random_bins(rng, jammers=5, small=20000, large=32767) if index % 2 else extreme_bins(rng)
+        bins = random_bins(rng, jammers=5, small=WORD_MAX * 5 // 8, large=WORD_MAX) if index % 2 else extreme_bins(rng)
         notch = [int(rng.random() < 0.2) for _ in range(BEATS)]
         symbol(0, bins, notch, burst=chunk)
     stim.idle(3 * 128)
 
     # Read the new half, from its first bin on
     for index in range(3):
-        bins = random_bins(rng, jammers=5, small=20000, large=32767)
-        bins[0] = (-32768, 32767)
+        bins = random_bins(rng, jammers=5, small=WORD_MAX * 5 // 8, large=WORD_MAX)
+        bins[0] = (WORD_MIN, WORD_MAX)
         notch = [int(rng.random() < 0.1 and p > 0) for p in range(BEATS)]
         symbol(1, bins, notch)
     stim.idle(3, rst=1)
@@ -379,8 +386,6 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
     branches = args.branches or package_branches()
-    sys.path.insert(0, str(ROOT / "model"))
-    import acq_model as model
     args.out.mkdir(parents=True, exist_ok=True)
     excision_vectors(model, random.Random(args.seed), args.out)
     code_mult_vectors(model, random.Random(args.seed + 1), args.out, branches)
