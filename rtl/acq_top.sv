@@ -239,6 +239,13 @@ module acq_top
   logic [3:0][3:0]        lane_scan_out;
   logic [3:0][1:0]        lane_fail;
 
+  // Broadcast the scan stimulus while shifting
+  // Gating with the scan enable keeps the 16 ns tester budget off the lanes'
+  // functional timing, where the enable is held low.
+  logic [3:0] lane_scan_in;
+
+  assign lane_scan_in = test_scan_in[3:0] & {4{test_scan_en}};
+
   for (genvar m = 0; m < LANES; m++) begin : g_lane
     acq_lane u_lane (
       .clk(lane_clk[m]),
@@ -270,7 +277,7 @@ module acq_top
       .wbc_intest(wbc_intest),
       .wbc_extest(wbc_extest),
       .scan_en(test_scan_en),
-      .scan_in(test_scan_in[3:0]),
+      .scan_in(lane_scan_in),
       .scan_out(lane_scan_out[m]),
       .quiet(quiet),
       .bist_en(bist_mode),
@@ -527,8 +534,10 @@ module acq_top
   );
 
   // Scan outputs
-  // The top's own chains are stitched in the layout and drive bits 7:4 there.
-  assign test_scan_out[3:0] = test_mode ? lane_scan_out[0] : 4'h0;
+  // The outputs follow the chains only while the tester shifts, so the
+  // functional modes hold them constant through the scan enable. The top's
+  // own chains are stitched in the layout and drive bits 7:4 there.
+  assign test_scan_out[3:0] = (test_mode && test_scan_en) ? lane_scan_out[0] : 4'h0;
   assign test_scan_out[7:4] = 4'h0;
 
 endmodule
