@@ -165,8 +165,9 @@ module acq_accumulate
 
   // Check that the search never takes the read port from the accumulation
   always_ff @(posedge clk) begin
-    if (!rst && rmw_read && search_rd_en)
-      $error("acq_accumulate: search read while a sum is read");
+    if (!rst)
+      assert (!(rmw_read && search_rd_en))
+        else $error("acq_accumulate: search read while a sum is read");
   end
 
 endmodule

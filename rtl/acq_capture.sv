@@ -315,8 +315,9 @@ module acq_capture (
 
   // Check that a symbol's read-out ends before the next one issues
   always_ff @(posedge clk) begin
-    if (!rst && issue && (read_active || read_start))
-      $error("acq_capture: issue during read-out");
+    if (!rst)
+      assert (!(issue && (read_active || read_start)))
+        else $error("acq_capture: issue during read-out");
   end
 
 endmodule

@@ -125,8 +125,9 @@ module acq_capture_bank (
 
   // Check that the one-entry buffer never overflows
   always_ff @(posedge clk) begin
-    if (!rst && wr_en && rd_en && buffer_valid)
-      $error("acq_capture_bank: write buffer overflow");
+    if (!rst)
+      assert (!(wr_en && rd_en && buffer_valid))
+        else $error("acq_capture_bank: write buffer overflow");
   end
 
 endmodule

@@ -1,45 +1,43 @@
 // Lane partition
 
-module acq_lane
-  import acq_pkg::*;
-(
+module acq_lane (
   input  logic                          clk,
   input  logic                          lane_rst,
 
   input  logic                          in_valid,
   input  logic                          in_first,
-  input  logic [TAG_W-1:0]              in_tag,
-  input  logic [Y_W-1:0]                in_re,
-  input  logic [Y_W-1:0]                in_im,
+  input  logic [acq_pkg::TAG_W-1:0]              in_tag,
+  input  logic [acq_pkg::Y_W-1:0]                in_re,
+  input  logic [acq_pkg::Y_W-1:0]                in_im,
 
   input  logic                          thr_valid,
-  input  logic [THR_W-1:0]              thr,
+  input  logic [acq_pkg::THR_W-1:0]              thr,
   output logic                          sum_valid,
-  output logic [SUM_W-1:0]              sum,
+  output logic [acq_pkg::SUM_W-1:0]              sum,
 
   output logic                          out_valid,
   output logic                          out_first,
-  output logic [TAG_W-1:0]              out_tag,
-  output logic [IFFT_W*BRANCHES-1:0]    out_re,
-  output logic [IFFT_W*BRANCHES-1:0]    out_im,
+  output logic [acq_pkg::TAG_W-1:0]              out_tag,
+  output logic [acq_pkg::IFFT_W*acq_pkg::BRANCHES-1:0]    out_re,
+  output logic [acq_pkg::IFFT_W*acq_pkg::BRANCHES-1:0]    out_im,
 
   input  logic                          code_wr_valid,
   output logic                          code_wr_done,
   input  logic [7:0]                    code_wr_addr,
-  input  logic [BRANCHES-1:0]           code_wr_mask,
-  input  logic [2*CODE_W-1:0]           code_wr_data,
+  input  logic [acq_pkg::BRANCHES-1:0]           code_wr_mask,
+  input  logic [2*acq_pkg::CODE_W-1:0]           code_wr_data,
 
   input  logic                          dump_req,
   input  logic [7:0]                    dump_addr,
   output logic                          dump_valid,
-  output logic [POW_W-1:0]              dump_data,
+  output logic [acq_pkg::POW_W-1:0]              dump_data,
 
   input  logic                          test_mode,
   input  logic                          wbc_intest,
   input  logic                          wbc_extest,
   input  logic                          scan_en,
-  input  logic [LANE_CHAINS-1:0]        scan_in,
-  output logic [LANE_CHAINS-1:0]        scan_out,
+  input  logic [acq_pkg::LANE_CHAINS-1:0]        scan_in,
+  output logic [acq_pkg::LANE_CHAINS-1:0]        scan_out,
   input  logic                          quiet,
 
   input  logic                          bist_en,
@@ -53,6 +51,8 @@ module acq_lane
   input  logic                          bist_clear,
   output logic [1:0]                    bist_fail
 );
+
+  import acq_pkg::*;
 
   localparam int ZW = FFT_W * BRANCHES;
   localparam int OUT_W = IFFT_W * BRANCHES;

@@ -295,8 +295,9 @@ module acq_peak_search
 
   // Check that searches never overlap
   always_ff @(posedge clk) begin
-    if (!rst && dwell_done && (search_busy || (done_pipe != 3'd0)))
-      $error("acq_peak_search: dwell ended during a search");
+    if (!rst)
+      assert (!(dwell_done && (search_busy || (done_pipe != 3'd0))))
+        else $error("acq_peak_search: dwell ended during a search");
   end
 
 endmodule
