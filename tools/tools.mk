@@ -18,3 +18,12 @@ SRAM_MODELS := $(SRAM_VERILOG)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
                $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 CELL_MODELS := $(CELL_VERILOG)/sg13g2_stdcell.v $(CELL_VERILOG)/sg13g2_udp.v
 SIM_DEFINES := -DFUNCTIONAL
+
+# Start registers of the named modules from random values (seed, modules)
+SIM_RANDOM_START = --two-state=random:$(1) $(foreach module,$(2),--two-state-module $(module))
+
+# Layout flow commands
+include tools/flow.mk
+
+# Equivalence check commands
+include tools/eqcheck.mk
