@@ -1,0 +1,227 @@
+Floorplan
+---------
+
+The die is near-square. A horizontal spine of top-level logic runs through its
+middle from west to east, in the order of the data flow. Two lanes sit above
+the spine in orientation R0 and two below it mirrored (MX), so every lane has
+its pins on the edge that faces the spine. The south row is shifted east by
+360 um to clear the 320 x 320 um keep-out in the south-west corner. That leaves
+two pockets of top-level rows, one above the keep-out and one in the north-east
+corner.
+
+All outlines follow from the cell areas of the first synthesis at 62%
+utilization. Utilization counts standard cells and SRAMs over the core, and at
+the top over the top's own region, which is the core less the lanes, the
+channels between them and the keep-out. The figures below are those of the
+synthesis and placement at the time the outline was set. When the RTL changes
+its area, you derive the outline again in the same way before the RTL freeze.
+
+Lane outline
+~~~~~~~~~~~~
+
+The lane's area grows in two steps after synthesis. Scan replaces the head flop
+of every shift-register column by a scan flop (14.5 um2 more each), and
+placement adds port buffers, the scan enable tree and repair buffers.
+
+==========================================  ===============
+Figure                                      Lane
+==========================================  ===============
+cells after synthesis                       47,327
+registers                                   9,656
+cell area after synthesis                   827,048 um2
+flops swapped for scan flops                2,340
+cell area with scan flops                   861,013 um2
+cells after placement                       50,731
+cell area after placement                   892,151 um2
+SRAM area (2P 256x32 and 1P 256x32)         145,755 um2
+core area at 62%                            1,674,042 um2
+==========================================  ===============
+
+The lane's width plus the channel to its neighbour is a whole number of the
+120 um power strap pitch, so the straps of all four lanes lie on one grid. With
+a 39.84 um channel that gives a lane 1,280.16 um wide, whose core is 1,270.56
+um wide (4.8 um margins). The core height is the core area over that width,
+rounded up to whole rows of 3.78 um, with two rows of margin at each end.
+
+==============  =========================  ========================
+Item            Value                      Note
+==============  =========================  ========================
+die             1,280.16 x 1,334.34 um     aspect 0.96
+core            (4.8, 7.56) (1275.36,      349 rows
+                1326.78)
+utilization     61.9%                      after placement
+==============  =========================  ========================
+
+All lane pins lie on the south edge, which faces the spine. Inputs fill the
+west half and outputs the east half, each in declaration order and evenly
+spaced on Metal2 tracks, with the clock pin between the two groups.
+
+The two SRAMs form a facing pair along the north edge, centred over the lane.
+The two-port 256x32 (smoothed power) sits flush with the core's north edge in
+R0, pins down. The single-port code memory sits below it mirrored, pins up,
+with an 80 um pin channel of cell rows between them. Rows keep 10 um from every
+SRAM edge. No fence is needed for the two transforms: with the inputs in the
+west and the outputs in the east, placement puts the forward transform in the
+west half (mean x 276 um) and the inverse transform in the east half (mean x
+999 um).
+
+Top outline
+~~~~~~~~~~~
+
+The die width follows from the lanes alone: a 60 um margin on each side for the
+edge buses, the 360 um row shift, two lanes and one channel. The spine height
+then follows from the area that the top's own logic needs, because the two
+pockets are fixed by the lane height.
+
+==========================================  ===============
+Figure                                      Top
+==========================================  ===============
+cells after synthesis (lanes as blocks)     58,097
+registers                                   6,664
+flops swapped for scan flops                6,126
+cells after placement                       64,508
+cell area after placement                   955,857 um2
+SRAM area (4 capture, 4 accumulation)       587,023 um2
+region needed at 62%                        2,488,516 um2
+pockets (two of 360 x 1,334.34 um, less     893,249 um2
+the keep-out inside the core)
+spine height from area                      538.9 um
+spine height from the SRAM stack            517.4 um
+==========================================  ===============
+
+The spine takes the larger of the two heights, rounded to whole rows, so it is
+536.76 um (142 rows), which leaves the region at 62.2%. The SRAM stack needs
+517.44 um: four capture banks of 64.36 um, two pin channels of 80 um, a 20 um
+gap between the backs of the two pairs, and a 40 um strip of cell rows along
+each lane edge.
+
+==============  ============================  =========================
+Item            Value                         Note
+==============  ============================  =========================
+die             3,080.16 x 3,325.92 um        10.24 mm2, aspect 0.93
+core            (60, 60.48) (3020.16,         848 rows
+                3265.92)
+north lanes     x 60 and 1,380, y 1,931.58    R0
+south lanes     x 420 and 1,740, y 60.48      MX
+channels        39.84 um                      placement blocked
+spine           y 1,394.82 to 1,931.58        536.76 um
+keep-out        (0, 0) (320, 320)             every layer
+==============  ============================  =========================
+
+The die exceeds the limit of 7 mm2 by 46%. At 62% utilization this
+arrangement fits 7 mm2 only if the cell area of the lane and of the top falls by
+about 40%, so the limit stays unmet with the RTL as it is.
+
+Spine
+~~~~~
+
+The capture banks stand in the west, 60 um in from the core edge, as two facing
+pairs stacked in the middle of the spine. In each pair the lower bank is
+mirrored with its pins up and the upper one is in R0 with its pins down, across
+an 80 um pin channel. The accumulation banks stand in the east, 60 um in from
+the core edge, as one facing pair of rows with two banks each: the lower row
+mirrored, the upper row in R0, and a pin channel of 182.8 um between them.
+The rest of the top-level logic is placed freely. The front radix-4 settles in
+the west, partly in the pocket above the keep-out, the band mean between the
+SRAM groups, and the recombine logic in the east beside the accumulation banks.
+A 40 um strip of cell rows runs along each lane edge, so no lane pin faces the
+back of an SRAM.
+
+The pockets are not fenced. Fences that held the test logic above the
+keep-out and the command and report logic in the north-east pocket worsened
+the setup slack at placement from -2.9 ns to -8.9 ns, because the command logic
+reads ``smp_tlast`` from the west edge and its report FIFO lies on paths into
+the spine. Placement therefore spreads all top-level logic over the spine and
+both pockets.
+
+Pins
+~~~~
+
+========================  ============  =========  ==================================
+Ports                     Edge          Layer      Place
+========================  ============  =========  ==================================
+``smp_*``, ``rst_n``      west          Metal3     spine height, either side of ``clk``
+``clk``                   west          Metal3     middle of the spine
+``cmd_*``, ``rpt_*``      east          Metal3     spine height
+``test_*``, ``tck``       south         Metal2     gap between keep-out and south row
+VDD and VSS taps          north, south  TopMetal2  three a rail on each edge
+========================  ============  =========  ==================================
+
+Power grid
+~~~~~~~~~~
+
+Inside a lane, Metal1 rails run along the rows and north-south TopMetal1 straps
+(10 um) stand on a 120 um pitch per rail, VDD at 30 um and VSS at 90 um from the
+lane's west edge plus whole pitches. These straps are the lane's supply pins.
+Metal5 straps (3 um on a 12 um pitch) cross the Metal4 supply pins of each SRAM
+(``VDD!``, ``VDDARRAY!``, ``VSS!``) and join the TopMetal1 straps above.
+
+At the top, the same Metal1 rails and TopMetal1 straps serve the top's own rows
+on the lanes' grid. TopMetal2 carries supply only, so it is turned north-south:
+a 16 um strap lies over every lane strap across the whole die and is joined to
+it by a via array along the overlap. The edge buses are a TopMetal1 ring of two
+20 um bands in the die margin, which the keep-out cuts. Three straps of each
+rail run on to the north and south die edges as taps (VDD at x = 450, 1,530 and
+2,610 um, VSS at 390, 1,470 and 2,550 um). The pair next to the keep-out is
+widened to 30 um over its whole length, because the current of the south-west
+corner crowds into it. Side by side, TopMetal2 lines keep at least 30 um apart.
+The SRAMs get the same Metal5 grid as in the lane.
+
+The strap widths above are first choices. They are to be sized from the
+measured currents against the limits on static drop and current density.
+
+Scan chains
+~~~~~~~~~~~
+
+Scan flops replace plain flops after the floorplan and before the power grid.
+A flop that reads the output of a flop on the same clock net, through wires and
+buffers only, follows it in a shift register and stays plain, so each delay
+line column needs a scan flop at its head only. After global placement the
+columns are ordered by clock, then in a serpentine of 50 um bands, and cut into
+chains of nearly equal length.
+
+=========  ========================  ==================================  ==========
+Level      Chains                    Length                              Lockups
+=========  ========================  ==================================  ==========
+lane       ``scan_in[3:0]`` to       2,408 to 2,425 flops                none
+           ``scan_out[3:0]``
+top        ``test_scan_in[7:4]`` to  1,636 to 1,637 flops                none
+           ``test_scan_out[7:4]``
+=========  ========================  ==================================  ==========
+
+Every lane port register is a boundary cell on the lane's chains, and the four
+lanes are one block, so their chains are identical. At the top, the wrapper
+serial port, the test sequencer, the test reset synchronizer, the compare
+enable synchronizer and the scan compare flags stay off the chains, because
+they hold the test mode and run during shift. AND gates hold the top's own
+scan inputs constant outside shift (with the scan enable) and its scan outputs
+low (with the test mode and the scan enable), as the RTL does for the lanes,
+so the tester's 16 ns port budgets stay off functional paths. A chain never ends
+on the first stage of a synchronizer. Where a chain changes clock, a
+``sg13g2_dllrq_1`` lockup latch with its reset tied high is clocked by the
+launching clock. The scan enable reaches every scan flop through a tree of
+buffers, each driving at most eight loads.
+
+Checks
+~~~~~~
+
+``scripts/check_floorplan.py`` reads the placed DEF of each level and fails on
+any miss of the rules below. ``make check-floorplan`` builds both levels up to
+placement and runs it.
+
+* Each outline is near-square (aspect 0.8 to 1.25) and every instance is placed.
+* Utilization lies within 3 points of 62%, in the lane and in the top's region.
+* The die area is within the limit of the top's limits file.
+* Signal routing ends on TopMetal1 at both levels, the lane has no TopMetal2,
+  and its supply pins are on TopMetal1.
+* Every SRAM faces at least 80 um of open rows with its pin edge.
+* Two lanes lie above the spine in R0 and two below in MX, the channels are at
+  most 40 um, the south row is shifted east by at least 360 um, and no SRAM
+  stands within 20 um of a lane's pin edge.
+* The keep-out holds no instance, supply wire, pin or row, and is blocked for
+  placement and on every metal and via layer.
+* Each port family lies on its edge, at spine height on the west and east.
+* Every scan chain runs from its scan input to its scan output, no chain ends
+  on a synchronizer's first stage, all scan flops are on chains, the chains
+  differ by at most 5%, and the scan enable tree reaches every scan flop with
+  a fanout of eight at most.
