@@ -86,11 +86,27 @@ module acq_top
       core_rst <= core_hold;
   end
 
+  // Keep a copy of the reset for the ports and one for each lane
+  // The core reset fans out to thousands of flops, so the ports and the lane
+  // links take their own registers to keep their budgets.
+  logic             port_ready;
+  logic [LANES-1:0] lane_rst;
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      port_ready <= 1'b0;
+      lane_rst <= '1;
+    end else begin
+      port_ready <= !core_hold;
+      lane_rst <= {LANES{core_hold}};
+    end
+  end
+
   // Port handshakes in reset
   logic cmd_ready_core;
 
-  assign smp_tready = !core_rst;
-  assign cmd_tready = cmd_ready_core && !core_rst;
+  assign smp_tready = port_ready;
+  assign cmd_tready = cmd_ready_core && port_ready;
 
   // Clock gates
   logic       lane_clk_en;
@@ -249,7 +265,7 @@ module acq_top
   for (genvar m = 0; m < LANES; m++) begin : g_lane
     acq_lane u_lane (
       .clk(lane_clk[m]),
-      .lane_rst(core_rst),
+      .lane_rst(lane_rst[m]),
       .in_valid(lane_valid),
       .in_first(lane_first),
       .in_tag(lane_tag),
@@ -412,7 +428,7 @@ module acq_top
   acq_control u_control (
     .clk(clk),
     .rst(core_rst),
-    .cmd_valid(cmd_tvalid && !core_rst),
+    .cmd_valid(cmd_tvalid && port_ready),
     .cmd_ready(cmd_ready_core),
     .cmd_data(cmd_tdata),
     .cmd_last(cmd_tlast),

@@ -1,0 +1,34 @@
+# Landing checks
+
+SIGNOFF := signoff
+SIGNOFF_JOBS := 6
+
+.PHONY: ci ci-model ci-units ci-rtl-signoff ci-layout ci-early ci-equivalence
+
+ci: ci-model ci-units ci-rtl-signoff ci-layout ci-early ci-equivalence
+	@echo "ci: every check passed"
+
+# Check that the generated cases and vectors follow the model
+ci-model: model-check
+	$(PYTHON) model/gen_lane_cases.py --check
+	$(MAKE) --no-print-directory lane-vectors
+	git diff --exit-code -- tests/unit/lane/vectors
+
+# Run the unit benches
+ci-units: unit-fft unit-lane unit-lane-branches2 unit-top-datapath unit-control unit-test-access
+
+# Run the sign-off command's RTL checks at both levels
+ci-rtl-signoff:
+	$(SIGNOFF) run signoff/acq_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lane_rtl
+	$(SIGNOFF) run signoff/acq_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_rtl
+
+# Place both levels and hold them to the floorplan
+ci-layout: place check-floorplan
+
+# Judge constraints on each placed level
+ci-early: ci-layout
+	$(SIGNOFF) run signoff/acq_lane.toml --early $(BUILD)/acq_lane/place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lane_early
+	$(SIGNOFF) run signoff/acq_top.toml --early $(BUILD)/acq_top/place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_early
+
+# Prove the placed netlists equal to the RTL
+ci-equivalence: ci-layout eqcheck-lane eqcheck-top
