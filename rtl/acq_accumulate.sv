@@ -45,45 +45,42 @@ module acq_accumulate
 );
 
   logic [8:0]  tag_hold;
-  logic [8:0]  symbol_tag;
   logic        rmw_read;
   logic [7:0]  read_addr;
 
-  logic [2:0]  valid_pipe;
-  logic [2:0]  first_pipe;
-  logic [6:0]  index_pipe [2];
+  logic [3:0]  valid_pipe;
+  logic [3:0]  first_pipe;
+  logic [6:0]  index_pipe [3];
   logic [7:0]  write_addr;
-
-  // Take the tag from the strobe, then from the hold register
-  assign symbol_tag = c_first ? c_tag : tag_hold;
 
   always_ff @(posedge clk) begin
     if (c_valid && c_first)
       tag_hold <= c_tag;
   end
 
-  // Read the old sums unless the symbol opens a dwell
-  assign rmw_read = c_valid && !symbol_tag[TAG_DWELL_FIRST];
-  assign read_addr = rmw_read ? {symbol_tag[TAG_PARITY], c_index} : search_rd_addr;
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid_pipe <= 3'd0;
-      first_pipe <= 3'd0;
+      valid_pipe <= 4'd0;
+      first_pipe <= 4'd0;
     end else begin
-      valid_pipe <= {valid_pipe[1:0], c_valid};
-      first_pipe <= {first_pipe[1:0], c_valid && c_first};
+      valid_pipe <= {valid_pipe[2:0], c_valid};
+      first_pipe <= {first_pipe[2:0], c_valid && c_first};
     end
   end
 
   always_ff @(posedge clk) begin
     index_pipe[0] <= c_index;
     index_pipe[1] <= index_pipe[0];
+    index_pipe[2] <= index_pipe[1];
   end
 
+  // Read the old sums a cycle after the lag arrives, unless the symbol opens a dwell
+  assign rmw_read = valid_pipe[0] && !tag_hold[TAG_DWELL_FIRST];
+  assign read_addr = rmw_read ? {tag_hold[TAG_PARITY], index_pipe[0]} : search_rd_addr;
+
   always_ff @(posedge clk) begin
-    if (valid_pipe[1]) begin
-      write_addr <= {tag_hold[TAG_PARITY], index_pipe[1]};
+    if (valid_pipe[2]) begin
+      write_addr <= {tag_hold[TAG_PARITY], index_pipe[2]};
     end
   end
 
@@ -91,6 +88,8 @@ module acq_accumulate
     for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
       logic signed [15:0] value_re;
       logic signed [15:0] value_im;
+      logic [31:0]        square_re;
+      logic [31:0]        square_im;
       logic [31:0]        power;
       logic [23:0]        energy;
       logic [31:0]        old_sum;
@@ -103,7 +102,12 @@ module acq_accumulate
         value_im <= c_im[branch][quarter];
       end
 
-      assign power = 32'(value_re * value_re) + 32'(value_im * value_im);
+      always_ff @(posedge clk) begin
+        square_re <= 32'(value_re * value_re);
+        square_im <= 32'(value_im * value_im);
+      end
+
+      assign power = square_re + square_im;
 
       always_ff @(posedge clk) begin
         energy <= power[31:8];
@@ -113,7 +117,7 @@ module acq_accumulate
       assign new_sum = 33'(old_sum) + 33'(energy);
 
       always_ff @(posedge clk) begin
-        if (valid_pipe[1]) begin
+        if (valid_pipe[2]) begin
           if (tag_hold[TAG_DWELL_FIRST])
             write_value <= 32'(energy);
           else if (new_sum[32])
@@ -130,7 +134,7 @@ module acq_accumulate
         .clk        (clk),
         .test_mode  (test_mode),
         .quiet      (quiet),
-        .wr_en      (valid_pipe[2]),
+        .wr_en      (valid_pipe[3]),
         .wr_addr    (write_addr),
         .wr_data    (write_value),
         .rd_en      (rmw_read || search_rd_en),
@@ -152,14 +156,14 @@ module acq_accumulate
 
   // Report the words as they are written
   always_ff @(posedge clk) begin
-    if (valid_pipe[1])
-      acc_index <= index_pipe[1];
+    if (valid_pipe[2])
+      acc_index <= index_pipe[2];
   end
 
-  assign acc_valid = valid_pipe[2];
-  assign acc_first = first_pipe[2];
+  assign acc_valid = valid_pipe[3];
+  assign acc_first = first_pipe[3];
   assign acc_tag = tag_hold;
-  assign symbol_done = valid_pipe[2] && (acc_index == 7'd127);
+  assign symbol_done = valid_pipe[3] && (acc_index == 7'd127);
   assign dwell_done = symbol_done && tag_hold[TAG_DWELL_LAST];
   assign dwell_parity = tag_hold[TAG_PARITY];
 

@@ -14,7 +14,9 @@ module acq_band_mean (
   output logic [31:0]      thr
 );
 
-  logic [2:0]  valid_pipe;
+  logic [3:0]  valid_pipe;
+  logic [38:0] sum_hold [4];
+  logic [7:0]  k_hold;
   logic [40:0] total;
   logic [7:0]  multiple;
   logic [44:0] part_low;
@@ -23,18 +25,29 @@ module acq_band_mean (
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      valid_pipe <= 3'd0;
+      valid_pipe <= 4'd0;
       thr_valid <= 1'b0;
     end else begin
-      valid_pipe <= {valid_pipe[1:0], sum_valid};
-      thr_valid <= valid_pipe[2];
+      valid_pipe <= {valid_pipe[2:0], sum_valid};
+      thr_valid <= valid_pipe[3];
     end
+  end
+
+  // Register the lane sums as they arrive from the lanes
+  for (genvar lane = 0; lane < 4; lane++) begin : g_sum
+    always_ff @(posedge clk) begin
+      sum_hold[lane] <= sum[lane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    k_hold <= notch_k;
   end
 
   // Add the lane sums
   always_ff @(posedge clk) begin
-    total <= (41'(sum[0]) + 41'(sum[1])) + (41'(sum[2]) + 41'(sum[3]));
-    multiple <= notch_k;
+    total <= (41'(sum_hold[0]) + 41'(sum_hold[1])) + (41'(sum_hold[2]) + 41'(sum_hold[3]));
+    multiple <= k_hold;
   end
 
   // Multiply by K in two nibbles
@@ -51,7 +64,7 @@ module acq_band_mean (
   always_ff @(posedge clk) begin
     if (clear)
       thr <= 32'd0;
-    else if (valid_pipe[2])
+    else if (valid_pipe[3])
       thr <= (product[48:43] != 6'd0) ? 32'hFFFF_FFFF : product[42:11];
   end
 

@@ -44,6 +44,10 @@ module acq_capture (
     WAIT_LAST
   } frame_state_t;
 
+  logic         port_valid;
+  logic [63:0]  port_data;
+  logic         port_last;
+
   frame_state_t state;
   frame_state_t state_next;
   logic [6:0]   beat_index;
@@ -56,16 +60,18 @@ module acq_capture (
   logic         beat;
   logic         end_beat;
   logic         fault;
+  logic         fault_late;
   logic         early;
   logic         accept;
   logic [6:0]   accept_index;
+  logic         beginning;
+  logic         issuing;
 
   logic         write_valid;
   logic [1:0]   write_bank;
   logic [5:0]   write_addr;
   logic [63:0]  write_data;
 
-  logic         read_start;
   logic         read_active;
   logic         read_parity;
   logic [4:0]   read_group;
@@ -82,8 +88,21 @@ module acq_capture (
   logic [1:0]       sample_select;
   logic [1:0]       samples_left;
 
-  assign beat = smp_valid && run;
-  assign end_beat = smp_valid && smp_last;
+  // Register the beat as it arrives from the port
+  always_ff @(posedge clk) begin
+    if (rst)
+      port_valid <= 1'b0;
+    else
+      port_valid <= smp_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    port_data <= smp_data;
+    port_last <= smp_last;
+  end
+
+  assign beat = port_valid && run;
+  assign end_beat = port_valid && port_last;
 
   // Check framing and follow the beat index
   always_comb begin
@@ -96,9 +115,9 @@ module acq_capture (
       IDLE: begin
         accept_index = 7'd0;
         if (beat) begin
-          if (smp_last || early) begin
+          if (port_last || early) begin
             fault = 1'b1;
-            state_next = smp_last ? IDLE : WAIT_LAST;
+            state_next = port_last ? IDLE : WAIT_LAST;
           end else begin
             accept = 1'b1;
             state_next = ACTIVE;
@@ -109,7 +128,7 @@ module acq_capture (
         if (!beat) begin
           fault = 1'b1;
           state_next = WAIT_LAST;
-        end else if (smp_last && (beat_index != 7'd127)) begin
+        end else if (port_last && (beat_index != 7'd127)) begin
           fault = 1'b1;
           state_next = IDLE;
         end else begin
@@ -119,7 +138,7 @@ module acq_capture (
         end
       end
       default: begin
-        if (beat && smp_last)
+        if (beat && port_last)
           state_next = IDLE;
       end
     endcase
@@ -130,10 +149,24 @@ module acq_capture (
     end
   end
 
-  assign frame_error = fault;
-  assign frame_error_late = fault && (state == ACTIVE) && (beat_index > 7'd96);
-  assign symbol_begin = accept && (state == IDLE);
-  assign issue = accept && (accept_index == 7'd96);
+  assign fault_late = fault && (state == ACTIVE) && (beat_index > 7'd96);
+  assign beginning = accept && (state == IDLE);
+  assign issuing = accept && (accept_index == 7'd96);
+
+  // Send the framing events to control from registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      symbol_begin <= 1'b0;
+      issue <= 1'b0;
+      frame_error <= 1'b0;
+      frame_error_late <= 1'b0;
+    end else begin
+      symbol_begin <= beginning;
+      issue <= issuing;
+      frame_error <= fault;
+      frame_error_late <= fault_late;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -144,7 +177,7 @@ module acq_capture (
       state <= state_next;
       if (accept)
         beat_index <= accept_index + 7'd1;
-      if (issue)
+      if (issuing)
         parity <= !parity;
     end
   end
@@ -165,7 +198,7 @@ module acq_capture (
   always_ff @(posedge clk) begin
     if (rst)
       since_issue <= 6'(MIN_ISSUE_TO_BEGIN);
-    else if (issue)
+    else if (issuing)
       since_issue <= 6'd1;
     else if (since_issue < 6'(MIN_ISSUE_TO_BEGIN))
       since_issue <= since_issue + 6'd1;
@@ -175,7 +208,7 @@ module acq_capture (
   assign write_parity = (state == IDLE) ? parity : symbol_parity;
 
   always_ff @(posedge clk) begin
-    if (symbol_begin)
+    if (beginning)
       symbol_parity <= parity;
   end
 
@@ -192,20 +225,20 @@ module acq_capture (
     if (accept) begin
       write_bank <= accept_index[6:5] + accept_index[1:0];
       write_addr <= {write_parity, accept_index[6:5], accept_index[4:2]};
-      write_data <= smp_data;
+      write_data <= port_data;
     end
   end
 
-  // Read all four banks every fourth cycle from the second cycle after issue
+  // Read all four banks every fourth cycle from the cycle after issue
+  // The first read meets the write of beat 96 itself, which the bank serves
+  // from its write buffer.
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_start <= 1'b0;
       read_active <= 1'b0;
       read_group <= 5'd0;
       read_phase <= 2'd0;
     end else begin
-      read_start <= issue;
-      if (read_start) begin
+      if (issuing) begin
         read_active <= 1'b1;
         read_group <= 5'd0;
         read_phase <= 2'd0;
@@ -221,7 +254,7 @@ module acq_capture (
   end
 
   always_ff @(posedge clk) begin
-    if (issue)
+    if (issuing)
       read_parity <= symbol_parity;
   end
 
@@ -316,7 +349,7 @@ module acq_capture (
   // Check that a symbol's read-out ends before the next one issues
   always_ff @(posedge clk) begin
     if (!rst)
-      assert (!(issue && (read_active || read_start)))
+      assert (!(issuing && read_active))
         else $error("acq_capture: issue during read-out");
   end
 

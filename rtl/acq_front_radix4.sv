@@ -24,7 +24,7 @@ module acq_front_radix4 (
   logic [2:0]  valid_pipe;
   logic [2:0]  first_pipe;
 
-  logic [6:0]  index_pipe [2];
+  logic [6:0]  index_hold;
 
   logic signed [7:0]       in_re [4];
   logic signed [7:0]       in_im [4];
@@ -71,7 +71,7 @@ module acq_front_radix4 (
     end
   end
 
-  // Register the samples and delay n to its twiddle lookup
+  // Register the samples and n
   for (genvar quarter = 0; quarter < 4; quarter++) begin : g_input
     always_ff @(posedge clk) begin
       in_re[quarter] <= x[quarter][7:0];
@@ -80,13 +80,14 @@ module acq_front_radix4 (
   end
 
   always_ff @(posedge clk) begin
-    index_pipe[0] <= sample_index;
-    index_pipe[1] <= index_pipe[0];
+    index_hold <= sample_index;
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic signed [9:0]  s_re;
     logic signed [9:0]  s_im;
+    logic signed [9:0]  next_re;
+    logic signed [9:0]  next_im;
 
     // Rotate quarter r by (-j)^(r m)
     for (genvar quarter = 0; quarter < 4; quarter++) begin : g_rotate
@@ -110,9 +111,12 @@ module acq_front_radix4 (
     end
 
     // Sum the four rotated samples
+    assign next_re = (g_rotate[0].term_re + g_rotate[1].term_re) + (g_rotate[2].term_re + g_rotate[3].term_re);
+    assign next_im = (g_rotate[0].term_im + g_rotate[1].term_im) + (g_rotate[2].term_im + g_rotate[3].term_im);
+
     always_ff @(posedge clk) begin
-      s_re <= (g_rotate[0].term_re + g_rotate[1].term_re) + (g_rotate[2].term_re + g_rotate[3].term_re);
-      s_im <= (g_rotate[0].term_im + g_rotate[1].term_im) + (g_rotate[2].term_im + g_rotate[3].term_im);
+      s_re <= next_re;
+      s_im <= next_im;
     end
 
     if (lane == 0) begin : g_unit
@@ -128,7 +132,9 @@ module acq_front_radix4 (
       end
     end else begin : g_rotate_product
       logic [15:0]        entry_re;
-      logic signed [16:0] w_re;
+      logic [16:0]        entry_diff;
+      logic [16:0]        entry_sum;
+      logic signed [15:0] w_re;
       logic signed [16:0] w_diff;
       logic signed [16:0] w_sum;
       logic signed [10:0] s_sum;
@@ -138,10 +144,15 @@ module acq_front_radix4 (
       logic signed [25:0] rounded_re;
       logic signed [25:0] rounded_im;
 
-      // Look up W(n m)
-      assign {entry_re, w_diff, w_sum} = FACTORS[9'(index_pipe[1] * lane)];
-      assign w_re = 17'($signed(entry_re));
-      assign s_sum = 11'(s_re) + 11'(s_im);
+      // Look up W(n m) and form a + b a cycle ahead of the products
+      assign {entry_re, entry_diff, entry_sum} = FACTORS[9'(index_hold * lane)];
+
+      always_ff @(posedge clk) begin
+        w_re <= entry_re;
+        w_diff <= entry_diff;
+        w_sum <= entry_sum;
+        s_sum <= 11'(next_re) + 11'(next_im);
+      end
 
       // Multiply three times, for c (a + b), a (d - c) and b (c + d)
       // Only bits 24:13 of the sums are kept, so the products wrap at 25 bits.

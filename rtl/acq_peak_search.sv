@@ -44,7 +44,7 @@ module acq_peak_search
   logic [6:0] scan_addr;
   logic [1:0] read_pipe;
   logic [1:0] last_pipe;
-  logic [6:0] addr_pipe [2];
+  logic [6:0] addr_hold;
   logic       candidate_last;
   logic       parity_hold;
   logic [7:0] fraction_hold;
@@ -132,8 +132,7 @@ module acq_peak_search
   assign search_rd_addr = {parity_hold, scan_addr};
 
   always_ff @(posedge clk) begin
-    addr_pipe[0] <= scan_addr;
-    addr_pipe[1] <= addr_pipe[0];
+    addr_hold <= scan_addr;
   end
 
   assign busy = track || track_active || track_pipe[1] || (done_pipe != 3'd0) || search_busy;
@@ -155,10 +154,15 @@ module acq_peak_search
 
     logic [3:0]  in_window;
     logic [8:0]  quarter_distance [4];
-    logic        hit;
-    logic [7:0]  hit_distance;
-    logic [8:0]  hit_lag;
-    logic [31:0] hit_value;
+    logic [7:0]  window_distance;
+    logic [8:0]  window_lag;
+    logic [31:0] window_value;
+    logic [3:0]  window_pick;
+    logic [7:0]  pick_distance;
+    logic [8:0]  pick_lag;
+    logic [3:0]  above;
+    logic [3:0]  candidate_pick;
+    logic        candidate_read;
     logic        candidate_hit;
     logic [7:0]  candidate_distance;
     logic [8:0]  candidate_lag;
@@ -219,41 +223,56 @@ module acq_peak_search
         threshold <= 32'(((40'(part_high) << 4) + 40'(part_low)) >> 8);
     end
 
-    // Find the one lag of the four that falls in the window
+    // Find the one lag of the four in the window while its energy is read
+    // The four lags of an address lie 128 apart and the window holds at most
+    // 128, so at most one of them is in it.
     for (genvar quarter = 0; quarter < 4; quarter++) begin : g_window
-      assign quarter_distance[quarter] = peak_hold - {2'(quarter), addr_pipe[1]};
+      assign quarter_distance[quarter] = peak_hold - {2'(quarter), addr_hold};
       assign in_window[quarter] = (quarter_distance[quarter] != 9'd0)
-                                  && (quarter_distance[quarter] <= 9'(window_hold))
-                                  && (search_rd_data[branch][quarter] >= threshold);
+                                  && (quarter_distance[quarter] <= 9'(window_hold));
     end
 
     always_comb begin
-      hit = 1'b0;
-      hit_distance = 8'd0;
-      hit_lag = 9'd0;
-      hit_value = search_rd_data[branch][0];
+      window_distance = 8'd0;
+      window_lag = 9'd0;
       for (int quarter = 0; quarter < 4; quarter++) begin
         if (in_window[quarter]) begin
-          hit = 1'b1;
-          hit_distance = quarter_distance[quarter][7:0];
-          hit_lag = {2'(quarter), addr_pipe[1]};
-          hit_value = search_rd_data[branch][quarter];
+          window_distance = quarter_distance[quarter][7:0];
+          window_lag = {2'(quarter), addr_hold};
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (rst)
-        candidate_hit <= 1'b0;
-      else
-        candidate_hit <= read_pipe[1] && hit;
+      window_pick <= in_window;
+      pick_distance <= window_distance;
+      pick_lag <= window_lag;
+    end
+
+    // Pick the energy in the window and compare all four with the threshold
+    always_comb begin
+      window_value = 32'd0;
+      for (int quarter = 0; quarter < 4; quarter++)
+        window_value = window_value | ({32{window_pick[quarter]}} & search_rd_data[branch][quarter]);
     end
 
     always_ff @(posedge clk) begin
-      candidate_distance <= hit_distance;
-      candidate_lag <= hit_lag;
-      candidate_value <= hit_value;
+      for (int quarter = 0; quarter < 4; quarter++)
+        above[quarter] <= (search_rd_data[branch][quarter] >= threshold);
+      candidate_pick <= window_pick;
+      candidate_distance <= pick_distance;
+      candidate_lag <= pick_lag;
+      candidate_value <= window_value;
     end
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        candidate_read <= 1'b0;
+      else
+        candidate_read <= read_pipe[1];
+    end
+
+    assign candidate_hit = candidate_read && ((candidate_pick & above) != 4'd0);
 
     // Keep the qualifying lag farthest before the peak
     // The search starts from the peak itself, at distance 0.

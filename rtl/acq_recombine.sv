@@ -25,9 +25,9 @@ module acq_recombine
   logic [6:0]  lag_count;
   logic [6:0]  lag;
   logic [8:0]  tag_hold;
-  logic [2:0]  valid_pipe;
-  logic [2:0]  first_pipe;
-  logic [6:0]  lag_pipe [3];
+  logic [4:0]  valid_pipe;
+  logic [4:0]  first_pipe;
+  logic [6:0]  lag_pipe [5];
 
   // Number the lags from the first-sample strobe
   assign lag = z_first ? 7'd0 : lag_count;
@@ -46,18 +46,18 @@ module acq_recombine
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid_pipe <= 3'd0;
-      first_pipe <= 3'd0;
+      valid_pipe <= 5'd0;
+      first_pipe <= 5'd0;
     end else begin
-      valid_pipe <= {valid_pipe[1:0], z_valid};
-      first_pipe <= {first_pipe[1:0], z_valid && z_first};
+      valid_pipe <= {valid_pipe[3:0], z_valid};
+      first_pipe <= {first_pipe[3:0], z_valid && z_first};
     end
   end
 
   always_ff @(posedge clk) begin
     lag_pipe[0] <= lag;
-    lag_pipe[1] <= lag_pipe[0];
-    lag_pipe[2] <= lag_pipe[1];
+    for (int stage = 1; stage < 5; stage++)
+      lag_pipe[stage] <= lag_pipe[stage - 1];
   end
 
   typedef logic [49:0] factor_table_t [512];
@@ -92,20 +92,26 @@ module acq_recombine
 
       if (lane == 0) begin : g_unit
         // W(0) is 16384, so the rounded product is exactly z
-        logic signed [15:0] held_re;
-        logic signed [15:0] held_im;
+        logic signed [15:0] held_re [2];
+        logic signed [15:0] held_im [2];
 
         always_ff @(posedge clk) begin
-          held_re <= in_re;
-          held_im <= in_im;
-          u_re <= 18'(held_re);
-          u_im <= 18'(held_im);
+          held_re[0] <= in_re;
+          held_im[0] <= in_im;
+          held_re[1] <= held_re[0];
+          held_im[1] <= held_im[0];
+          u_re <= 18'(held_re[1]);
+          u_im <= 18'(held_im[1]);
         end
       end else begin : g_rotate_product
         logic [15:0]        entry_re;
-        logic signed [16:0] w_re;
+        logic [16:0]        entry_diff;
+        logic [16:0]        entry_sum;
+        logic signed [15:0] w_re;
         logic signed [16:0] w_diff;
         logic signed [16:0] w_sum;
+        logic signed [15:0] held_re;
+        logic signed [15:0] held_im;
         logic signed [16:0] in_sum;
         logic signed [31:0] product_sum;
         logic signed [31:0] product_re;
@@ -113,16 +119,24 @@ module acq_recombine
         logic signed [31:0] rounded_re;
         logic signed [31:0] rounded_im;
 
-        assign {entry_re, w_diff, w_sum} = FACTORS[9'(lag_pipe[0] * lane)];
-        assign w_re = 17'($signed(entry_re));
-        assign in_sum = 17'(in_re) + 17'(in_im);
+        // Look up the factors and form a + b a cycle ahead of the products
+        assign {entry_re, entry_diff, entry_sum} = FACTORS[9'(lag_pipe[0] * lane)];
+
+        always_ff @(posedge clk) begin
+          w_re <= entry_re;
+          w_diff <= entry_diff;
+          w_sum <= entry_sum;
+          held_re <= in_re;
+          held_im <= in_im;
+          in_sum <= 17'(in_re) + 17'(in_im);
+        end
 
         // Multiply three times, for c (a + b), a (d - c) and b (c + d)
         // Only bits 31:14 of the sums are kept, so the products wrap at 32 bits.
         always_ff @(posedge clk) begin
           product_sum <= 32'(w_re * in_sum);
-          product_re <= 32'(in_re * w_diff);
-          product_im <= 32'(in_im * w_sum);
+          product_re <= 32'(held_re * w_diff);
+          product_im <= 32'(held_im * w_sum);
         end
 
         assign rounded_re = product_sum - product_im + 32'sd8192;
@@ -147,14 +161,16 @@ module acq_recombine
     logic signed [19:0] lag_re [4];
     logic signed [19:0] lag_im [4];
 
-    assign sum_02_re = 19'(g_lane[0].u_re) + 19'(g_lane[2].u_re);
-    assign sum_02_im = 19'(g_lane[0].u_im) + 19'(g_lane[2].u_im);
-    assign diff_02_re = 19'(g_lane[0].u_re) - 19'(g_lane[2].u_re);
-    assign diff_02_im = 19'(g_lane[0].u_im) - 19'(g_lane[2].u_im);
-    assign sum_13_re = 19'(g_lane[1].u_re) + 19'(g_lane[3].u_re);
-    assign sum_13_im = 19'(g_lane[1].u_im) + 19'(g_lane[3].u_im);
-    assign diff_13_re = 19'(g_lane[1].u_re) - 19'(g_lane[3].u_re);
-    assign diff_13_im = 19'(g_lane[1].u_im) - 19'(g_lane[3].u_im);
+    always_ff @(posedge clk) begin
+      sum_02_re <= 19'(g_lane[0].u_re) + 19'(g_lane[2].u_re);
+      sum_02_im <= 19'(g_lane[0].u_im) + 19'(g_lane[2].u_im);
+      diff_02_re <= 19'(g_lane[0].u_re) - 19'(g_lane[2].u_re);
+      diff_02_im <= 19'(g_lane[0].u_im) - 19'(g_lane[2].u_im);
+      sum_13_re <= 19'(g_lane[1].u_re) + 19'(g_lane[3].u_re);
+      sum_13_im <= 19'(g_lane[1].u_im) + 19'(g_lane[3].u_im);
+      diff_13_re <= 19'(g_lane[1].u_re) - 19'(g_lane[3].u_re);
+      diff_13_im <= 19'(g_lane[1].u_im) - 19'(g_lane[3].u_im);
+    end
 
     assign lag_re[0] = 20'(sum_02_re) + 20'(sum_13_re);
     assign lag_im[0] = 20'(sum_02_im) + 20'(sum_13_im);
@@ -179,14 +195,14 @@ module acq_recombine
       c_valid <= 1'b0;
       c_first <= 1'b0;
     end else begin
-      c_valid <= valid_pipe[2];
-      c_first <= first_pipe[2];
+      c_valid <= valid_pipe[4];
+      c_first <= first_pipe[4];
     end
   end
 
   always_ff @(posedge clk) begin
-    c_index <= lag_pipe[2];
-    if (first_pipe[2])
+    c_index <= lag_pipe[4];
+    if (first_pipe[4])
       c_tag <= tag_hold;
   end
 

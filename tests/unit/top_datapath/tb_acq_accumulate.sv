@@ -3,7 +3,7 @@
 module tb_acq_accumulate;
 
   localparam int B = acq_pkg::BRANCHES;
-  localparam int WRITE_LATENCY = 3;
+  localparam int WRITE_LATENCY = 4;
   localparam int SEARCH_LIMIT = 150;
   localparam int MAX_ENTRIES = 64;
 

@@ -2,7 +2,7 @@
 
 module tb_acq_band_mean;
 
-  localparam int LATENCY = 4;
+  localparam int LATENCY = 5;
   localparam int MAX_CASES = 256;
 
   logic clk = 1'b0;

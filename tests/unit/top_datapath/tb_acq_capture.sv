@@ -2,7 +2,8 @@
 
 module tb_acq_capture;
 
-  localparam int LATENCY = 5;
+  localparam int ISSUE_DELAY = 2;
+  localparam int LATENCY = 3;
 
   typedef enum int {
     NORMAL,
@@ -20,6 +21,7 @@ module tb_acq_capture;
   logic             smp_valid = 1'b0;
   logic [63:0]      smp_data = '0;
   logic             smp_last = 1'b0;
+  logic             beat_96 = 1'b0;
   logic             symbol_begin;
   logic             issue;
   logic             frame_error;
@@ -65,6 +67,7 @@ module tb_acq_capture;
   int          expected_symbols [$];
   int          expected_errors [$];
   int          issue_cycles [$];
+  int          issue_due [$];
   int          expected_begins = 0;
 
   int cycle = 0;
@@ -82,6 +85,7 @@ module tb_acq_capture;
   task automatic idle(int cycles);
     smp_valid <= 1'b0;
     smp_last <= 1'b0;
+    beat_96 <= 1'b0;
     smp_data <= 'x;
     repeat (cycles) @(posedge clk);
   endtask
@@ -118,6 +122,7 @@ module tb_acq_capture;
         beat(data, 1'b1);
         break;
       end
+      beat_96 <= enters && (index == 96);
       beat(data, (index == 127) && (kind != NO_LAST));
     end
     idle(0);
@@ -246,8 +251,17 @@ module tb_acq_capture;
     if (!rst && cycle > 0) begin
       if (symbol_begin === 1'b1)
         begins++;
-      if (issue === 1'b1)
+      if (smp_valid && beat_96)
+        issue_due.push_back(cycle + ISSUE_DELAY);
+      if (issue === 1'b1) begin
         issue_cycles.push_back(cycle);
+        if (issue_due.size() == 0 || issue_due[0] != cycle) begin
+          event_errors++;
+          $error("tb_acq_capture: issue at cycle %0d, expected %0d cycles after beat 96", cycle, ISSUE_DELAY);
+        end
+        if (issue_due.size() != 0)
+          void'(issue_due.pop_front());
+      end
       if (frame_error === 1'b1) begin
         errors_seen++;
         if (expected_errors.size() == 0) begin
@@ -318,7 +332,8 @@ module tb_acq_capture;
 
   task automatic finish_run();
     int passed;
-    if (expected_symbols.size() != 0 || expected_errors.size() != 0 || out_index != 128) begin
+    if (expected_symbols.size() != 0 || expected_errors.size() != 0 || issue_due.size() != 0
+        || out_index != 128) begin
       event_errors++;
       $error("tb_acq_capture: %0d symbols and %0d framing errors never came", expected_symbols.size(),
              expected_errors.size());

@@ -2,7 +2,7 @@
 
 module tb_acq_recombine;
 
-  localparam int LATENCY = 4;
+  localparam int LATENCY = 6;
   localparam int MAX_SYMBOLS = 64;
 
   logic clk = 1'b0;
