@@ -52,7 +52,10 @@ Lane ports
 The lane partition ``acq_lane`` is instantiated four times with no parameter
 override. Every data port has a wrapper boundary cell, which is also the port's
 register: an input is registered once on entry and an output leaves from a
-register. ``lane_rst`` is synchronous, active high. Code writes and dump reads
+register. ``lane_rst`` is synchronous, active high. It and the test controls
+(``test_mode``, ``quiet``, ``wbc_intest``, ``wbc_extest`` and the ``bist_*`` bus)
+are registered on entry too, so they act one cycle after they reach the port,
+and the output strobes are known from the third cycle of ``lane_rst``. Code writes and dump reads
 use one credit each: the top sends a code write only when the lane's previous
 write has returned ``code_wr_done``, and a dump request only when the previous
 one has returned ``dump_valid``.

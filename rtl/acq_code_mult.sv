@@ -69,8 +69,8 @@ module acq_code_mult
 
   logic [DEPTH:1]             valid_pipe;
   logic [DEPTH:1]             first_pipe;
-  logic [FFT_W-1:0]           x_re [1:2];
-  logic [FFT_W-1:0]           x_im [1:2];
+  logic [FFT_W-1:0]           x_re [1:3];
+  logic [FFT_W-1:0]           x_im [1:3];
 
   logic signed [FFT_W:0]      x_sum;
   logic signed [PRODUCT_W-1:0] product_sum [BRANCHES];
@@ -78,8 +78,6 @@ module acq_code_mult
   logic signed [PRODUCT_W-1:0] product_im [BRANCHES];
   logic signed [SHIFTED_W-1:0] shifted_re [BRANCHES];
   logic signed [SHIFTED_W-1:0] shifted_im [BRANCHES];
-  logic [FFT_W-1:0]           scaled_re [BRANCHES];
-  logic [FFT_W-1:0]           scaled_im [BRANCHES];
 
   // Saturate a shifted product part to FFT_W bits
   function automatic logic [FFT_W-1:0] saturate(input logic signed [SHIFTED_W-1:0] value);
@@ -188,28 +186,30 @@ module acq_code_mult
     x_im[1] <= in_im;
     x_re[2] <= x_re[1];
     x_im[2] <= x_im[1];
+    x_re[3] <= x_re[2];
+    x_im[3] <= x_im[2];
+    x_sum <= $signed(x_re[2]) + $signed(x_im[2]);
   end
-
-  assign x_sum = $signed(x_re[2]) + $signed(x_im[2]);
 
   for (genvar b = 0; b < BRANCHES; b++) begin : g_branch
     logic signed [CODE_W-1:0] code_re;
-    logic signed [CODE_W-1:0] code_im;
     logic signed [CODE_W:0]   code_diff;
     logic signed [CODE_W:0]   code_sum;
     logic signed [PRODUCT_W-1:0] sum_re;
     logic signed [PRODUCT_W-1:0] sum_im;
 
-    assign code_re = code[32*b +: CODE_W];
-    assign code_im = code[32*b+CODE_W +: CODE_W];
-    assign code_diff = code_im - code_re;
-    assign code_sum = code_re + code_im;
+    // Form the code's operands in the cycle after the read register
+    always_ff @(posedge clk) begin
+      code_re <= code[32*b +: CODE_W];
+      code_diff <= $signed(code[32*b+CODE_W +: CODE_W]) - $signed(code[32*b +: CODE_W]);
+      code_sum <= $signed(code[32*b +: CODE_W]) + $signed(code[32*b+CODE_W +: CODE_W]);
+    end
 
     // Multiply three times, for c (a + b), a (d - c) and b (c + d)
     always_ff @(posedge clk) begin
       product_sum[b] <= code_re * x_sum;
-      product_re[b] <= $signed(x_re[2]) * code_diff;
-      product_im[b] <= $signed(x_im[2]) * code_sum;
+      product_re[b] <= $signed(x_re[3]) * code_diff;
+      product_im[b] <= $signed(x_im[3]) * code_sum;
     end
 
     // Add them into the full products and scale
@@ -222,16 +222,10 @@ module acq_code_mult
       shifted_im[b] <= SHIFTED_W'(sum_im >>> CODE_SHIFT);
     end
 
-    // Saturate
+    // Saturate and clear a notched bin
     always_ff @(posedge clk) begin
-      scaled_re[b] <= saturate(shifted_re[b]);
-      scaled_im[b] <= saturate(shifted_im[b]);
-    end
-
-    // Clear a notched bin
-    always_ff @(posedge clk) begin
-      out_re[FFT_W*b +: FFT_W] <= notch ? '0 : scaled_re[b];
-      out_im[FFT_W*b +: FFT_W] <= notch ? '0 : scaled_im[b];
+      out_re[FFT_W*b +: FFT_W] <= notch ? '0 : saturate(shifted_re[b]);
+      out_im[FFT_W*b +: FFT_W] <= notch ? '0 : saturate(shifted_im[b]);
     end
   end
 

@@ -72,9 +72,16 @@ module acq_excision
   logic signed [FFT_W-1:0] value_re;
   logic signed [FFT_W-1:0] value_im;
 
+  logic [POW_W-1:0]   square_re;
+  logic [POW_W-1:0]   square_im;
   logic [POW_W-1:0]   power;
-  logic signed [POW_W+1:0] diff;
+  logic [POW_W-1:0]   power_high;
+  logic [POW_W-1:0]   power_low;
   logic [POW_W-1:0]   base;
+  logic [POW_W-1:0]   base_high;
+  logic [POW_W-1:0]   base_low;
+  logic [POW_W-1:0]   low_mask;
+  logic               borrow;
   logic [POW_W-1:0]   smooth;
   logic [THR_W-1:0]   threshold;
   logic               thr_seen;
@@ -175,20 +182,33 @@ module acq_excision
   end
 
   always_ff @(posedge clk) begin
-    power <= POW_W'(value_re * value_re) + POW_W'(value_im * value_im);
+    square_re <= POW_W'(value_re * value_re);
+    square_im <= POW_W'(value_im * value_im);
   end
 
-  // Step towards the new power, from zero for a fresh symbol
   always_ff @(posedge clk) begin
-    diff <= $signed({2'b00, power}) - $signed({2'b00, fresh ? POW_W'(0) : rd_data});
-    base <= rd_data;
+    power <= square_re + square_im;
   end
+
+  // Step towards the new power, or take it for a fresh symbol
+  // S + ((P - S) >>> alpha) is formed as S - (S >> alpha) + (P >> alpha), less one when the low alpha
+  // bits of P are below those of S. The read register then feeds only a shift.
+  always_ff @(posedge clk) begin
+    base <= rd_data;
+    base_high <= rd_data >> alpha;
+  end
+
+  assign low_mask = ~(POW_W'('1) << alpha);
+  assign power_high = power >> alpha;
+  assign power_low = power & low_mask;
+  assign base_low = base & low_mask;
+  assign borrow = power_low < base_low;
 
   always_ff @(posedge clk) begin
     if (fresh)
-      smooth <= POW_W'(diff);
+      smooth <= power;
     else
-      smooth <= POW_W'($signed({2'b00, base}) + (diff >>> alpha));
+      smooth <= base - base_high + power_high - POW_W'(borrow);
   end
 
   // Write the smoothed power into the dwell's own half
@@ -243,7 +263,7 @@ module acq_excision
   // Sum the smoothed powers of the symbol
   always_ff @(posedge clk) begin
     if (valid_pipe[4])
-      sum <= first_pipe[4] ? SUM_W'(smooth) : sum + SUM_W'(smooth);
+      sum <= SUM_W'(smooth) + (first_pipe[4] ? SUM_W'(0) : sum);
   end
 
   always_ff @(posedge clk) begin

@@ -102,20 +102,66 @@ module acq_lane (
   logic [OUT_W-1:0]     wide_re;
   logic [OUT_W-1:0]     wide_im;
 
+  logic                 reset_lane;
+  logic                 reset_fft;
+  logic                 reset_excision;
+  logic                 reset_code;
+  logic [BRANCHES-1:0]  reset_ifft;
+  logic                 test_mode_held;
+  logic                 intest_held;
+  logic                 extest_held;
+  logic                 quiet_held;
+  logic                 bist_en_held;
+  logic                 bist_men_held;
+  logic                 bist_wen_held;
+  logic                 bist_ren_held;
+  logic [7:0]           bist_addr_held;
+  logic [1:0]           bist_data_held;
+  logic                 bist_cmp_held;
+  logic [1:0]           bist_expect_held;
+  logic                 bist_clear_held;
+
+  // Register the reset, one copy for each large group of counters
+  always_ff @(posedge clk) begin
+    reset_lane <= lane_rst;
+    reset_fft <= lane_rst;
+    reset_excision <= lane_rst;
+    reset_code <= lane_rst;
+    reset_ifft <= {BRANCHES{lane_rst}};
+  end
+
+  // Register the test controls and the BIST bus
+  // Every bit of the bus is delayed alike, so the BIST sequence keeps its timing.
+  always_ff @(posedge clk) begin
+    test_mode_held <= test_mode;
+    intest_held <= wbc_intest;
+    extest_held <= wbc_extest;
+    quiet_held <= quiet;
+    bist_en_held <= bist_en;
+    bist_men_held <= bist_men;
+    bist_wen_held <= bist_wen;
+    bist_ren_held <= bist_ren;
+    bist_addr_held <= bist_addr;
+    bist_data_held <= bist_data;
+    bist_cmp_held <= bist_cmp;
+    bist_expect_held <= bist_expect;
+    bist_clear_held <= bist_clear;
+  end
+
   // Register the inputs in their boundary cells
-  acq_wbc_in #(.W(1)) u_wbc_in_valid (.clk(clk), .intest(wbc_intest), .pin(in_valid), .q(y_valid));
-  acq_wbc_in #(.W(1)) u_wbc_in_first (.clk(clk), .intest(wbc_intest), .pin(in_first), .q(y_first));
-  acq_wbc_in #(.W(TAG_W)) u_wbc_in_tag (.clk(clk), .intest(wbc_intest), .pin(in_tag), .q(y_tag));
-  acq_wbc_in #(.W(Y_W)) u_wbc_in_re (.clk(clk), .intest(wbc_intest), .pin(in_re), .q(y_re));
-  acq_wbc_in #(.W(Y_W)) u_wbc_in_im (.clk(clk), .intest(wbc_intest), .pin(in_im), .q(y_im));
-  acq_wbc_in #(.W(1)) u_wbc_thr_valid (.clk(clk), .intest(wbc_intest), .pin(thr_valid), .q(t_valid));
-  acq_wbc_in #(.W(THR_W)) u_wbc_thr (.clk(clk), .intest(wbc_intest), .pin(thr), .q(t_value));
-  acq_wbc_in #(.W(1)) u_wbc_code_wr_valid (.clk(clk), .intest(wbc_intest), .pin(code_wr_valid), .q(cw_valid));
-  acq_wbc_in #(.W(8)) u_wbc_code_wr_addr (.clk(clk), .intest(wbc_intest), .pin(code_wr_addr), .q(cw_addr));
-  acq_wbc_in #(.W(BRANCHES)) u_wbc_code_wr_mask (.clk(clk), .intest(wbc_intest), .pin(code_wr_mask), .q(cw_mask));
-  acq_wbc_in #(.W(2*CODE_W)) u_wbc_code_wr_data (.clk(clk), .intest(wbc_intest), .pin(code_wr_data), .q(cw_data));
-  acq_wbc_in #(.W(1)) u_wbc_dump_req (.clk(clk), .intest(wbc_intest), .pin(dump_req), .q(d_req));
-  acq_wbc_in #(.W(8)) u_wbc_dump_addr (.clk(clk), .intest(wbc_intest), .pin(dump_addr), .q(d_addr));
+  acq_wbc_in #(.W(1)) u_wbc_in_valid (.clk(clk), .intest(intest_held), .pin(in_valid), .q(y_valid));
+  acq_wbc_in #(.W(1)) u_wbc_in_first (.clk(clk), .intest(intest_held), .pin(in_first), .q(y_first));
+  acq_wbc_in #(.W(TAG_W)) u_wbc_in_tag (.clk(clk), .intest(intest_held), .pin(in_tag), .q(y_tag));
+  acq_wbc_in #(.W(Y_W)) u_wbc_in_re (.clk(clk), .intest(intest_held), .pin(in_re), .q(y_re));
+  acq_wbc_in #(.W(Y_W)) u_wbc_in_im (.clk(clk), .intest(intest_held), .pin(in_im), .q(y_im));
+  acq_wbc_in #(.W(1)) u_wbc_thr_valid (.clk(clk), .intest(intest_held), .pin(thr_valid), .q(t_valid));
+  acq_wbc_in #(.W(THR_W)) u_wbc_thr (.clk(clk), .intest(intest_held), .pin(thr), .q(t_value));
+  acq_wbc_in #(.W(1)) u_wbc_code_wr_valid (.clk(clk), .intest(intest_held), .pin(code_wr_valid), .q(cw_valid));
+  acq_wbc_in #(.W(8)) u_wbc_code_wr_addr (.clk(clk), .intest(intest_held), .pin(code_wr_addr), .q(cw_addr));
+  acq_wbc_in #(.W(BRANCHES)) u_wbc_code_wr_mask (.clk(clk), .intest(intest_held), .pin(code_wr_mask), .q(cw_mask));
+  acq_wbc_in #(.W(2*CODE_W)) u_wbc_code_wr_data (.clk(clk), .intest(intest_held), .pin(code_wr_data), .q(cw_data));
+  acq_wbc_in #(.W(1)) u_wbc_dump_req (.clk(clk), .intest(intest_held), .pin(dump_req), .q(d_req));
+  acq_wbc_in #(.W(8)) u_wbc_dump_addr (.clk(clk), .intest(intest_held), .pin(dump_addr), .q(d_addr));
 
   // Hold the tag while the symbol is in the forward transform
   assign fft_in_first = y_valid && y_first;
@@ -131,7 +177,7 @@ module acq_lane (
 
   acq_fft128 u_fft (
     .clk(clk),
-    .rst(lane_rst),
+    .rst(reset_fft),
     .in_valid(y_valid),
     .in_first(fft_in_first),
     .in_re(a_re),
@@ -145,9 +191,9 @@ module acq_lane (
   // Excise the bins above the threshold
   acq_excision u_excision (
     .clk(clk),
-    .rst(lane_rst),
-    .test_mode(test_mode),
-    .quiet(quiet),
+    .rst(reset_excision),
+    .test_mode(test_mode_held),
+    .quiet(quiet_held),
     .in_valid(x_valid),
     .in_first(x_first),
     .in_tag(fft_tag),
@@ -162,24 +208,24 @@ module acq_lane (
     .dump_addr(d_addr),
     .dump_valid(core_dump_valid),
     .dump_data(core_dump_data),
-    .bist_en(bist_en),
-    .bist_men(bist_men),
-    .bist_wen(bist_wen),
-    .bist_ren(bist_ren),
-    .bist_addr(bist_addr),
-    .bist_data(bist_data),
-    .bist_cmp(bist_cmp),
-    .bist_expect(bist_expect),
-    .bist_clear(bist_clear),
+    .bist_en(bist_en_held),
+    .bist_men(bist_men_held),
+    .bist_wen(bist_wen_held),
+    .bist_ren(bist_ren_held),
+    .bist_addr(bist_addr_held),
+    .bist_data(bist_data_held),
+    .bist_cmp(bist_cmp_held),
+    .bist_expect(bist_expect_held),
+    .bist_clear(bist_clear_held),
     .bist_fail(bist_fail[0])
   );
 
   // Multiply by the code spectra
   acq_code_mult u_code_mult (
     .clk(clk),
-    .rst(lane_rst),
-    .test_mode(test_mode),
-    .quiet(quiet),
+    .rst(reset_code),
+    .test_mode(test_mode_held),
+    .quiet(quiet_held),
     .in_valid(x_valid),
     .in_first(x_first),
     .in_tag(fft_tag),
@@ -195,15 +241,15 @@ module acq_lane (
     .out_first(z_first),
     .out_re(z_re),
     .out_im(z_im),
-    .bist_en(bist_en),
-    .bist_men(bist_men),
-    .bist_wen(bist_wen),
-    .bist_ren(bist_ren),
-    .bist_addr(bist_addr),
-    .bist_data(bist_data),
-    .bist_cmp(bist_cmp),
-    .bist_expect(bist_expect),
-    .bist_clear(bist_clear),
+    .bist_en(bist_en_held),
+    .bist_men(bist_men_held),
+    .bist_wen(bist_wen_held),
+    .bist_ren(bist_ren_held),
+    .bist_addr(bist_addr_held),
+    .bist_data(bist_data_held),
+    .bist_cmp(bist_cmp_held),
+    .bist_expect(bist_expect_held),
+    .bist_clear(bist_clear_held),
     .bist_fail(bist_fail[1])
   );
 
@@ -222,7 +268,7 @@ module acq_lane (
   for (genvar b = 0; b < BRANCHES; b++) begin : g_branch
     acq_ifft128 u_ifft (
       .clk(clk),
-      .rst(lane_rst),
+      .rst(reset_ifft[b]),
       .in_valid(z_valid),
       .in_first(z_first),
       .in_re(z_re[FFT_W*b +: FFT_W]),
@@ -239,23 +285,23 @@ module acq_lane (
   end
 
   // Register the outputs in their boundary cells
-  acq_wbc_out #(.W(1)) u_wbc_sum_valid (.clk(clk), .extest(wbc_extest), .core(core_sum_valid), .q(sum_valid));
-  acq_wbc_out #(.W(SUM_W)) u_wbc_sum (.clk(clk), .extest(wbc_extest), .core(core_sum), .q(sum));
-  acq_wbc_out #(.W(1)) u_wbc_out_valid (.clk(clk), .extest(wbc_extest), .core(w_valid[0]), .q(out_valid));
-  acq_wbc_out #(.W(1)) u_wbc_out_first (.clk(clk), .extest(wbc_extest), .core(w_first[0]), .q(out_first));
-  acq_wbc_out #(.W(TAG_W)) u_wbc_out_tag (.clk(clk), .extest(wbc_extest), .core(ifft_tag), .q(out_tag));
-  acq_wbc_out #(.W(OUT_W)) u_wbc_out_re (.clk(clk), .extest(wbc_extest), .core(wide_re), .q(out_re));
-  acq_wbc_out #(.W(OUT_W)) u_wbc_out_im (.clk(clk), .extest(wbc_extest), .core(wide_im), .q(out_im));
-  acq_wbc_out #(.W(1)) u_wbc_code_wr_done (.clk(clk), .extest(wbc_extest), .core(core_code_wr_done), .q(code_wr_done));
-  acq_wbc_out #(.W(1)) u_wbc_dump_valid (.clk(clk), .extest(wbc_extest), .core(core_dump_valid), .q(dump_valid));
-  acq_wbc_out #(.W(POW_W)) u_wbc_dump_data (.clk(clk), .extest(wbc_extest), .core(core_dump_data), .q(dump_data));
+  acq_wbc_out #(.W(1)) u_wbc_sum_valid (.clk(clk), .extest(extest_held), .core(core_sum_valid), .q(sum_valid));
+  acq_wbc_out #(.W(SUM_W)) u_wbc_sum (.clk(clk), .extest(extest_held), .core(core_sum), .q(sum));
+  acq_wbc_out #(.W(1)) u_wbc_out_valid (.clk(clk), .extest(extest_held), .core(w_valid[0]), .q(out_valid));
+  acq_wbc_out #(.W(1)) u_wbc_out_first (.clk(clk), .extest(extest_held), .core(w_first[0]), .q(out_first));
+  acq_wbc_out #(.W(TAG_W)) u_wbc_out_tag (.clk(clk), .extest(extest_held), .core(ifft_tag), .q(out_tag));
+  acq_wbc_out #(.W(OUT_W)) u_wbc_out_re (.clk(clk), .extest(extest_held), .core(wide_re), .q(out_re));
+  acq_wbc_out #(.W(OUT_W)) u_wbc_out_im (.clk(clk), .extest(extest_held), .core(wide_im), .q(out_im));
+  acq_wbc_out #(.W(1)) u_wbc_code_wr_done (.clk(clk), .extest(extest_held), .core(core_code_wr_done), .q(code_wr_done));
+  acq_wbc_out #(.W(1)) u_wbc_dump_valid (.clk(clk), .extest(extest_held), .core(core_dump_valid), .q(dump_valid));
+  acq_wbc_out #(.W(POW_W)) u_wbc_dump_data (.clk(clk), .extest(extest_held), .core(core_dump_data), .q(dump_data));
 
   // Leave the chains to the flow, which stitches them
   assign scan_out = '0;
 
   // Check that each transform holds one symbol at a time
   always_ff @(posedge clk) begin
-    if (lane_rst)
+    if (reset_lane)
       fft_busy <= 1'b0;
     else if (fft_in_first)
       fft_busy <= 1'b1;
@@ -264,7 +310,7 @@ module acq_lane (
   end
 
   always_ff @(posedge clk) begin
-    if (lane_rst)
+    if (reset_lane)
       ifft_busy <= 1'b0;
     else if (z_valid && z_first)
       ifft_busy <= 1'b1;
@@ -273,7 +319,7 @@ module acq_lane (
   end
 
   always_ff @(posedge clk) begin
-    if (!lane_rst) begin
+    if (!reset_lane) begin
       assert (!(fft_in_first && fft_busy && !(x_valid && x_first)))
         else $error("second symbol entered the forward transform before the first left");
       assert (!(z_valid && z_first && ifft_busy && !(w_valid[0] && w_first[0])))

@@ -25,6 +25,7 @@ module acq_sdf_stage
   logic [6:0]       in_position;
   logic [6:0]       out_count;
   logic             armed;
+  logic             armed_next;
   logic             butterfly;
   logic             rotate;
   logic [FFT_W-1:0] line_re [HALF];
@@ -41,8 +42,9 @@ module acq_sdf_stage
   logic [FFT_W-1:0] feed_im;
 
   // Track input and output positions
+  // The output strobe is registered from the next count, so the next stage's control starts at a flop.
   assign in_position = in_first ? 7'd0 : in_count;
-  assign out_first = armed && in_count == 7'(HALF);
+  assign armed_next = in_first || (armed && !out_first);
   assign out_position = out_first ? 7'd0 : out_count;
   assign butterfly = in_position[SPAN_BIT];
   assign rotate = ROTATE != 0 && (out_position & ROTATE_MASK) == ROTATE_MASK;
@@ -52,14 +54,12 @@ module acq_sdf_stage
       in_count <= 7'd0;
       out_count <= 7'd0;
       armed <= 1'b0;
+      out_first <= 1'b0;
     end else begin
       in_count <= in_position + 7'd1;
       out_count <= out_position + 7'd1;
-      if (in_first) begin
-        armed <= 1'b1;
-      end else if (out_first) begin
-        armed <= 1'b0;
-      end
+      armed <= armed_next;
+      out_first <= armed_next && in_position == 7'(HALF - 1);
     end
   end
 

@@ -22,40 +22,37 @@ module acq_twiddle_mult
   localparam int PRODUCT_W = FFT_W + TW_FRAC;
   localparam int OPERAND_W = FFT_W + 2;
 
-  typedef logic [49:0] factor_table_t [512];
+  typedef logic [49:0] factor_table_t [128];
 
-  // Tabulate c, d - c and c + d for every twiddle c + jd
+  // Index W(STEP n3 (k1 + 2 k2)) by position
+  function automatic logic [8:0] twiddle_index(input logic [6:0] position);
+    return 9'(STEP * (32'(position) % HALF) *
+              (32'(position[SPAN_BIT+1]) + 2 * 32'(position[SPAN_BIT])));
+  endfunction
+
+  // Tabulate c, d - c and c + d of the twiddle c + jd at every position
   function automatic factor_table_t factor_table();
     logic [31:0]        entry;
     logic signed [16:0] c;
     logic signed [16:0] d;
-    for (int k = 0; k < 512; k++) begin
-      entry = acq_twiddle_pkg::w512(9'(k));
+    for (int p = 0; p < 128; p++) begin
+      entry = acq_twiddle_pkg::w512(twiddle_index(7'(p)));
       c = 17'($signed(entry[31:16]));
       d = CONJUGATE ? -17'($signed(entry[15:0])) : 17'($signed(entry[15:0]));
-      factor_table[k] = {c[15:0], 17'(d - c), 17'(c + d)};
+      factor_table[p] = {c[15:0], 17'(d - c), 17'(c + d)};
     end
   endfunction
 
   localparam factor_table_t FACTORS = factor_table();
 
-  logic [8:0]         index;
-  logic [8:0]         index_held;
   logic [1:0]         hold_first;
   logic signed [FFT_W-1:0] data_re;
   logic signed [FFT_W-1:0] data_im;
-
-  // Look up W(STEP n3 (k1 + 2 k2)) for the incoming position
-  always_comb begin
-    index = 9'(STEP * (32'(in_position) % HALF) *
-               (32'(in_position[SPAN_BIT+1]) + 2 * 32'(in_position[SPAN_BIT])));
-  end
 
   // Register the operands
   always_ff @(posedge clk) begin
     data_re <= in_re;
     data_im <= in_im;
-    index_held <= index;
   end
 
   if (HALF == 2) begin : g_eighth
@@ -63,17 +60,26 @@ module acq_twiddle_mult
     // shift by 14 or a multiply by the table's 11585 = 16384 / sqrt 2.
     localparam logic signed [OPERAND_W-1:0] DIAGONAL = OPERAND_W'(11585);
 
+    logic [8:0]                    index;
+    logic [1:0]                    quadrant;
     logic                          diagonal;
     logic signed [OPERAND_W-1:0]   operand_re;
     logic signed [OPERAND_W-1:0]   operand_im;
     logic signed [PRODUCT_W-1:0]   rounded_re;
     logic signed [PRODUCT_W-1:0]   rounded_im;
 
+    // Register the quadrant of the incoming position's twiddle
+    assign index = twiddle_index(in_position);
+
+    always_ff @(posedge clk) begin
+      quadrant <= index[7:6];
+    end
+
     // Rotate and sum the parts into the operands of each output part
     // Negate before rounding, because the rounding of a negated product differs on ties.
     always_ff @(posedge clk) begin
-      diagonal <= index_held[6];
-      case ({CONJUGATE, index_held[7:6]})
+      diagonal <= quadrant[0];
+      case ({CONJUGATE, quadrant})
         3'b0_01: begin
           operand_re <= OPERAND_W'(data_re) + OPERAND_W'(data_im);
           operand_im <= OPERAND_W'(data_im) - OPERAND_W'(data_re);
@@ -127,7 +133,11 @@ module acq_twiddle_mult
     logic signed [PRODUCT_W-1:0] rounded_re;
     logic signed [PRODUCT_W-1:0] rounded_im;
 
-    assign {entry_re, factor_diff, factor_sum} = FACTORS[index_held];
+    // Look the factors up a cycle ahead of the multiply
+    always_ff @(posedge clk) begin
+      {entry_re, factor_diff, factor_sum} <= FACTORS[in_position];
+    end
+
     assign factor_re = (TW_W+1)'($signed(entry_re));
     assign data_sum = (FFT_W+1)'(data_re) + (FFT_W+1)'(data_im);
 

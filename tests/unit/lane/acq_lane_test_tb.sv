@@ -207,7 +207,7 @@ module acq_lane_test_tb;
     wait (out_first === 1'b1);
     repeat (10) @(posedge clk);
     wbc_extest <= 1'b1;
-    @(posedge clk);
+    repeat (2) @(posedge clk);
     begin
       logic [IFFT_W*BRANCHES-1:0] held_re;
       held_re = out_re;
