@@ -59,17 +59,26 @@ module acq_cmd_parser
 
   state_t state;
 
-  // Words pass a two-word buffer and then a head register that holds them
-  // decoded. cmd_ready comes from a register, so up to two words behind a
-  // stalled one are taken before it falls.
+  // An accepted word is registered first. It moves on to a head register that
+  // holds it decoded, or waits in a two-word queue while the head is busy.
+  // cmd_ready is a register, so up to two words behind a stalled one are
+  // taken before it falls.
+  localparam int QUEUE = 2;
+
+  logic        arrived;
+  logic [31:0] arrived_data;
+  logic        arrived_last;
   logic [1:0]  buffered;
-  logic        full;
-  logic        push;
+  logic [1:0]  buffered_next;
+  logic        available;
   logic        move;
+  logic        enter;
+  logic        leave;
+  logic [1:0]  slot;
+  logic [QUEUE-1:0][31:0] queue_data;
+  logic [QUEUE-1:0]       queue_last;
   logic [31:0] first_data;
   logic        first_last;
-  logic [31:0] second_data;
-  logic        second_last;
   logic        held;
   logic [31:0] word;
   logic        word_last;
@@ -105,23 +114,42 @@ module acq_cmd_parser
   assign opcode = word[31:24];
   assign read_address = word[7:0];
 
-  // Buffer the incoming words
-  assign cmd_ready = !rst && !full;
-  assign push = cmd_valid && cmd_ready;
-  assign move = (buffered != 2'd0) && (!held || take);
+  // Register the port
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cmd_ready <= 1'b0;
+      arrived <= 1'b0;
+    end else begin
+      cmd_ready <= (buffered_next == 2'd0) || ((buffered_next == 2'd1) && !(cmd_valid && cmd_ready));
+      arrived <= cmd_valid && cmd_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrived_data <= cmd_data;
+    arrived_last <= cmd_last;
+  end
+
+  // Queue the arrived words unless the head takes one at once
+  assign available = arrived || (buffered != 2'd0);
+  assign move = available && (!held || take);
+  assign leave = move && (buffered != 2'd0);
+  assign enter = arrived && !(move && (buffered == 2'd0));
+  assign buffered_next = buffered + 2'(enter) - 2'(leave);
+  assign slot = buffered - 2'(leave);
+  assign first_data = (buffered != 2'd0) ? queue_data[0] : arrived_data;
+  assign first_last = (buffered != 2'd0) ? queue_last[0] : arrived_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       buffered <= '0;
-      full <= 1'b0;
       held <= 1'b0;
       state <= HEADER;
     end else begin
       if (take) begin
         state <= state_next;
       end
-      buffered <= buffered + 2'(push) - 2'(move);
-      full <= (buffered + 2'(push) - 2'(move)) == 2'd2;
+      buffered <= buffered_next;
       if (move) begin
         held <= 1'b1;
       end else if (take) begin
@@ -131,17 +159,14 @@ module acq_cmd_parser
   end
 
   always_ff @(posedge clk) begin
-    if (move && (buffered == 2'd2)) begin
-      first_data <= second_data;
-      first_last <= second_last;
-    end else if (push && ((buffered == 2'd0) || ((buffered == 2'd1) && move))) begin
-      first_data <= cmd_data;
-      first_last <= cmd_last;
-    end
-
-    if (push && (buffered != 2'd0) && !((buffered == 2'd1) && move)) begin
-      second_data <= cmd_data;
-      second_last <= cmd_last;
+    for (int entry = 0; entry < QUEUE; entry++) begin
+      if (enter && (slot == 2'(entry))) begin
+        queue_data[entry] <= arrived_data;
+        queue_last[entry] <= arrived_last;
+      end else if (leave && (entry < QUEUE - 1)) begin
+        queue_data[entry] <= queue_data[(entry + 1) % QUEUE];
+        queue_last[entry] <= queue_last[(entry + 1) % QUEUE];
+      end
     end
   end
 

@@ -20,6 +20,7 @@ module acq_code_loader
   input  logic                 running,
   input  logic                 drained,
   output logic                 code_half,
+  output logic                 issue_half,
   output logic                 swap_pending,
   output logic                 busy,
 
@@ -46,6 +47,7 @@ module acq_code_loader
   assign credits_back = (credit_out == '0);
   assign apply_swap = swap_pending && credits_back && ((running && dwell_begin) || (!running && drained));
   assign lane_ready = ~credit_out & {4{writes_open}};
+  assign issue_half = code_half ^ apply_swap;
 
   // Track the half swap
   always_comb begin

@@ -79,7 +79,9 @@ module acq_control
   logic                 malformed;
 
   logic                 set_index;
-  logic [7:0]           dwell_length;
+  logic                 issue_set;
+  logic                 single_symbol;
+  logic [7:0]           last_position;
   logic [7:0]           set_notch_k;
   logic [2:0]           alpha;
   logic                 notch_enable;
@@ -87,6 +89,8 @@ module acq_control
   logic [1:0][7:0]      set_fp_window;
   logic [1:0][1:0]      release_count;
 
+  logic                 issue_copy;
+  logic                 late_copy;
   logic                 dwell_begin;
   logic                 dwell_abandon;
   logic                 last_half;
@@ -101,6 +105,7 @@ module acq_control
 
   logic [3:0]           lane_ready;
   logic                 code_half;
+  logic                 issue_half;
   logic                 swap_pending;
   logic                 loader_busy;
   logic                 drained;
@@ -175,13 +180,29 @@ module acq_control
     .dwell_begin(dwell_begin),
     .release_count(release_count),
     .set_index(set_index),
-    .dwell_length(dwell_length),
+    .issue_set(issue_set),
+    .single_symbol(single_symbol),
+    .last_position(last_position),
     .notch_k(set_notch_k),
     .alpha(alpha),
     .notch_enable(notch_enable),
     .set_fp_fraction(set_fp_fraction),
     .set_fp_window(set_fp_window)
   );
+
+  // Register the issue before its wide fan-out
+  // The late fault goes with it, because a fault in the issue cycle marks the
+  // symbol being pushed. Framing faults and beat 0 stay unregistered, so that
+  // a stop never ends acquisition behind a symbol that capture has begun.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_copy <= 1'b0;
+      late_copy <= 1'b0;
+    end else begin
+      issue_copy <= issue;
+      late_copy <= frame_error_late;
+    end
+  end
 
   acq_sequencer u_sequencer (
     .clk(clk),
@@ -191,17 +212,18 @@ module acq_control
     .run(run),
     .resync(resync),
     .symbol_begin(symbol_begin),
-    .issue(issue),
+    .issue(issue_copy),
     .frame_error(frame_error),
-    .frame_error_late(frame_error_late),
+    .frame_error_late(late_copy),
     .dwell_begin(dwell_begin),
     .dwell_abandon(dwell_abandon),
-    .set_index(set_index),
-    .dwell_length(dwell_length),
+    .issue_set(issue_set),
+    .single_symbol(single_symbol),
+    .last_position(last_position),
     .set_notch_k(set_notch_k),
     .alpha(alpha),
     .notch_enable(notch_enable),
-    .code_half(code_half),
+    .issue_half(issue_half),
     .tag(tag),
     .notch_k(notch_k),
     .last_half(last_half),
@@ -232,11 +254,12 @@ module acq_control
     .write_data(code_data),
     .lane_ready(lane_ready),
     .swap(swap),
-    .issue(issue),
+    .issue(issue_copy),
     .dwell_begin(dwell_begin),
     .running(run),
     .drained(drained),
     .code_half(code_half),
+    .issue_half(issue_half),
     .swap_pending(swap_pending),
     .busy(loader_busy),
     .code_wr_valid(code_wr_valid),
@@ -329,7 +352,7 @@ module acq_control
       count_malformed <= 1'b0;
       count_framing <= 1'b0;
     end else begin
-      count_issue <= issue;
+      count_issue <= issue_copy;
       count_result <= result_valid;
       count_abandon <= dwell_abandon;
       count_dropped <= dropped;

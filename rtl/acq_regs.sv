@@ -15,7 +15,9 @@ module acq_regs
   input  logic             dwell_begin,
   input  logic [1:0][1:0]  release_count,
   output logic             set_index,
-  output logic [7:0]       dwell_length,
+  output logic             issue_set,
+  output logic             single_symbol,
+  output logic [7:0]       last_position,
   output logic [7:0]       notch_k,
   output logic [2:0]       alpha,
   output logic             notch_enable,
@@ -44,14 +46,17 @@ module acq_regs
 
   config_t        staging;
   config_t [1:0]  sets;
+  config_t        chosen_set;
   logic           staged;
   logic [1:0][3:0] users;
   logic           other;
+  logic           commit_ready;
   logic           commit;
   logic           chosen;
 
   assign other = !set_index;
-  assign commit = dwell_begin && staged && (users[other] == '0);
+  assign commit_ready = staged && (users[other] == '0);
+  assign commit = dwell_begin && commit_ready;
   assign chosen = commit ? other : set_index;
 
   // Stage register writes
@@ -98,6 +103,17 @@ module acq_regs
     end
   end
 
+  // Keep the last position of a dwell in the set in force
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_position <= RESET_CONFIG.dwell_length - 8'd1;
+    end else begin
+      if (commit) begin
+        last_position <= staging.dwell_length - 8'd1;
+      end
+    end
+  end
+
   // Read back the staging values
   always_comb begin
     case (read_address)
@@ -112,11 +128,13 @@ module acq_regs
     endcase
   end
 
-  // Drive the fields of the set in force
-  assign dwell_length = sets[set_index].dwell_length;
-  assign notch_k = sets[set_index].notch_k;
-  assign alpha = (sets[set_index].alpha == 3'd0) ? 3'd1 : sets[set_index].alpha;
-  assign notch_enable = sets[set_index].control[0];
+  // Drive the fields of the set that a symbol issued now takes
+  assign issue_set = chosen;
+  assign chosen_set = commit ? staging : sets[set_index];
+  assign single_symbol = commit_ready ? (staging.dwell_length == 8'd1) : (last_position == 8'd0);
+  assign notch_k = chosen_set.notch_k;
+  assign alpha = (chosen_set.alpha == 3'd0) ? 3'd1 : chosen_set.alpha;
+  assign notch_enable = chosen_set.control[0];
 
   always_comb begin
     for (int set = 0; set < 2; set++) begin

@@ -16,69 +16,103 @@ module acq_report_fifo #(
   output logic [WIDTH-1:0]             rd_data
 );
 
-  // Words leave through a two-entry output stage, so rd_ready only steers
-  // its last multiplexer. The level counts both and takes a read one cycle
-  // late, to keep rd_ready out of it. The writer keeps the level within DEPTH.
+  // A written word waits one cycle in a stage, beside a one-hot enable for
+  // its word of the store. Words leave through a two-entry output stage, so
+  // rd_ready only steers the last multiplexer. The level counts every stage
+  // from the write on and takes a read one cycle late. The writer keeps it
+  // within DEPTH.
   localparam int PTR_W = $clog2(DEPTH);
   localparam int LEVEL_W = $clog2(DEPTH + 1);
 
   logic [WIDTH-1:0]   store [DEPTH];
-  logic [PTR_W-1:0]   wr_ptr;
+  logic               pending;
+  logic [WIDTH-1:0]   pending_data;
+  logic [DEPTH-1:0]   wr_select;
+  logic [DEPTH-1:0]   word_write;
   logic [PTR_W-1:0]   rd_ptr;
   logic [LEVEL_W-1:0] stored;
   logic [1:0]         staged;
+  logic [1:0]         staged_next;
+  logic               head_valid;
   logic [WIDTH-1:0]   head;
   logic [WIDTH-1:0]   spare;
   logic [WIDTH-1:0]   fetched;
+  logic [WIDTH-1:0]   head_kept;
+  logic [WIDTH-1:0]   head_popped;
   logic               fetch;
   logic               pop;
   logic               popped;
 
   assign fetch = (stored != '0) && (staged != 2'd2);
-  assign pop = (staged != 2'd0) && rd_ready;
+  assign pop = head_valid && rd_ready;
   assign fetched = store[rd_ptr];
+  assign staged_next = staged + 2'(fetch) - 2'(pop);
 
   // Track pointers and counts
   always_ff @(posedge clk) begin
     if (rst) begin
-      wr_ptr <= '0;
+      pending <= 1'b0;
+      wr_select <= DEPTH'(1);
+      word_write <= '0;
       rd_ptr <= '0;
       stored <= '0;
       staged <= '0;
       level <= '0;
       popped <= 1'b0;
     end else begin
+      pending <= wr_valid;
+      word_write <= wr_valid ? wr_select : '0;
       if (wr_valid) begin
-        wr_ptr <= wr_ptr + 1'b1;
+        wr_select <= {wr_select[DEPTH-2:0], wr_select[DEPTH-1]};
       end
       if (fetch) begin
         rd_ptr <= rd_ptr + 1'b1;
       end
-      stored <= stored + LEVEL_W'(wr_valid) - LEVEL_W'(fetch);
-      staged <= staged + 2'(fetch) - 2'(pop);
+      stored <= stored + LEVEL_W'(pending) - LEVEL_W'(fetch);
+      staged <= staged_next;
       popped <= pop;
       level <= level + LEVEL_W'(wr_valid) - LEVEL_W'(popped);
     end
   end
 
+  // Clear the valid flag as soon as the reset rises
+  // An asynchronous clear drops rd_valid within the reset's first cycle with
+  // no gate behind the flop.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= (staged_next != 2'd0);
+    end
+  end
+
   // Move words without reset
   always_ff @(posedge clk) begin
-    if (wr_valid) begin
-      store[wr_ptr] <= wr_data;
-    end
+    pending_data <= wr_data;
+  end
 
-    if (pop) begin
-      head <= (staged == 2'd2) ? spare : fetched;
-    end else if (fetch && (staged == 2'd0)) begin
-      head <= fetched;
+  always_ff @(posedge clk) begin
+    for (int word = 0; word < DEPTH; word++) begin
+      if (word_write[word]) begin
+        store[word] <= pending_data;
+      end
     end
+  end
 
-    if (fetch && (staged == 2'd1) && !pop) begin
+  // Prepare both outcomes of a read, then let rd_ready choose
+  assign head_kept = (fetch && (staged == 2'd0)) ? fetched : head;
+  assign head_popped = (staged == 2'd2) ? spare : ((staged == 2'd1) ? fetched : head_kept);
+
+  always_ff @(posedge clk) begin
+    head <= rd_ready ? head_popped : head_kept;
+
+    // Load the spare even when the head pops, since it then stays unused
+    if (fetch && (staged == 2'd1)) begin
       spare <= fetched;
     end
   end
 
-  assign rd_valid = (staged != 2'd0) && !rst;
+  assign rd_valid = head_valid;
   assign rd_data = head;
 
   property no_overflow;

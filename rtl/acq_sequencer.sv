@@ -18,12 +18,13 @@ module acq_sequencer
   output logic              dwell_begin,
   output logic              dwell_abandon,
 
-  input  logic              set_index,
-  input  logic [7:0]        dwell_length,
+  input  logic              issue_set,
+  input  logic              single_symbol,
+  input  logic [7:0]        last_position,
   input  logic [7:0]        set_notch_k,
   input  logic [2:0]        alpha,
   input  logic              notch_enable,
-  input  logic              code_half,
+  input  logic              issue_half,
   output logic [TAG_W-1:0]  tag,
   output logic [7:0]        notch_k,
   output logic              last_half,
@@ -62,8 +63,6 @@ module acq_sequencer
   } record_t;
 
   logic        acquiring;
-  logic        issued;
-  logic        late_at_issue;
   logic        stop_pending;
   logic        in_symbol;
   logic        fresh_pending;
@@ -71,8 +70,10 @@ module acq_sequencer
   logic [15:0] dwell_number;
   logic [4:0]  tail;
   logic        closing;
+  logic        length_end;
   logic        tag_last;
   logic        stop_now;
+  logic        abandon_now;
   logic        starting;
 
   context_t    contexts [4];
@@ -93,20 +94,23 @@ module acq_sequencer
   assign starting = start && !run;
   assign dwell_begin = issue && (position == 8'd0);
   assign closing = stop_pending || stop;
-  assign tag_last = (position == dwell_length - 8'd1) || closing;
+
+  // Judge a dwell's first symbol by the set chosen in this cycle, since a
+  // staged set can come into force only there
+  assign length_end = (position == 8'd0) ? single_symbol : (position == last_position);
+  assign tag_last = length_end || closing;
 
   // Stop at once when no symbol is between beat 0 and its issue
-  assign stop_now = !issued && acquiring
-                 && ((stop && (frame_error || !(in_symbol || symbol_begin || issue)))
+  assign stop_now = !issue && acquiring
+                 && ((stop && (frame_error || !(in_symbol || symbol_begin)))
                   || (stop_pending && frame_error));
-  assign dwell_abandon = stop_now && (position != 8'd0);
+  assign abandon_now = stop_now && (position != 8'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       acquiring <= 1'b0;
       resync <= 1'b0;
-      issued <= 1'b0;
-      late_at_issue <= 1'b0;
+      dwell_abandon <= 1'b0;
       stop_pending <= 1'b0;
       in_symbol <= 1'b0;
       fresh_pending <= 1'b0;
@@ -117,27 +121,29 @@ module acq_sequencer
       tag <= '0;
       notch_k <= NOTCH_K_RESET;
     end else begin
-      issued <= issue;
-      late_at_issue <= issue && frame_error_late;
       resync <= starting;
+
+      // Close an abandoned dwell one cycle after the stop, since no symbol
+      // can issue that soon
+      dwell_abandon <= abandon_now;
 
       if (starting) begin
         acquiring <= 1'b1;
         fresh_pending <= 1'b1;
       end
 
-      if (frame_error || issued) begin
+      if (frame_error || issue) begin
         in_symbol <= 1'b0;
       end else if (symbol_begin) begin
         in_symbol <= 1'b1;
       end
 
-      // Issue the tag one cycle after the issue pulse
-      if (issued) begin
+      // Issue the tag with the set and code half chosen in this cycle
+      if (issue) begin
         tag[TAG_DWELL_FIRST] <= (position == 8'd0);
         tag[TAG_DWELL_LAST] <= tag_last;
         tag[TAG_PARITY] <= dwell_number[0];
-        tag[TAG_CODE_HALF] <= code_half;
+        tag[TAG_CODE_HALF] <= issue_half;
         tag[TAG_FRESH] <= fresh_pending;
         tag[TAG_NOTCH_EN] <= notch_enable;
         tag[TAG_ALPHA_LSB +: ALPHA_W] <= alpha;
@@ -178,13 +184,13 @@ module acq_sequencer
 
   // Push the symbol context at tag issue
   always_comb begin
-    pushed.set = set_index;
+    pushed.set = issue_set;
     pushed.number = dwell_number;
     pushed.first = (position == 8'd0);
     pushed.last = tag_last;
-    pushed.stopped = closing && (position != dwell_length - 8'd1);
+    pushed.stopped = closing && !length_end;
     pushed.symbols = {1'b0, position} + 9'd1;
-    pushed.framing = late_at_issue || frame_error_late;
+    pushed.framing = frame_error_late;
   end
 
   assign head = contexts[pop_ptr];
@@ -196,19 +202,19 @@ module acq_sequencer
       pop_ptr <= '0;
       queued <= '0;
     end else begin
-      if (issued) begin
+      if (issue) begin
         push_ptr <= push_ptr + 1'b1;
       end
       if (ctx_pop) begin
         pop_ptr <= pop_ptr + 1'b1;
       end
-      queued <= queued + {2'b00, issued} - {2'b00, ctx_pop};
+      queued <= queued + {2'b00, issue} - {2'b00, ctx_pop};
     end
   end
 
   // Mark a late framing fault on the newest symbol
   always_ff @(posedge clk) begin
-    if (issued) begin
+    if (issue) begin
       contexts[push_ptr] <= pushed;
     end else if (frame_error_late && !issue && (queued != '0)) begin
       contexts[push_ptr - 1'b1].framing <= 1'b1;
@@ -278,7 +284,7 @@ module acq_sequencer
   assert property (context_bounded) else $error("context queue popped while empty");
 
   property context_no_overflow;
-    @(posedge clk) disable iff (rst) issued |-> (queued != 3'd4) || ctx_pop;
+    @(posedge clk) disable iff (rst) issue |-> (queued != 3'd4) || ctx_pop;
   endproperty
   assert property (context_no_overflow) else $error("context queue pushed while full");
 
