@@ -125,7 +125,9 @@ module acq_capture (
         end
       end
       ACTIVE: begin
-        if (!beat) begin
+        if (!run) begin
+          state_next = WAIT_LAST;
+        end else if (!beat) begin
           fault = 1'b1;
           state_next = WAIT_LAST;
         end else if (port_last && (beat_index != 7'd127)) begin

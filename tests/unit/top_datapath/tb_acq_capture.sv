@@ -224,9 +224,9 @@ module tb_acq_capture;
     good(27);
     good(27);
 
+    // A stop ends the symbol in progress quietly, with no framing fault
     $display("tb_acq_capture: run drops in mid-symbol");
     idle(27);
-    expected_errors.push_back(0);
     expected_begins++;
     for (int index = 0; index < 40; index++)
       beat({$urandom, $urandom}, 1'b0);
