@@ -43,6 +43,18 @@ set_design_rules -same_polarity -keep_macros
 read_rtl -top $design {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Aim at a period shorter than the fastest clock by the time that placement adds
+# The tool spends every spare picosecond on area, so without this margin placement starts at zero slack.
+set clock_margin [expr {[info exists ::env(SYNTH_CLOCK_MARGIN)] ? $::env(SYNTH_CLOCK_MARGIN) : 0.4}]
+set periods {}
+foreach clock [get_clocks *] {
+  lappend periods [get_property $clock period]
+}
+set fastest [tcl::mathfunc::min {*}$periods]
+set aim [expr {1.0 - $clock_margin / $fastest}]
+puts [format "synthesis aims at %.2f ns for the %.2f ns clock" [expr {$aim * $fastest}] $fastest]
+set_layout_estimate -figures [list aim $aim]
+
 synthesize -effort medium
 
 # Write the netlist and report the figures
