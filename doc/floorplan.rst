@@ -193,14 +193,80 @@ Every lane port register is a boundary cell on the lane's chains, and the four
 lanes are one block, so their chains are identical. At the top, the wrapper
 serial port, the test sequencer, the test reset synchronizer, the compare
 enable synchronizer and the scan compare flags stay off the chains, because
-they hold the test mode and run during shift. AND gates hold the top's own
-scan inputs constant outside shift (with the scan enable) and its scan outputs
-low (with the test mode and the scan enable), as the RTL does for the lanes,
-so the tester's 16 ns port budgets stay off functional paths. A chain never ends
+they hold the test mode and run during shift. The SRAM read registers also stay
+plain flops off the chains at both levels (see below). At both levels an AND
+gate holds each scan input constant outside shift (with the scan enable), and
+another holds each scan output low (with the scan enable, and at the top also
+with the test mode). The scan enable is held at 0 in func and memory BIST, so
+the tester's 16 ns port budgets stay off functional paths. A chain never ends
 on the first stage of a synchronizer. Where a chain changes clock, a
 ``sg13g2_dllrq_1`` lockup latch with its reset tied high is clocked by the
 launching clock. The scan enable reaches every scan flop through a tree of
-buffers, each driving at most eight loads.
+buffers, each driving at most eight loads. Timing repair leaves that tree and
+the port gates as they were built, because the enable is constant in func and
+repair would otherwise strip them.
+
+Placement timing
+~~~~~~~~~~~~~~~~
+
+Both levels are judged at placement at the slow corner (1.08 V, 125 C) with
+ideal clocks, 5% on-chip variation and the clock uncertainty of the
+constraints (0.19 ns for setup, 0.05 ns for hold).
+
+Every SRAM's read data goes straight into a register of its wrapper. The SRAMs
+deliver their data late (5.54 ns after the clock on ``B_DOUT`` of the two-port
+256x32), which leaves under 0.7 ns for the wrapper's test mode mux and the
+register's setup. After global placement, each such register and the cells
+between it and its ``DOUT`` pin are therefore moved to the first rows in front
+of that pin, and detailed placement legalizes them there. The registers are
+found by tracing the ``DOUT`` pins through buffers and at most two gates, so no
+instance name is listed. They are not swapped for scan flops, whose larger
+setup time the path cannot afford, and in scan their data pins see the
+write data.
+
+Placement runs the following repairs, in order:
+
+#. port buffering and global placement,
+#. the move of the SRAM read registers and the scan stitch,
+#. design rule repair (slew, capacitance and fanout),
+#. detailed placement,
+#. setup repair, followed by a second legalization.
+
+Hold is repaired after the clock tree, except for the few SRAM data inputs
+that setup repair pads on the way.
+
+Synthesis aims 0.4 ns below the clock period (6.01 ns for 6.41 ns), because it
+spends all spare time on area and placement adds time that its estimate does
+not hold. The margin is the sum of what placement adds to a path between
+registers, taken at the 5% late derate:
+
+=============================================  ==========
+Addition                                       Time
+=============================================  ==========
+scan flop in place of a plain flop (setup)     0.18 ns
+wires beyond the synthesis estimate            0.20 ns
+late derate of 5% on both                      0.02 ns
+margin                                         0.40 ns
+=============================================  ==========
+
+With the RTL at the time of writing, the margin cost 0.6% of cell area in the
+lane (932,020 to 937,787 um2, macros included) and 0.1% at the top
+(5,455,823 to 5,461,417 um2, lanes and macros included).
+
+=====================================  ===============  ===============
+Figure at placement                    Lane             Top
+=====================================  ===============  ===============
+setup WNS                              0.341 ns         0.294 ns
+setup TNS                              0                0
+hold WNS (before the clock tree)       -0.113 ns        -0.526 ns
+cells                                  45,293           65,793
+flops                                  9,988            7,978
+cell area                              854,769 um2      1,023,581 um2
+worst SRAM read path                   0.341 ns         0.294 ns
+=====================================  ===============  ===============
+
+The SRAM read paths are the worst at both levels. Their slack is set by the
+SRAM's access time and cannot grow much further in layout.
 
 Checks
 ~~~~~~
@@ -221,7 +287,9 @@ placement and runs it.
 * The keep-out holds no instance, supply wire, pin or row, and is blocked for
   placement and on every metal and via layer.
 * Each port family lies on its edge, at spine height on the west and east.
-* Every scan chain runs from its scan input to its scan output, no chain ends
-  on a synchronizer's first stage, all scan flops are on chains, the chains
-  differ by at most 5%, and the scan enable tree reaches every scan flop with
-  a fanout of eight at most.
+* Every scan chain runs from its scan input to its scan output, through
+  buffers, pairs of inverters and the port gates only. No chain ends on a
+  synchronizer's first stage, all scan flops are on chains, the chains differ
+  by at most 5%, and the scan enable tree reaches every scan flop with a
+  fanout of eight at most.
+* Every SRAM read register is a plain flop within 40 um of its macro.

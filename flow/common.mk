@@ -30,7 +30,8 @@ export TNS_END_PERCENT = 100
 # Placement
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # Clock tree, repair and fill
 export CTS_CLUSTER_SIZE = 8

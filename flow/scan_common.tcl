@@ -15,8 +15,13 @@ proc scan_is_scan_flop {inst} {
   return [string match sg13g2_sdfrbp* [[$inst getMaster] getName]]
 }
 
+# Read registers of the SRAMs stay plain flops and off the chains. Their data pin sees the
+# write data in test mode, so scan gains nothing from them and their setup stays small.
 proc scan_is_excluded {inst} {
   set name [$inst getName]
+  if {[dict exists [read_registers] $name]} {
+    return 1
+  }
   foreach pattern $::env(SCAN_EXCLUDE) {
     if {[string match $pattern $name]} {
       return 1
@@ -108,4 +113,49 @@ proc scan_leader {inst} {
     return ""
   }
   return $leader
+}
+
+# Map every register that a macro's DOUT pin reaches, through buffers and the test mode mux, to its macro
+# Synthesis builds that mux as one cell or as two gates.
+proc read_registers {} {
+  if {[info exists ::read_register_map]} {
+    return $::read_register_map
+  }
+  set ::read_register_map [dict create]
+  foreach macro [[ord::get_db_block] getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$macro getITerms] {
+      if {![string match *DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set frontier [list [$iterm getNet] 0]
+      while {$frontier ne {}} {
+        set frontier [lassign $frontier net depth]
+        foreach sink [$net getITerms] {
+          if {![$sink isInputSignal]} {
+            continue
+          }
+          set cell [$sink getInst]
+          if {[scan_is_plain_flop $cell] || [scan_is_scan_flop $cell]} {
+            if {[[$sink getMTerm] getName] eq "D"} {
+              dict set ::read_register_map [$cell getName] [$macro getName]
+            }
+            continue
+          }
+          set step [expr {[string match sg13g2_buf_* [[$cell getMaster] getName]] ? 0 : 1}]
+          if {$depth + $step > 2 || [[$cell getMaster] isBlock]} {
+            continue
+          }
+          foreach output [$cell getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend frontier [$output getNet] [expr {$depth + $step}]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $::read_register_map
 }

@@ -142,9 +142,9 @@ proc tie_high_net {x y} {
   return $::tie_high
 }
 
-# Find the test mode flop where the level gates its scan ports
-# Scan inputs are gated with the scan enable and outputs also with the test mode. The scan enable is
-# constant outside shift, which keeps the tester's port budgets off functional paths.
+# Find the test mode flop, if the level gates its scan outputs with it
+# Every scan input and output is gated with the scan enable, which is constant outside shift, so the
+# tester's port budgets stay off functional paths. The top also gates its outputs with the test mode.
 set gate_net ""
 set enable_port_net [[$block findBTerm $::env(SCAN_ENABLE)] getNet]
 if {[info exists ::env(SCAN_PORT_GATE)] && $::env(SCAN_PORT_GATE) ne ""} {
@@ -164,17 +164,15 @@ set latch_master [$db findMaster sg13g2_dllrq_1]
 for {set index 0} {$index < $chain_count} {incr index} {
   set chain [lindex $chains $index]
   set source [port_net [lindex $::env(SCAN_INPUTS) $index]]
-  if {$gate_net ne ""} {
-    set head [lindex [lindex $chain 0] 3 0]
-    set gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] "scan_in_gate_$index"]
-    lassign [$head getLocation] gate_x gate_y
-    $gate setLocation $gate_x $gate_y
-    $gate setPlacementStatus PLACED
-    [$gate findITerm A] connect $source
-    [$gate findITerm B] connect $enable_port_net
-    set source [odb::dbNet_create $block "scan_in_net_$index"]
-    [$gate findITerm X] connect $source
-  }
+  set head [lindex [lindex $chain 0] 3 0]
+  set gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] "scan_in_gate_$index"]
+  lassign [$head getLocation] gate_x gate_y
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $source
+  [$gate findITerm B] connect $enable_port_net
+  set source [odb::dbNet_create $block "scan_in_net_$index"]
+  [$gate findITerm X] connect $source
   set source_clock ""
   set source_flop ""
   set length 0
@@ -211,17 +209,18 @@ for {set index 0} {$index < $chain_count} {incr index} {
       }
     }
   }
+  set gate_master [expr {$gate_net ne "" ? "sg13g2_and3_1" : "sg13g2_and2_1"}]
+  set gate [odb::dbInst_create $block [$db findMaster $gate_master] "scan_out_gate_$index"]
+  lassign [$source_flop getLocation] gate_x gate_y
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $source
+  [$gate findITerm B] connect $enable_port_net
   if {$gate_net ne ""} {
-    set gate [odb::dbInst_create $block [$db findMaster sg13g2_and3_1] "scan_out_gate_$index"]
-    lassign [$source_flop getLocation] gate_x gate_y
-    $gate setLocation $gate_x $gate_y
-    $gate setPlacementStatus PLACED
-    [$gate findITerm A] connect $source
-    [$gate findITerm B] connect $gate_net
-    [$gate findITerm C] connect $enable_port_net
-    set source [odb::dbNet_create $block "scan_out_net_$index"]
-    [$gate findITerm X] connect $source
+    [$gate findITerm C] connect $gate_net
   }
+  set source [odb::dbNet_create $block "scan_out_net_$index"]
+  [$gate findITerm X] connect $source
   $sink disconnect
   $sink connect $source
   puts "scan stitch: chain $index, $length flops, [llength $chain] segments"
@@ -300,5 +299,18 @@ foreach sink $sinks {
   }
 }
 puts "scan stitch: scan enable tree of $::buffer_count buffers"
+
+# Keep the port gates and the enable tree as built
+# The enable is constant in func, so timing repair sees no reason to keep their buffers and fanout.
+foreach inst [$block getInsts] {
+  if {[string match scan_*_gate_* [$inst getName]] || [string match scan_enable_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[string match scan_enable_net_* [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
 
 global_connect

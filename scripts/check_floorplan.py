@@ -14,6 +14,7 @@ ROW_SHIFT_MIN = 360.0
 SQUARE_LIMITS = (0.8, 1.25)
 UTILIZATION_TOLERANCE = 3.0
 SCAN_BALANCE = 0.05
+READ_REGISTER_REACH = 40.0
 
 
 class Report:
@@ -245,23 +246,32 @@ def scan_chains(report, level, design, masters, config):
         return any(re.fullmatch(p.replace(".", r"\.").replace("*", ".*").replace("?", "."), inst) for p in excluded)
 
     scan_flops = {n for n, c in design["components"].items() if c["master"].startswith("sg13g2_sdfrbp")}
-    passing = ("sg13g2_buf", "sg13g2_and")
+    def passes(inst):
+        """Polarity change of a cell that a chain passes: buffers, inverters and the scan port gates."""
+        master = design["components"][inst]["master"]
+        if master.startswith("sg13g2_buf") or re.match(r"scan_(in|out)_gate_\d+$", inst):
+            return 0
+        if master.startswith("sg13g2_inv"):
+            return 1
+        return None
 
     def reach(net):
-        """Sinks of a net and of the buffers behind it, and the ports that it reaches."""
-        found, ports, frontier, visited = [], set(), [net], set()
+        """Sinks of a net behind buffers and pairs of inverters, and the ports that it reaches."""
+        found, ports, frontier, visited = [], set(), [(net, 0)], set()
         while frontier:
-            current = frontier.pop()
-            if current in visited:
+            current, inverted = frontier.pop()
+            if (current, inverted) in visited:
                 continue
-            visited.add(current)
-            ports.update(p for i, p in design["nets"].get(current, []) if i == "PIN")
+            visited.add((current, inverted))
+            if not inverted:
+                ports.update(p for i, p in design["nets"].get(current, []) if i == "PIN")
             for inst, pin in sinks[current]:
-                if design["components"][inst]["master"].startswith(passing):
-                    out = pin_net.get((inst, "X"))
+                flip = passes(inst)
+                if flip is not None:
+                    out = pin_net.get((inst, "X")) or pin_net.get((inst, "Y"))
                     if out:
-                        frontier.append(out)
-                else:
+                        frontier.append((out, inverted ^ flip))
+                elif not inverted:
                     found.append((inst, pin))
         return found, ports
 
@@ -305,27 +315,67 @@ def scan_chains(report, level, design, masters, config):
         spread = (max(lengths) - min(lengths)) / max(lengths)
         report.check(spread <= SCAN_BALANCE, f"{level}: chains balanced within {100 * spread:.1f}%")
 
-    # The scan enable reaches every scan flop through buffers of fanout 8 or less
+    # The scan enable reaches every scan flop through buffers and inverters of fanout 8 or less
     enable_net = pin_net.get(config["SCAN_ENABLE"])
     reached = set()
     worst = 0
-    frontier = [enable_net] if enable_net else []
+    frontier = [(enable_net, 0)] if enable_net else []
     while frontier:
-        net = frontier.pop()
+        net, inverted = frontier.pop()
         loads = sinks[net]
-        buffers = [t for t in loads if design["components"][t[0]]["master"].startswith("sg13g2_buf")]
         if net != enable_net:
             worst = max(worst, len(loads))
         for inst, pin in loads:
-            if pin == "SCE":
+            if pin == "SCE" and not inverted:
                 reached.add(inst)
-        for inst, _ in buffers:
-            out = pin_net.get((inst, "X"))
-            if out:
-                frontier.append(out)
+            flip = None if re.match(r"scan_(in|out)_gate_", inst) else passes(inst)
+            if flip is not None:
+                out = pin_net.get((inst, "X")) or pin_net.get((inst, "Y"))
+                if out:
+                    frontier.append((out, inverted ^ flip))
     report.check(reached >= scan_flops and worst <= 8,
                  f"{level}: scan enable tree reaches {len(reached & scan_flops)} of {len(scan_flops)} scan flops, "
                  f"largest buffer fanout {worst}")
+
+
+def check_read_registers(report, level, design, masters):
+    """Every register that an SRAM's DOUT reaches through its test mode mux is plain and at the macro."""
+    driver, sinks = {}, defaultdict(list)
+    for net, terms in design["nets"].items():
+        for inst, pin in terms:
+            if inst == "PIN":
+                continue
+            if masters[design["components"][inst]["master"]]["pins"].get(pin) == "OUTPUT":
+                driver[(inst, pin)] = net
+            else:
+                sinks[net].append((inst, pin))
+    outputs = defaultdict(list)
+    for (inst, pin), net in driver.items():
+        outputs[inst].append(net)
+    found, worst, plain = 0, 0.0, True
+    for name, component in design["components"].items():
+        if not component["master"].startswith("RM_IHPSG13"):
+            continue
+        box = macro_box(component, masters)
+        frontier = [(net, 0) for (inst, pin), net in driver.items() if inst == name and "DOUT" in pin]
+        while frontier:
+            net, depth = frontier.pop()
+            for inst, pin in sinks[net]:
+                master = design["components"][inst]["master"]
+                if master.startswith(("sg13g2_dfrbp", "sg13g2_sdfrbp")):
+                    if pin == "D":
+                        cell = design["components"][inst]
+                        gap = max(box[1] - cell["y"], cell["y"] - box[3], 0.0)
+                        worst = max(worst, gap)
+                        plain = plain and master.startswith("sg13g2_dfrbp")
+                        found += 1
+                    continue
+                step = 0 if master.startswith("sg13g2_buf") else 1
+                if depth + step <= 2 and not master.startswith("RM_IHPSG13"):
+                    frontier.extend((out, depth + step) for out in outputs[inst])
+    report.check(found > 0 and plain and worst <= READ_REGISTER_REACH,
+                 f"{level}: {found} SRAM read registers, {'all' if plain else 'not all'} plain, "
+                 f"at most {worst:.1f} um from their macro")
 
 
 def check_lane(report, design, masters, config):
@@ -352,6 +402,7 @@ def check_lane(report, design, masters, config):
     upper = [shape for shape in design["special"] if shape[0] in ("TopMetal2", "TopVia2")]
     report.check(not upper, f"lane: no TopMetal2 in the lane ({len(upper)} shapes)")
     scan_chains(report, "lane", design, masters, config)
+    check_read_registers(report, "lane", design, masters)
 
 
 def check_top(report, design, masters, config, limits):
@@ -447,6 +498,7 @@ def check_top(report, design, masters, config, limits):
                  f"top: utilization of its own region {percent:.1f}% ({cells:.0f} um2 over {region:.0f} um2)")
     check_macros_face_logic(report, "top", design, masters, PIN_CHANNEL)
     scan_chains(report, "top", design, masters, config)
+    check_read_registers(report, "top", design, masters)
 
 
 def main():
