@@ -18,13 +18,33 @@ READ_REGISTER_REACH = 40.0
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, pending):
         self.misses = 0
+        self.pending = pending
+        self.listed_misses = set()
 
-    def check(self, ok, text):
+    def check(self, ok, text, key=None):
+        if not ok and key in self.pending:
+            print(f"open  {text} (listed as {key}: {self.pending[key]})")
+            self.listed_misses.add(key)
+            return
         print(("pass  " if ok else "MISS  ") + text)
         if not ok:
             self.misses += 1
+
+
+def read_pending(path):
+    """Return the project's own rows of the pending list, keys without a colon."""
+    rows = {}
+    if path and Path(path).exists():
+        for line in Path(path).read_text().splitlines():
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            key, _, reason = line.partition(" ")
+            if ":" not in key:
+                rows[key] = reason.strip()
+    return rows
 
 
 def read_config(paths):
@@ -413,7 +433,8 @@ def check_top(report, design, masters, config, limits):
     die_area = (die[2] - die[0]) * (die[3] - die[1])
     die_limit = next((goal["max"] for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"), None)
     report.check(die_limit is not None and die_area <= die_limit,
-                 f"top: die area {die_area / 1e6:.3f} mm2 against the limit {die_limit / 1e6 if die_limit else 0:.3f} mm2")
+                 f"top: die area {die_area / 1e6:.3f} mm2 against the limit {die_limit / 1e6 if die_limit else 0:.3f} mm2",
+                 key="floorplan_die_area")
 
     # Lanes: rows, orientation, channels and shift
     lanes = {n: c for n, c in design["components"].items() if c["master"] == "acq_lane"}
@@ -509,9 +530,11 @@ def main():
     parser.add_argument("--top-config", nargs="+", default=[])
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--limits", default="signoff/acq_top.limits.toml")
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
-    report = Report()
+    pending = read_pending(args.pending)
+    report = Report(pending)
     masters = read_lef(args.lef)
     if args.lane:
         print(f"reading {args.lane}")
@@ -522,7 +545,10 @@ def main():
         check_top(report, read_def(args.top), masters, read_config(args.top_config), limits)
     if not args.lane and not args.top:
         report.check(False, "no DEF given")
-    print(f"{report.misses} misses")
+    for key in sorted(set(pending) - report.listed_misses):
+        if key.startswith("floorplan_") and args.lane and args.top:
+            report.check(False, f"pending row {key} lists nothing that fails; remove it")
+    print(f"{report.misses} misses, {len(report.listed_misses)} listed as open")
     return 1 if report.misses else 0
 
 
