@@ -15,6 +15,8 @@ export SLOW_LIB_FILES = $(CELL_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach m,$(MACROS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib) $(BLOCK_SLOW_VIEWS)
 export FAST_LIB_FILES = $(CELL_VIEWS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach m,$(MACROS),$(SRAM_VIEWS)/lib/$(m)_fast_1p32V_m55C.lib) $(BLOCK_FAST_VIEWS)
+export TYP_LIB_FILES = $(CELL_VIEWS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach m,$(MACROS),$(SRAM_VIEWS)/lib/$(m)_typ_1p20V_25C.lib) $(BLOCK_TYP_VIEWS)
 export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(SRAM_VIEWS)/lef/$(m).lef) $(BLOCK_LEF_VIEWS)
 export ADDITIONAL_GDS = $(foreach m,$(MACROS),$(SRAM_VIEWS)/gds/$(m).gds)
 

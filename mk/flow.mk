@@ -19,7 +19,8 @@ FLOW_LANE_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_b
 FLOW_TOP_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
 FLOW_LANE_ABSTRACT := $(FLOW_LANE_BUILD)/abstract
-FLOW_LANE_VIEWS := $(FLOW_LANE_ABSTRACT)/acq_lane.lef $(FLOW_LANE_ABSTRACT)/acq_lane_slow.lib $(FLOW_LANE_ABSTRACT)/acq_lane_fast.lib
+FLOW_LANE_VIEWS := $(FLOW_LANE_ABSTRACT)/acq_lane.lef $(FLOW_LANE_ABSTRACT)/acq_lane_slow.lib \
+  $(FLOW_LANE_ABSTRACT)/acq_lane_typ.lib $(FLOW_LANE_ABSTRACT)/acq_lane_fast.lib
 
 FLOW_LANE_SCRIPTS := flow/acq_lane/config.mk flow/common.mk flow/floorplan_lane.tcl flow/pins_lane.tcl \
   flow/macros_lane.tcl flow/pdn_lane.tcl flow/scan_swap.tcl flow/scan_common.tcl flow/tracks.tcl flow/fastroute.tcl
@@ -107,10 +108,12 @@ $(FLOW_LANE_VIEWS) &: $(FLOW_LANE_BUILD)/place.odb
 	$(call run-layout,flow/acq_lane/config.mk,$(FLOW_LANE_BUILD)/flow,SDC_SOURCE=$(abspath $(SDC_LANE)) \
 	  ABSTRACT_SOURCE=3_view CORNERS=slow do-generate_abstract)
 	$(call run-layout,flow/acq_lane/config.mk,$(FLOW_LANE_BUILD)/flow,SDC_SOURCE=$(abspath $(SDC_LANE)) \
+	  ABSTRACT_SOURCE=3_view CORNERS=typ do-generate_abstract)
+	$(call run-layout,flow/acq_lane/config.mk,$(FLOW_LANE_BUILD)/flow,SDC_SOURCE=$(abspath $(SDC_LANE)) \
 	  ABSTRACT_SOURCE=3_view CORNERS=fast do-generate_abstract)
 	mkdir -p $(FLOW_LANE_ABSTRACT)
 	cp $(FLOW_LANE_RESULTS)/acq_lane.lef $(FLOW_LANE_ABSTRACT)/
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  sed 's/^library (acq_lane)/library (acq_lane_'$$corner')/' $(FLOW_LANE_RESULTS)/acq_lane_$$corner.lib \
 	    > $(FLOW_LANE_ABSTRACT)/acq_lane_$$corner.lib; \
 	done
