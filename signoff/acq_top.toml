@@ -17,9 +17,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "acq_lane"
-lef = "build/acq_lane/acq_lane.lef"
+lef = "build/acq_lane/abstract/acq_lane.lef"
 gds = "build/acq_lane/final.gds"
-lib = { slow = "build/acq_lane/acq_lane_slow.lib", typical = "build/acq_lane/acq_lane_typ.lib", fast = "build/acq_lane/acq_lane_fast.lib" }
+lib = { slow = "build/acq_lane/abstract/acq_lane_slow.lib", typical = "build/acq_lane/abstract/acq_lane_typ.lib", fast = "build/acq_lane/abstract/acq_lane_fast.lib" }
 model = ["rtl/acq_sram_2p_256x32.sv", "rtl/acq_sram_1p_code.sv", "rtl/acq_wbc_in.sv", "rtl/acq_wbc_out.sv", "rtl/acq_sdf_stage.sv", "rtl/acq_twiddle_mult.sv", "rtl/acq_fft128.sv", "rtl/acq_ifft128.sv", "rtl/acq_excision.sv", "rtl/acq_code_mult.sv", "rtl/acq_lane.sv"]
 
 [[mode]]
