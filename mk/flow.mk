@@ -67,7 +67,7 @@ define place-stage
 	@date +%s > $(2)/place.start
 	$(call run-layout,flow/$(1)/config.mk,$(2)/flow,SDC_SOURCE=$(abspath $(3)) do-place)
 	cp $(2)/flow/results/ihp-sg13g2/$(1)/base/3_place.odb $(2)/place.odb
-	DESIGN_ODB=$(abspath $(2))/place.odb DESIGN_DEF=$(abspath $(2))/place.def \
+	DESIGN_ODB=$(abspath $(2))/place.odb DESIGN_DEF=$(abspath $(2))/place.def DESIGN_NETLIST=$(abspath $(2))/place.v \
 	  $(call run-layout-script,flow/export_def.tcl)
 	DESIGN=$(1) DESIGN_ODB=$(abspath $(2))/place.odb REPORT=$(abspath $(2))/place.timing.rpt \
 	  SDC_SOURCE=$(abspath $(3)) LIBS="$(4)" SCAN_PORTS="$(6)" \
