@@ -1,0 +1,18 @@
+Runs
+====
+
+One row per run that decided something. Slack is setup at the slow corner with
+5% OCV and the locked uncertainty; hold at placement is with ideal clocks.
+Overflow and router DRC are not run before routing.
+
+=====================  =======  =====  =========  ========  =========  =========  ========  =====  ==========
+Run                    Commit   Level  Stage      WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC    Area
+=====================  =======  =====  =========  ========  =========  =========  ========  =====  ==========
+first-synthesis        4e31015  both   synthesis  -         -          -          -         -      8.56 mm2 est.
+place-1                0baf451  lane   placement  -1.59     -201.6     -0.30      not run   -      1.676 mm2 core
+place-1                0baf451  top    placement  -2.90     -901.5     -0.63      not run   -      10.24 mm2 die
+place-2                c3128c5  lane   placement  +0.341    0          -0.113     not run   -      1.708 mm2 die
+place-2                c3128c5  top    placement  +0.294    0          -0.526     not run   -      10.24 mm2 die
+=====================  =======  =====  =========  ========  =========  =========  ========  =====  ==========
+
+Records: first-synthesis.rst, place-1.rst, place-2.rst.
