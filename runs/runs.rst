@@ -15,4 +15,5 @@ place-2                c3128c5  lane   placement  +0.341    0          -0.113   
 place-2                c3128c5  top    placement  +0.294    0          -0.526     not run   -      10.24 mm2 die
 =====================  =======  =====  =========  ========  =========  =========  ========  =====  ==========
 
-Records: first-synthesis.rst, place-1.rst, place-2.rst.
+Records: First synthesis and the branch count, First placement of both levels,
+and Placement after the timing fixes.
