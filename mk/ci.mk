@@ -1,7 +1,7 @@
 # Landing checks
 
 SIGNOFF := signoff
-SIGNOFF_JOBS := 6
+SIGNOFF_JOBS := 12
 
 .PHONY: ci ci-model ci-units ci-rtl-signoff ci-layout ci-early ci-equivalence
 
@@ -19,8 +19,8 @@ ci-units: unit-fft unit-lane unit-lane-branches2 unit-top-datapath unit-control 
 
 # Run the sign-off command's RTL checks at both levels
 ci-rtl-signoff:
-	$(SIGNOFF) run signoff/acq_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lane_rtl
-	$(SIGNOFF) run signoff/acq_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_rtl
+	$(SIGNOFF) run signoff/acq_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lane_rtl
+	$(SIGNOFF) run signoff/acq_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_rtl
 
 # Place both levels and hold them to the floorplan
 ci-layout: place check-floorplan
@@ -31,4 +31,4 @@ ci-early: ci-layout
 	$(SIGNOFF) run signoff/acq_top.toml --early $(BUILD)/acq_top/place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_early
 
 # Prove the placed netlists equal to the RTL
-ci-equivalence: ci-layout eqcheck-lane eqcheck-top
+ci-equivalence: ci-layout eqcheck-lane eqcheck-top eqcheck-faults
