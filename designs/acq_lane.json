@@ -41,7 +41,9 @@
     "plusargs": [
       "+case=lane_workload",
       "+case=lane_halves",
-      "+case=lane_credit"
+      "+case=lane_credit",
+      "+case=lane_bist",
+      "+case=lane_random"
     ]
   },
   "spec": "doc/specification.rst",

@@ -86,7 +86,8 @@
       "+case=fifo_full",
       "+case=malformed",
       "+case=resets",
-      "+case=test_modes"
+      "+case=test_modes",
+      "+case=memory_bist"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,8 +7,8 @@ BENCH_MODELS := $(SRAM_MODELS) $(CELL_MODELS)
 BENCH_SIM = $(SIM) $(SIM_FLAGS) $(SIM_DEFINES)
 
 TOP_CASES := workload jammer_after_reset dwell_boundary swap_after_load end_of_burst \
-             midsymbol_start wrap_window fifo_full malformed resets test_modes
-LANE_CASES := lane_workload lane_halves lane_credit
+             midsymbol_start wrap_window fifo_full malformed resets test_modes memory_bist
+LANE_CASES := lane_workload lane_halves lane_credit lane_bist lane_random
 
 # Run one case and pass only on a last line of BENCH PASS
 define bench_run

@@ -588,9 +588,11 @@ def case_resets(branches):
     case = Case("resets", """
 Each reset alone in mid-traffic at its minimum length, where no report is in
 flight. rst_n is held low for 16 cycles, and a status command is offered in the
-first cycle after it rises. test_wrst_n alone in bypass leaves the core running.
-Both resets together act as rst_n. The code memories keep their contents through
-rst_n, so both halves are loaded with the same code at the start.
+first cycle after it rises. test_wrst_n alone in bypass leaves the core
+running. Both resets together act as rst_n. A last rst_n comes while two
+symbols are inside the lanes, and they must leave no trace. The code memories
+keep their contents through rst_n, so both halves are loaded with the same code
+at the start.
 """, branches)
     codes = Codes(branches)
     begin = setup_codes(case, codes, 0)
@@ -614,6 +616,11 @@ rst_n, so both halves are loaded with the same code at the start.
     case.status(both + 16)
     case.write(both + 100, 0x00, 2)
     case.start(both + 110)
+    # rst_n alone while two symbols are inside the lanes
+    entering = starts[34] + 127 + 300
+    case.reset(entering, 16)
+    case.write(entering + 100, 0x00, 2)
+    case.start(entering + 110)
     case.stop(starts[-1] + 200)
     case.status(starts[-1] + 1200)
     case.end(starts[-1] + 1500)
@@ -653,6 +660,36 @@ core reset and a code reload, a normal run follows.
     return case
 
 
+def case_memory_bist(branches):
+    case = Case("memory_bist", """
+Memory BIST after a short run, left to run to completion this time. The
+testbench reads the BIST register until done is set and checks that no fail
+flag is. Bypass then returns, and the testbench reads the bypass register. After
+the required core reset and code reload, a normal run must still pass.
+""", branches)
+    codes = Codes(branches)
+    begin = setup_codes(case, codes, 0)
+    case.write(begin, 0x00, 2)
+    case.start(begin + 10)
+    signal = Signal(1201, codes.paths(0, 222, 130), noise=5.0)
+    starts = case.stream(begin + 100, 3, signal)
+    case.stop(starts[-1] + 200)
+    # Load bypass once BIST has surely finished, since the bench waits for done
+    bist = starts[-1] + 1200
+    case.test(bist, 3)
+    case.test(bist + model.BIST_LIMIT, 0)
+    after = bist + model.BIST_LIMIT + 400
+    case.reset(after, 16)
+    cycle = setup_codes(case, codes, 0, after + 100)
+    case.write(cycle, 0x00, 2)
+    case.start(cycle + 10)
+    starts = case.stream(cycle + 100, 5, signal)
+    case.stop(starts[-1] + 200)
+    case.status(starts[-1] + 1200)
+    case.end(starts[-1] + 1500)
+    return case
+
+
 CASE_BUILDERS = [
     case_workload,
     case_jammer_after_reset,
@@ -665,6 +702,7 @@ CASE_BUILDERS = [
     case_malformed,
     case_resets,
     case_test_modes,
+    case_memory_bist,
 ]
 
 

@@ -19,6 +19,12 @@ stim.txt, in time order:
                                       cycles after the sum_valid numbered sum
                                       (0 = first of the run)
   X <cycle> <cycles>                  lane_rst high for that many cycles
+  T <cycle> <wrong>                   a March C- on the BIST bus from that cycle, over
+                                      a solid and a checkerboard background (5,124
+                                      steps, two of which must not write); with
+                                      wrong = 1 the first read is compared against
+                                      the wrong value, so both fail flags must be
+                                      set afterwards
   E <cycle>                           end of the run
 
 expected.txt, each kind in its own order:
@@ -47,6 +53,7 @@ PERIOD = 155
 THR_DELAY = 3
 CODE_SPACING = 12
 NOTCH_K = 32
+MARCH_CYCLES = 5124 + 40
 
 
 def read_branches():
@@ -213,6 +220,26 @@ class LaneCase:
         result = self.run_symbol(y_re, y_im, tag, None)
         return [result["s"][model.bitrev7(p)] for p in range(model.LANE_POINTS)]
 
+    def march(self, cycle, wrong=False):
+        self.stim.append(f"T {cycle} {int(wrong)}")
+        self.power = [[None] * model.LANE_POINTS for _ in range(2)]
+        self.code_known = [[[False] * model.LANE_POINTS for _ in range(BRANCHES)] for _ in range(2)]
+        return cycle + MARCH_CYCLES
+
+    def wide_spectrum(self):
+        """Return one branch's code spectrum with magnitudes spread from 1 to full scale."""
+        magnitude = np.exp(self.random.uniform(0.0, np.log(32767.0), model.LANE_POINTS))
+        phase = self.random.uniform(0.0, 2.0 * np.pi, model.LANE_POINTS)
+        c_re = np.clip(np.round(magnitude * np.cos(phase)), -32768, 32767).astype(np.int64)
+        c_im = np.clip(np.round(magnitude * np.sin(phase)), -32768, 32767).astype(np.int64)
+        return [int(v) for v in c_re], [int(v) for v in c_im]
+
+    def uniform_samples(self):
+        """Return y_re, y_im drawn uniformly over the whole input range."""
+        y_re = self.random.integers(-2047, 2048, model.LANE_POINTS)
+        y_im = self.random.integers(-2047, 2048, model.LANE_POINTS)
+        return [int(v) for v in y_re], [int(v) for v in y_im]
+
     def reset(self, cycle, length):
         self.stim.append(f"X {cycle} {length}")
         self.thr = None
@@ -346,12 +373,59 @@ def lane_credit():
     case.write(in_first[8] + 800, "Code writes and dumps under traffic, paced by their credits")
 
 
+def lane_bist():
+    case = LaneCase("lane_bist", 4)
+
+    # March both memories, once with a wrong expectation, then clear the flags
+    cycle = case.march(0)
+    cycle = case.march(cycle, wrong=True)
+    cycle = case.march(cycle)
+
+    # Load the code again, since BIST overwrote it, and run a short dwell
+    cycle = case.load_code(cycle, 0, [case.random_spectrum() for _ in range(BRANCHES)])
+    case.barrier(cycle - 20)
+    for position in range(2):
+        tag = make_tag(first=position == 0, last=position == 1, parity=0, code_half=0,
+                       fresh=position == 0, notch=True, alpha=3)
+        case.symbol(cycle, tag)
+        cycle += PERIOD
+    case.write(cycle + 700, "Memory BIST over both lane memories, then a short dwell")
+
+
+def lane_random():
+    case = LaneCase("lane_random", 5)
+    start = case.load_code(0, 0, [case.wide_spectrum() for _ in range(BRANCHES)])
+    start = case.load_code(start, 1, [case.wide_spectrum() for _ in range(BRANCHES)])
+    case.barrier(start - 20)
+
+    # Uniform samples at the minimum spacing, each tag different from the one before
+    cycle = start
+    parity = 0
+    symbols = 0
+    while symbols < 14:
+        length = int(case.random.integers(1, 4))
+        code_half = int(case.random.integers(0, 2))
+        notch = bool(case.random.integers(0, 2))
+        for position in range(length):
+            alpha = int(case.random.integers(1, 8))
+            tag = make_tag(first=position == 0, last=position == length - 1, parity=parity,
+                           code_half=code_half, fresh=symbols == 0, notch=notch, alpha=alpha)
+            wrapped = model.WRAPPED["count"]
+            case.symbol(cycle, tag, samples=case.uniform_samples())
+            if model.WRAPPED["count"] != wrapped:
+                raise ValueError("lane_random: a symbol wraps a word")
+            cycle += PERIOD
+            symbols += 1
+        parity ^= 1
+    case.write(cycle + 700, "Uniform full-range samples and wide code spectra at the minimum spacing")
+
+
 def main():
     global OUTPUT
     parser = argparse.ArgumentParser(description="Write the lane testbench cases from the reference model.")
     parser.add_argument("--check", action="store_true", help="compare with tests/cases instead of writing")
     arguments = parser.parse_args()
-    builders = (lane_workload, lane_halves, lane_credit)
+    builders = (lane_workload, lane_halves, lane_credit, lane_bist, lane_random)
     if not arguments.check:
         for builder in builders:
             builder()
