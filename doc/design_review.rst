@@ -25,7 +25,8 @@ function, costs margin.
        larger count that fits 7 mm2 at 62% is taken. Word widths are fixed from
        the model's correlation SNR. The code memory's width follows the branch
        count.
-     - First-synthesis size table in the specification; floorplan check in CI
+     - First-synthesis size table in the specification; floorplan check in CI.
+       Open: the die is 10.244 mm2 at 62% (run place-2)
    * - DR-2
      - Four rows of accumulation banks take 548 um of a 650 um spine, leaving
        102 um for two pin channels of 744 pins each, and two lanes face the
@@ -33,7 +34,8 @@ function, costs margin.
      - blocks sign-off
      - The spine height is derived from the SRAM stack with pin channels of at
        least 80 um, the recombine logic, and a row strip along each lane edge.
-     - Top placement and global route with no overflow; floorplan check
+     - Top placement and the floorplan check (run place-2); global route not
+       run yet
    * - DR-3
      - Pipelines that step on valid samples or a lane clock gated between
        symbols add each 27-cycle gap to the latency, close the gap at
@@ -44,7 +46,8 @@ function, costs margin.
        counters start from the delayed first-sample strobe. Clock gates stay
        open in reset, until the last lag is written, while work is pending and
        in test.
-     - Latency figures of the workload run; end_of_burst case
+     - Latency figures of every top run (398 cycles, no spread); end_of_burst
+       case
    * - DR-4
      - A dwell boundary taken as one event at capture puts the dwell's last
        symbol into the next dwell's half with the new code.
@@ -66,7 +69,8 @@ function, costs margin.
      - Boundary cells on every lane port, SRAMs off in scan with their output
        registers capturing the write data, and a compare enable set after the
        first load.
-     - Scan simulation on the final netlist (open)
+     - Boundary cells in the lane bench's test run; scan simulation on the final
+       netlist not run yet
    * - DR-7
      - A synchronized BIST select can switch on an access cycle, the wrapper
        reset alone drops the select in mid-BIST, and BIST status crosses
@@ -74,7 +78,8 @@ function, costs margin.
      - breaks function
      - A sequencer applies instruction changes with the core in reset and every
        macro enable low around the switch. Status is synchronized into ``tck``.
-     - test_modes case; BIST on the final netlist (open)
+     - test_modes and memory_bist cases, lane_bist run; BIST on the final
+       netlist not run yet
    * - DR-8
      - With one-symbol dwells a swap accepted while code words are queued takes
        effect before they drain.
@@ -88,7 +93,8 @@ function, costs margin.
      - costs margin
      - Every ``DOUT`` goes straight into a register in its wrapper, and BIST
        compares are local.
-     - Placed slow-corner timing of each macro read path
+     - Placed slow-corner timing of each macro read path: +0.29 to +0.45 ns
+       (run place-2)
    * - R-1
      - A swap sent before the start command held ``cmd_tready`` low until a
        dwell boundary that never comes, so the usual load, swap, start order
