@@ -5,6 +5,7 @@ module acq_control
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          rst_async_n,
 
   input  logic                          cmd_valid,
   output logic                          cmd_ready,
@@ -291,6 +292,7 @@ module acq_control
   acq_report u_report (
     .clk(clk),
     .rst(rst),
+    .rst_async_n(rst_async_n),
     .dwell_valid(result_valid),
     .dwell_number(record_number),
     .dwell_set(record_set),

@@ -5,6 +5,7 @@ module acq_report
 (
   input  logic                         clk,
   input  logic                         rst,
+  input  logic                         rst_async_n,
 
   input  logic                         dwell_valid,
   input  logic [15:0]                  dwell_number,
@@ -271,6 +272,7 @@ module acq_report
   ) u_fifo (
     .clk(clk),
     .rst(rst),
+    .rst_async_n(rst_async_n),
     .wr_valid(fifo_write),
     .wr_data(fifo_word),
     .level(level),

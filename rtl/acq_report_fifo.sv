@@ -6,6 +6,7 @@ module acq_report_fifo #(
 ) (
   input  logic                         clk,
   input  logic                         rst,
+  input  logic                         rst_async_n,
 
   input  logic                         wr_valid,
   input  logic [WIDTH-1:0]             wr_data,
@@ -76,10 +77,13 @@ module acq_report_fifo #(
   end
 
   // Clear the valid flag as soon as the reset rises
-  // An asynchronous clear drops rd_valid within the reset's first cycle with
-  // no gate behind the flop.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  // The asynchronous clear comes from the synchronized port reset, which the
+  // tester holds inactive in scan, so the flag still shifts on its chain. An
+  // instruction change clears it at the next edge.
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      head_valid <= 1'b0;
+    end else if (rst) begin
       head_valid <= 1'b0;
     end else begin
       head_valid <= (staged_next != 2'd0);
@@ -105,6 +109,11 @@ module acq_report_fifo #(
 
   always_ff @(posedge clk) begin
     head <= rd_ready ? head_popped : head_kept;
+
+    // Clear the last flag in reset, because it leaves as a control output
+    if (rst) begin
+      head[WIDTH-1] <= 1'b0;
+    end
 
     // Load the spare even when the head pops, since it then stays unused
     if (fetch && (staged == 2'd1)) begin

@@ -428,6 +428,7 @@ module acq_top
   acq_control u_control (
     .clk(clk),
     .rst(core_rst),
+    .rst_async_n(rst_sync_n),
     .cmd_valid(cmd_tvalid && port_ready),
     .cmd_ready(cmd_ready_core),
     .cmd_data(cmd_tdata),

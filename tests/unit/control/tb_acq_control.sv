@@ -57,6 +57,7 @@ module tb_acq_control;
   acq_control dut (
     .clk(clk),
     .rst(rst),
+    .rst_async_n(!rst),
     .cmd_valid(cmd_valid),
     .cmd_ready(cmd_ready),
     .cmd_data(cmd_data),
