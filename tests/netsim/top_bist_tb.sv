@@ -1,0 +1,105 @@
+// Top netlist memory BIST test
+
+`timescale 1ns / 1ps
+
+module top_bist_tb;
+
+  import acq_pkg::*;
+
+  localparam real CLK_PERIOD_NS = 6.41;
+  localparam int BIST_CYCLES = 5129;
+  localparam int POLL_LIMIT = 200;
+  localparam int FAIL_BITS = 10;
+  localparam int BIST_REGISTER_BITS = FAIL_BITS + 1;
+
+  `include "top_ports.svh"
+
+  int failures = 0;
+
+  function automatic void fail(input string message);
+    failures++;
+    $display("ERROR %s", message);
+  endfunction
+
+  `include "wrapper_port.svh"
+
+  initial begin
+    int                    fault;
+    int                    polls;
+    int                    cycles;
+    real                   loaded_ns;
+    string                 expect_text;
+    logic [31:0]           value;
+    logic [FAIL_BITS-1:0]  fails;
+    logic [FAIL_BITS-1:0]  expected;
+
+    if (!$value$plusargs("fault=%d", fault))
+      fault = 0;
+
+    // Flag of each fault: lane 2's code memory, capture bank 1
+    case (fault)
+      0: expected = '0;
+      1: expected = FAIL_BITS'(1) << (6 + 2);
+      2: expected = FAIL_BITS'(1) << 0;
+      default: begin
+        fail($sformatf("no fault %0d", fault));
+        expected = '0;
+      end
+    endcase
+    if ($value$plusargs("expect=%s", expect_text) && expect_text == "clean")
+      expected = '0;
+    $display("fault %0d injected, expecting fail flags %b", fault, expected);
+
+    apply_resets();
+    repeat (8) @(posedge clk);
+
+    // Hold one read data bit of lane 2's code memory low
+    if (fault == 1) begin
+      force dut.\g_lane[2].u_lane .\u_code_mult.u_code.g_narrow.u_macro .A_DOUT[5] = 1'b0;
+      $display("forcing A_DOUT[5] of lane 2's code memory low");
+    end
+
+    // Hold one BIST address bit of capture bank 1 high
+    if (fault == 2) begin
+      force dut.\u_capture.g_bank[1].u_bank.u_sram.u_macro .A_BIST_ADDR[3] = 1'b1;
+      $display("forcing A_BIST_ADDR[3] of capture bank 1 high");
+    end
+
+    // Run the memory BIST and poll its register until done
+    load_instruction(WIR_MBIST);
+    loaded_ns = $realtime;
+    value = '0;
+    for (polls = 0; polls < POLL_LIMIT && value[0] !== 1'b1; polls++) begin
+      access_data_register(BIST_REGISTER_BITS, '0, 1'b0, value);
+      if ($isunknown(value[BIST_REGISTER_BITS-1:0])) begin
+        fail($sformatf("BIST register read as %b", value[BIST_REGISTER_BITS-1:0]));
+        break;
+      end
+      if (polls % 10 == 9)
+        $display("%0.1f ns: %0d reads, BIST register %b", $realtime, polls + 1, value[BIST_REGISTER_BITS-1:0]);
+    end
+    cycles = $rtoi(($realtime - loaded_ns) / CLK_PERIOD_NS);
+    fails = value[BIST_REGISTER_BITS-1:1];
+    $display("%0.1f ns: BIST register %b after %0d reads, %0d clk cycles", $realtime,
+             value[BIST_REGISTER_BITS-1:0], polls, cycles);
+
+    // Check done, its timing and the flags
+    if (value[0] !== 1'b1)
+      fail($sformatf("memory BIST not done after %0d reads", polls));
+    else if (cycles < BIST_CYCLES)
+      fail($sformatf("memory BIST done within %0d clk cycles, below %0d", cycles, BIST_CYCLES));
+    if (fails !== expected)
+      fail($sformatf("fail flags %b, expected %b", fails, expected));
+    else
+      $display("fail flags as expected");
+
+    if (failures == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", failures);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
