@@ -38,6 +38,13 @@ if {$mode eq "shift"} {
   set_case_analysis 0 [get_ports test_scan_en]
 }
 
+# Hold the scan bypass of the reset synchronizer off
+# No scan instruction is in force in these modes, so the sequencer's test mode
+# flop is 0 and the core reset comes from its synchronizer alone.
+if {$mode ne "shift"} {
+  set_case_analysis 0 [get_pins {u_test_seq.test_mode$_DFFE_PN0P_/Q}]
+}
+
 # Drive and load every port
 set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
 set_load 0.010 [get_ports {smp_tready cmd_tready rpt_*}]

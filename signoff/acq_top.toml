@@ -39,3 +39,21 @@ hold = { test_scan_en = 0 }
 ports = ["test_scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout after the floorplan"
+
+# Status bits into tck, and the instruction and compare enable into clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done", "u_mbist.fail_status", "u_scan_compare.mismatch", "u_wrapper_port.compare_enable", "u_wrapper_port.wir"]
+reason = "each bit crosses through a two-flop synchronizer of its own; the fail flags settle a cycle before done"
+
+# Core reset, asserted at once and released through its synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "an outside pin; two-flop reset synchronizers release it in clk"
+
+# Wrapper reset of the serial port
+[[crossing]]
+scheme = "other"
+from = ["test_wrst_n"]
+reason = "the wrapper protocol's asynchronous reset of the tck domain; the tester releases it with tck stopped"
