@@ -24,12 +24,16 @@ env DESIGN=$(1) SYNTH_OUT=$(abspath $(2)) RTL_FILES="$(abspath $(3))" SDC=$(absp
   /usr/bin/time -f "synthesis %e s" -a -o $(2)/../stage_times.txt $(SYNTH) tools/synth.tcl 2>&1 | tee $(2)/synth.log; test $${PIPESTATUS[0]} -eq 0
 endef
 
+# Hooks in the layout tool's own commands
+LAYOUT_TOOL_HOOKS := tools/cts_skew.tcl tools/route_repair.tcl
+
 # Run steps of the layout flow for one level: config, work folder, make targets
 define run-layout
 mkdir -p $(2)
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) FLOW_VARIANT=base \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) $(3)
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) PRE_CTS_TCL=$(abspath tools/cts_skew.tcl) \
+  POST_DETAIL_ROUTE_TCL=$(abspath tools/route_repair.tcl) $(3)
 endef
 
 # Run a script in the layout tool, or in the viewer for pictures
