@@ -115,17 +115,24 @@ about 40%, so the limit stays unmet with the RTL as it is.
 Spine
 ~~~~~
 
-The capture banks stand in the west, 60 um in from the core edge, as two facing
-pairs stacked in the middle of the spine. In each pair the lower bank is
-mirrored with its pins up and the upper one is in R0 with its pins down, across
-an 80 um pin channel. The accumulation banks stand in the east, 60 um in from
-the core edge, as one facing pair of rows with two banks each: the lower row
-mirrored, the upper row in R0, and a pin channel of 182.8 um between them.
-The rest of the top-level logic is placed freely. The front radix-4 settles in
-the west, partly in the pocket above the keep-out, the band mean between the
-SRAM groups, and the recombine logic in the east beside the accumulation banks.
-A 40 um strip of cell rows runs along each lane edge, so no lane pin faces the
-back of an SRAM.
+The capture banks stand as two facing pairs stacked in the middle of the
+spine, with the west end of the stack 60 um east of the pocket above the
+keep-out (x = 480 um). In each pair the lower bank is mirrored with its pins up
+and the upper one is in R0 with its pins down, across an 80 um pin channel. The
+accumulation banks stand in the east, 60 um in from the core edge, as one
+facing pair of rows with two banks each: the lower row mirrored, the upper row
+in R0, and a pin channel of 182.8 um between them. The rest of the top-level
+logic is placed freely. A 40 um strip of cell rows runs along each lane edge,
+so no lane pin faces the back of an SRAM.
+
+The pocket above the keep-out can only be left to the north. With the capture
+stack over it (x = 120 um), its wires could cross the stack on TopMetal1 alone,
+and global routing overflowed there at 395% of the tracks. With the stack
+pushed east of the pocket and the west end of the spine left to open rows, the
+pocket opens straight into the spine. A stack right beside the accumulation
+banks was also tried, which moved the overflow to the mouths of the capture
+pin channels, because the read data then had to travel back west to the front
+radix-4.
 
 The pockets are not fenced. Fences that held the test logic above the
 keep-out and the command and report logic in the north-east pocket worsened
@@ -267,6 +274,109 @@ worst SRAM read path                   0.341 ns         0.294 ns
 
 The SRAM read paths are the worst at both levels. Their slack is set by the
 SRAM's access time and cannot grow much further in layout.
+
+Clock trees and routing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level is taken from placement to GDS in stages, and every stage saves its
+database and a DEF in the level's build folder (``cts``, ``grt``, ``route``
+and ``final``), so a change restarts from the stage that it touches. The lane
+is routed first. Its timing views are then written from the routed lane, one
+session for each corner (slow, typical, fast), from the lane's SDC without the
+``set_driving_cell`` line, and the top is synthesized, placed and routed
+against them.
+
+=====================  ==========================================================
+Target                 Result
+=====================  ==========================================================
+``make route-lane``    lane clock tree, global and detailed routing, fill, report
+``make abstract-lane`` lane LEF and Liberty views from the routed lane
+``make route-top``     the same for the top, against the routed lane's views
+``make route``         both levels
+``make gds-lane``      ``build/acq_lane/final.gds``
+``make gds-top``       ``build/acq_top/final.gds``, with the lane and SRAM layouts
+=====================  ==========================================================
+
+Clock trees
+^^^^^^^^^^^
+
+The clock tree drives at most eight sinks from each buffer (Liberty's fanout
+limit binds clock nets too), with buffers about every 100 to 150 um along the
+trunk. The SRAM clock pins hang on leaves of the register
+tree, not on a tree of their own. Once the tree stands, the constraints are
+read again with ``clock_tree_built`` set, because the port budgets count from
+the registers' mean clock arrival, and only then are setup and hold repaired at
+the slow and fast corners together and the cells legalized.
+
+At the top, ``clk`` reaches each lane's clock pin through the lane clock
+gates. Every net from the port to a lane clock pin is routed with a rule of
+twice the minimum width and spacing (``clock_trunk``). The tree builder's own
+rules are turned off at the top: since the lanes fill most of the core, it
+would put a wide rule on every level of the tree, and the spine has no room
+for that. The top's tree is balanced against the lanes' insertion delay, which
+the lanes' timing views give as their clock tree path (1.40 ns slow, 0.61 ns
+fast). Its skew is bounded to 0.25 ns, since unbounded the tree builder spread
+the register arrivals over 0.76 ns to help data paths. ``tck`` gets a tree of
+its own.
+
+Hold is repaired to a margin of 0.03 ns at the registers, and 0.1 ns at the SRAM
+clock pins, which get 0.12 ns of hold uncertainty in place of the clock's
+0.05 ns during repair only. A margin of 0.1 ns everywhere took 7,375 delay
+cells in the lane (5.7% of cell area), nearly all on the shift-register
+columns, against 184 with the split.
+
+Routing
+^^^^^^^
+
+Signals route on Metal2 to TopMetal1 at both levels, with Metal1 for pin
+access only. TopMetal2 carries supply alone, at the top. Routing tracks follow
+the cell grid (0.48 um in x and 0.42 um in y on Metal1 to Metal5). Placement
+keeps 30% of every layer in reserve for global routing, while global routing
+itself keeps 30% of Metal2 and 15% of the layers above, because the top's spine
+carries all of its east-west wiring between macro walls.
+
+The lanes' views carry antenna figures, but the lane's gates behind its pins
+are not seen by the top's repair. An ``sg13g2_antennanp`` diode is therefore
+placed beside each lane input and beside each gate that a lane output drives,
+before global routing (about 1,100 diodes). Antennas are then repaired after global
+routing and again after detailed routing. Timing is repaired once more on the
+extracted routes, and the router mends its last markers. Fill cells are
+placed after routing, without decap cells, which break Metal1 spacing.
+
+The stream merges the SRAM layouts (and at the top the routed lane), and copies
+every pin shape of the level's top cell onto the drawing datatype of its metal
+(10/2 onto 10/0 for Metal2), so that a wire of the level above meets metal at
+each pin. Labels stand on the text datatype (25).
+
+The lane after routing, from the flow's own reports on extracted wires, with
+5% on-chip variation and the constraints' clock uncertainty:
+
+=====================================  ===============  ===============
+Figure                                 Slow corner      Fast corner
+=====================================  ===============  ===============
+setup WNS                              0.166 ns         2.742 ns
+hold WNS                               0.144 ns         0.032 ns
+setup and hold TNS                     0                0
+clock insertion (register mean)        1.35 ns          0.58 ns
+clock skew (registers)                 0.149 ns         0.052 ns
+cells (no fill)                        47,275           
+utilization                            61.1%            
+router markers, antenna violations     0, 0             
+=====================================  ===============  ===============
+
+Supply taps
+^^^^^^^^^^^
+
+The top is fed at the ends of its six TopMetal2 taps on each rail, three on the
+north edge and three on the south edge. These are the feed points of the static
+drop analysis.
+
+=====  ==========  ================================  ====================
+Rail   Layer       x (um)                            y (um)
+=====  ==========  ================================  ====================
+VDD    TopMetal2   450, 1,530, 2,610                 1 and 3,324.92
+VSS    TopMetal2   390, 1,470, 2,550                 1 and 3,324.92
+=====  ==========  ================================  ====================
 
 Checks
 ~~~~~~

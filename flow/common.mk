@@ -35,9 +35,21 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
-# Clock tree, repair and fill
+# Clock tree, with timing repaired in the hook once the constraints are read again
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.1
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.03
+export SRAM_HOLD_UNCERTAINTY = 0.12
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
+# Global and detailed routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+export UPPER_LAYER_ADJUSTMENT = 0.15
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Fill without decap cells, which break Metal1 spacing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SKIP_REPORT_METRICS = 1

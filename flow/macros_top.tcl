@@ -53,13 +53,16 @@ foreach name [lrange $lanes 2 3] x $south_x {
   place_macro -macro_name $name -location [list $x $core_bottom] -orientation MX -exact
 }
 
-# Stack the capture banks in the west as two facing pairs, pins toward each pair's channel
+# Stack the capture banks as two facing pairs, pins toward each pair's channel, 60 um east of
+# the pocket above the keep-out
+# The pocket has no other way out than north. With the stack over it, its logic could only
+# cross the stack on TopMetal1 and global routing overflowed there.
 set strip 40.0
 set pin_channel 80.0
 set back_gap 20.0
 lassign [master_size [lindex $capture_banks 0]] capture_width capture_height
 set stack [expr {4 * $capture_height + 2 * $pin_channel + $back_gap}]
-set capture_x [on_grid [expr {$core_left + 60.0}] 0.48]
+set capture_x [on_grid [expr {$core_left + $::env(ROW_SHIFT) + 60.0}] 0.48]
 set y [expr {$spine_bottom + ($::env(SPINE_HEIGHT) - $stack) / 2.0}]
 if {$y < $spine_bottom + $strip} {
   error "capture banks do not fit the spine"

@@ -163,8 +163,20 @@ set latch_count 0
 set latch_master [$db findMaster sg13g2_dllrq_1]
 for {set index 0} {$index < $chain_count} {incr index} {
   set chain [lindex $chains $index]
-  set source [port_net [lindex $::env(SCAN_INPUTS) $index]]
+  set port_name [lindex $::env(SCAN_INPUTS) $index]
+  set source [port_net $port_name]
   set head [lindex [lindex $chain 0] 3 0]
+
+  # Put a buffer at a scan input that the RTL left unread, since port buffering passed it over
+  if {[llength [$source getITerms]] == 0} {
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] "scan_in_buffer_$index"]
+    set pin_box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $source
+    set source [odb::dbNet_create $block "scan_in_port_net_$index"]
+    [$buffer findITerm X] connect $source
+  }
   set gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] "scan_in_gate_$index"]
   lassign [$head getLocation] gate_x gate_y
   $gate setLocation $gate_x $gate_y
@@ -303,7 +315,7 @@ puts "scan stitch: scan enable tree of $::buffer_count buffers"
 # Keep the port gates and the enable tree as built
 # The enable is constant in func, so timing repair sees no reason to keep their buffers and fanout.
 foreach inst [$block getInsts] {
-  if {[string match scan_*_gate_* [$inst getName]] || [string match scan_enable_buffer_* [$inst getName]]} {
+  if {[string match scan_*_gate_* [$inst getName]] || [string match scan_*_buffer_* [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }

@@ -98,19 +98,121 @@ $(FLOW_TOP_BUILD)/floorplan.odb: $(FLOW_TOP_BUILD)/synth/acq_top.v $(FLOW_TOP_SC
 $(FLOW_TOP_BUILD)/place.odb: $(FLOW_TOP_BUILD)/floorplan.odb $(FLOW_PLACE_SCRIPTS)
 	$(call place-stage,acq_top,$(FLOW_TOP_BUILD),$(SDC_TOP),$(FLOW_TOP_SLOW_LIBS),$(FLOW_TOP_LEFS),test_scan_in test_scan_out test_scan_en)
 
-# Lane views for the top, one session a corner
+# Clock tree, routing and fill, one saved stage each, and the stream
+# Each stage restarts from the database that the one before it left in the results folder.
+# $(1) level, $(2) build folder, $(3) SDC, $(4) steps, $(5) result, $(6) stage, and for a timing report
+# $(7) the wires, $(8) slow libraries, $(9) fast libraries; $(10) the SDC's stage where it differs
+define layout-stage
+	@echo "$(6): $(1)"
+	@date +%s > $(2)/$(6).start
+	$(call run-layout,flow/$(1)/config.mk,$(2)/flow,SDC_SOURCE=$(abspath $(3)) $(4))
+	cp $(2)/flow/results/ihp-sg13g2/$(1)/base/$(5).odb $(2)/$(6).odb
+	cp $(2)/flow/results/ihp-sg13g2/$(1)/base/$(or $(10),$(5)).sdc $(2)/$(6).sdc
+	DESIGN_ODB=$(abspath $(2))/$(6).odb DESIGN_DEF=$(abspath $(2))/$(6).def \
+	  $(call run-layout-script,flow/export_def.tcl)
+	$(if $(7),$(call stage-report,$(1),$(2),$(6),$(7),slow,$(8),$(3)))
+	$(if $(7),$(call stage-report,$(1),$(2),$(6),$(7),fast,$(9),$(3)))
+	@echo "$(6) $$(( $$(date +%s) - $$(cat $(2)/$(6).start) )) s" | tee -a $(2)/stage_times.txt
+endef
+
+# Report one stage at one corner against the constraints as committed:
+# level, build folder, stage, wires, corner, libraries, SDC
+define stage-report
+	DESIGN=$(1) STAGE=$(3) CORNER=$(5) DESIGN_ODB=$(abspath $(2))/$(3).odb SDC_SOURCE=$(abspath $(7)) \
+	  PARASITICS=$(4) REPORT=$(abspath $(2))/$(3).$(5).rpt LIBS="$(6)" \
+	  $(call run-layout-script,flow/report_stage.tcl) > $(2)/$(3).$(5).log
+endef
+
+FLOW_LANE_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach m,$(FLOW_LANE_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+FLOW_TOP_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach m,$(FLOW_TOP_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) $(abspath $(FLOW_LANE_ABSTRACT)/acq_lane_fast.lib)
+
+FLOW_ROUTE_SCRIPTS := flow/common.mk flow/post_cts.tcl flow/clock_trunk.tcl flow/pre_global_route.tcl \
+  flow/lane_antennas.tcl flow/report_stage.tcl flow/export_def.tcl
+
+.PHONY: cts-lane grt-lane route-lane final-lane gds-lane cts-top grt-top route-top final-top gds-top route gds
+
+cts-lane: $(FLOW_LANE_BUILD)/cts.odb
+grt-lane: $(FLOW_LANE_BUILD)/grt.odb
+route-lane: $(FLOW_LANE_BUILD)/final.odb
+gds-lane: $(FLOW_LANE_BUILD)/final.gds
+cts-top: $(FLOW_TOP_BUILD)/cts.odb
+grt-top: $(FLOW_TOP_BUILD)/grt.odb
+route-top: $(FLOW_TOP_BUILD)/final.odb
+gds-top: $(FLOW_TOP_BUILD)/final.gds
+route: route-lane route-top
+gds: gds-lane gds-top
+
+$(FLOW_LANE_BUILD)/cts.odb: $(FLOW_LANE_BUILD)/place.odb $(FLOW_ROUTE_SCRIPTS) $(LAYOUT_TOOL_HOOKS)
+	$(call layout-stage,acq_lane,$(FLOW_LANE_BUILD),$(SDC_LANE),do-4_1_cts do-4_cts,4_cts,cts,placement,$(FLOW_LANE_SLOW_LIBS),$(FLOW_LANE_FAST_LIBS))
+
+$(FLOW_LANE_BUILD)/grt.odb: $(FLOW_LANE_BUILD)/cts.odb
+	$(call layout-stage,acq_lane,$(FLOW_LANE_BUILD),$(SDC_LANE),do-5_1_grt,5_1_grt,grt,global_routing,$(FLOW_LANE_SLOW_LIBS),$(FLOW_LANE_FAST_LIBS))
+
+$(FLOW_LANE_BUILD)/route.odb: $(FLOW_LANE_BUILD)/grt.odb
+	$(call layout-stage,acq_lane,$(FLOW_LANE_BUILD),$(SDC_LANE),do-5_2_route,5_2_route,route,,,,5_1_grt)
+
+$(FLOW_LANE_BUILD)/final.odb: $(FLOW_LANE_BUILD)/route.odb
+	$(call final-stage,acq_lane,$(FLOW_LANE_BUILD),$(SDC_LANE),$(FLOW_LANE_SLOW_LIBS),$(FLOW_LANE_FAST_LIBS),$(FLOW_LANE_LEFS))
+
+$(FLOW_LANE_BUILD)/final.gds: $(FLOW_LANE_BUILD)/final.odb flow/gds_pins.py
+	$(call gds-stage,acq_lane,$(FLOW_LANE_BUILD),$(SDC_LANE))
+
+$(FLOW_TOP_BUILD)/cts.odb: $(FLOW_TOP_BUILD)/place.odb $(FLOW_ROUTE_SCRIPTS) $(LAYOUT_TOOL_HOOKS)
+	$(call layout-stage,acq_top,$(FLOW_TOP_BUILD),$(SDC_TOP),do-4_1_cts do-4_cts,4_cts,cts,placement,$(FLOW_TOP_SLOW_LIBS),$(FLOW_TOP_FAST_LIBS))
+
+$(FLOW_TOP_BUILD)/grt.odb: $(FLOW_TOP_BUILD)/cts.odb
+	$(call layout-stage,acq_top,$(FLOW_TOP_BUILD),$(SDC_TOP),do-5_1_grt,5_1_grt,grt,global_routing,$(FLOW_TOP_SLOW_LIBS),$(FLOW_TOP_FAST_LIBS))
+
+$(FLOW_TOP_BUILD)/route.odb: $(FLOW_TOP_BUILD)/grt.odb
+	$(call layout-stage,acq_top,$(FLOW_TOP_BUILD),$(SDC_TOP),do-5_2_route,5_2_route,route,,,,5_1_grt)
+
+$(FLOW_TOP_BUILD)/final.odb: $(FLOW_TOP_BUILD)/route.odb
+	$(call final-stage,acq_top,$(FLOW_TOP_BUILD),$(SDC_TOP),$(FLOW_TOP_SLOW_LIBS),$(FLOW_TOP_FAST_LIBS),$(FLOW_TOP_LEFS))
+
+$(FLOW_TOP_BUILD)/final.gds: $(FLOW_TOP_BUILD)/final.odb $(FLOW_LANE_BUILD)/final.gds flow/gds_pins.py
+	$(call gds-stage,acq_top,$(FLOW_TOP_BUILD),$(SDC_TOP))
+
+# Fill, extraction and the final report: level, build folder, SDC, slow and fast libraries, LEFs
+define final-stage
+	@echo "final: $(1)"
+	@date +%s > $(2)/final.start
+	$(call run-layout,flow/$(1)/config.mk,$(2)/flow,SDC_SOURCE=$(abspath $(3)) \
+	  do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	for kind in odb def v sdc spef; do \
+	  cp $(2)/flow/results/ihp-sg13g2/$(1)/base/6_final.$$kind $(2)/final.$$kind; \
+	done
+	$(call stage-report,$(1),$(2),final,$(abspath $(2))/final.spef,slow,$(4),$(3))
+	$(call stage-report,$(1),$(2),final,$(abspath $(2))/final.spef,fast,$(5),$(3))
+	DESIGN_DEF=$(abspath $(2))/final.def IMAGE=$(abspath $(2))/final.png LEFS="$(6)" \
+	  $(call run-viewer-script,flow/layout_image.tcl)
+	@echo "final $$(( $$(date +%s) - $$(cat $(2)/final.start) )) s" | tee -a $(2)/stage_times.txt
+endef
+
+# Stream the routed level with its macros, and copy the pin shapes to the drawing datatype
+define gds-stage
+	@echo "gds: $(1)"
+	@date +%s > $(2)/gds.start
+	$(call run-layout,flow/$(1)/config.mk,$(2)/flow,SDC_SOURCE=$(abspath $(3)) do-gds)
+	python3 flow/gds_pins.py $(2)/flow/results/ihp-sg13g2/$(1)/base/6_final.gds $(2)/final.gds
+	@echo "gds $$(( $$(date +%s) - $$(cat $(2)/gds.start) )) s" | tee -a $(2)/stage_times.txt
+endef
+
+# Lane views for the top, one session a corner, from the routed lane
 # The views are written from an SDC without set_driving_cell, which names the slow library only,
 # and each corner's library gets a name of its own, so that the top reads both.
-$(FLOW_LANE_VIEWS) &: $(FLOW_LANE_BUILD)/place.odb
+$(FLOW_LANE_VIEWS) &: $(FLOW_LANE_BUILD)/final.odb
 	@echo "abstract: acq_lane"
-	cp $(FLOW_LANE_RESULTS)/3_place.odb $(FLOW_LANE_RESULTS)/3_view.odb
-	grep -v '^set_driving_cell' $(FLOW_LANE_RESULTS)/3_place.sdc > $(FLOW_LANE_RESULTS)/3_view.sdc
+	cp $(FLOW_LANE_RESULTS)/6_final.odb $(FLOW_LANE_RESULTS)/6_view.odb
+	cp $(FLOW_LANE_RESULTS)/6_final.spef $(FLOW_LANE_RESULTS)/6_view.spef
+	grep -v '^set_driving_cell' $(FLOW_LANE_RESULTS)/6_final.sdc > $(FLOW_LANE_RESULTS)/6_view.sdc
 	$(call run-layout,flow/acq_lane/config.mk,$(FLOW_LANE_BUILD)/flow,SDC_SOURCE=$(abspath $(SDC_LANE)) \
-	  ABSTRACT_SOURCE=3_view CORNERS=slow do-generate_abstract)
+	  ABSTRACT_SOURCE=6_view CORNERS=slow do-generate_abstract)
 	$(call run-layout,flow/acq_lane/config.mk,$(FLOW_LANE_BUILD)/flow,SDC_SOURCE=$(abspath $(SDC_LANE)) \
-	  ABSTRACT_SOURCE=3_view CORNERS=typ do-generate_abstract)
+	  ABSTRACT_SOURCE=6_view CORNERS=typ do-generate_abstract)
 	$(call run-layout,flow/acq_lane/config.mk,$(FLOW_LANE_BUILD)/flow,SDC_SOURCE=$(abspath $(SDC_LANE)) \
-	  ABSTRACT_SOURCE=3_view CORNERS=fast do-generate_abstract)
+	  ABSTRACT_SOURCE=6_view CORNERS=fast do-generate_abstract)
 	mkdir -p $(FLOW_LANE_ABSTRACT)
 	cp $(FLOW_LANE_RESULTS)/acq_lane.lef $(FLOW_LANE_ABSTRACT)/
 	for corner in slow typ fast; do \

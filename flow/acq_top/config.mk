@@ -9,8 +9,12 @@ LANE_VIEWS = $(abspath $(WORK_HOME)/../../acq_lane/abstract)
 BLOCK_LEF_VIEWS = $(LANE_VIEWS)/acq_lane.lef
 BLOCK_SLOW_VIEWS = $(LANE_VIEWS)/acq_lane_slow.lib
 BLOCK_FAST_VIEWS = $(LANE_VIEWS)/acq_lane_fast.lib
+BLOCK_TYP_VIEWS = $(LANE_VIEWS)/acq_lane_typ.lib
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# Routed lane layout for the stream
+export ADDITIONAL_GDS += $(abspath $(WORK_HOME)/../../acq_lane/final.gds)
 
 # Outline, derived in the floorplan document
 export DIE_AREA = 0 0 3080.16 3325.92
@@ -49,3 +53,11 @@ export SCAN_EXCLUDE = u_wrapper_port.* u_test_seq.* u_test_rst_sync.* u_compare_
 
 # Placement
 export PLACE_DENSITY = 0.68
+
+# Clock trunk to the lanes and diodes at their pins
+# The tree builder's own rules would cover the whole tree here, because the lanes fill most of
+# the core, and the spine has no room for that. Only the trunk gets a wide rule.
+export CTS_MAX_SKEW = 0.25
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) -apply_ndr none
+export CLOCK_TRUNK_PIN = clk
+export BLOCK_ANTENNAS = 1

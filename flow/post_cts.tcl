@@ -1,0 +1,30 @@
+# Clock tree hook
+
+# Read the constraints again on the built tree
+# The port budgets count from the registers' mean clock arrival, which only exists once
+# the tree stands. The flow has dropped its own SDC path by now, hence SDC_SOURCE.
+set ::clock_tree_built 1
+source $::env(SDC_SOURCE)
+set_propagated_clock [all_clocks]
+
+# Give the top's clock trunk its wide rule
+if {[info exists ::env(CLOCK_TRUNK_PIN)]} {
+  source $::env(FLOW_DIR)/clock_trunk.tcl
+}
+
+# Ask for more hold at the SRAM clock pins than at the registers
+# The SRAMs need about 0.1 ns more hold than their models give, while a margin that large on
+# every register path costs thousands of delay cells on the shift-register columns.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "is_clock"]
+set sram_hold [expr {$::env(SRAM_HOLD_UNCERTAINTY)}]
+set_clock_uncertainty -hold $sram_hold $sram_clock_pins
+puts "hold uncertainty $sram_hold ns at [llength $sram_clock_pins] SRAM clock pins"
+
+# Repair setup and hold at both corners, then legalize
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
