@@ -57,3 +57,10 @@ reason = "an outside pin; two-flop reset synchronizers release it in clk"
 scheme = "other"
 from = ["test_wrst_n"]
 reason = "the wrapper protocol's asynchronous reset of the tck domain; the tester releases it with tck stopped"
+
+# Six supply taps per rail on TopMetal2, three on the south edge and three on the north
+[power]
+sources.VDD = [["TopMetal2", 450.0, 1.0], ["TopMetal2", 1530.0, 1.0], ["TopMetal2", 2610.0, 1.0],
+               ["TopMetal2", 450.0, 3324.92], ["TopMetal2", 1530.0, 3324.92], ["TopMetal2", 2610.0, 3324.92]]
+sources.VSS = [["TopMetal2", 390.0, 1.0], ["TopMetal2", 1470.0, 1.0], ["TopMetal2", 2550.0, 1.0],
+               ["TopMetal2", 390.0, 3324.92], ["TopMetal2", 1470.0, 3324.92], ["TopMetal2", 2550.0, 3324.92]]
