@@ -13,7 +13,8 @@ place-1                0baf451  lane   placement  -1.59     -201.6     -0.30    
 place-1                0baf451  top    placement  -2.90     -901.5     -0.63      not run   -      10.24 mm2 die
 place-2                c3128c5  lane   placement  +0.341    0          -0.113     not run   -      1.708 mm2 die
 place-2                c3128c5  top    placement  +0.294    0          -0.526     not run   -      10.24 mm2 die
+signoff-lane           3fbe0a8  lane   sign-off   +0.149    0          +0.031     0         0      1.708 mm2 die
 =====================  =======  =====  =========  ========  =========  =========  ========  =====  ==========
 
 Records: First synthesis and the branch count, First placement of both levels,
-and Placement after the timing fixes.
+Placement after the timing fixes, and Sign-off of the lane.

@@ -1,0 +1,18 @@
+name,figure,value
+acq_lane,bench_latency_cycles,282
+acq_lane,bench_latency_spread_cycles,0
+acq_lane,bench_peak_end_ns,27503
+acq_lane,bench_peak_start_ns,9978
+acq_lane,bench_sum_latency_cycles,271
+acq_lane,cell_area_um2,877740
+acq_lane,core_area_um2,1.67615e+06
+acq_lane,die_area_um2,1.70817e+06
+acq_lane,excepted_endpoints,0
+acq_lane,exceptions,2
+acq_lane,hold_slack_ns,0.03091
+acq_lane,period_ns,6.41
+acq_lane,power_mw,127.467
+acq_lane,setup_slack_ns,0.149389
+acq_lane,synth_cells,42285
+acq_lane,timed_endpoints,38771
+acq_lane,wire_length_um,1.58749e+06
