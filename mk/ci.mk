@@ -3,9 +3,9 @@
 SIGNOFF := signoff
 SIGNOFF_JOBS := 12
 
-.PHONY: ci ci-model ci-units ci-rtl-signoff ci-layout ci-early ci-equivalence
+.PHONY: ci ci-model ci-units ci-rtl-signoff ci-layout ci-route ci-early ci-equivalence
 
-ci: ci-model ci-units ci-rtl-signoff ci-layout ci-early ci-equivalence
+ci: ci-model ci-units ci-rtl-signoff ci-layout ci-route ci-early ci-equivalence
 	@echo "ci: every check passed"
 
 # Check that the generated cases and vectors follow the model
@@ -24,6 +24,12 @@ ci-rtl-signoff:
 
 # Place both levels and hold them to the floorplan
 ci-layout: place check-floorplan
+
+# Route the lane and judge its wires and slack
+# The top does not route reliably yet, so it stops at placement.
+ci-route: ci-layout
+	$(MAKE) --no-print-directory route-lane gds-lane
+	$(SIGNOFF) run signoff/acq_lane.toml --only routing,antenna,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lane_route
 
 # Judge constraints on each placed level
 ci-early: ci-layout
