@@ -43,3 +43,9 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout after the floorplan"
+
+# Judge power over the workload's sustained peak, which the bench marks, at the slow corner of the targets
+[power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+corner = "slow_1p08V_125C"

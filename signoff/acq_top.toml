@@ -58,8 +58,12 @@ scheme = "other"
 from = ["test_wrst_n"]
 reason = "the wrapper protocol's asynchronous reset of the tck domain; the tester releases it with tck stopped"
 
-# Six supply taps per rail on TopMetal2, three on the south edge and three on the north
+# Six supply taps per rail on TopMetal2, three on the south edge and three on the north,
+# with power judged over the workload's sustained peak, which the bench marks
 [power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+corner = "slow_1p08V_125C"
 sources.VDD = [["TopMetal2", 450.0, 1.0], ["TopMetal2", 1530.0, 1.0], ["TopMetal2", 2610.0, 1.0],
                ["TopMetal2", 450.0, 3324.92], ["TopMetal2", 1530.0, 3324.92], ["TopMetal2", 2610.0, 3324.92]]
 sources.VSS = [["TopMetal2", 390.0, 1.0], ["TopMetal2", 1470.0, 1.0], ["TopMetal2", 2550.0, 1.0],
