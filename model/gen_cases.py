@@ -630,9 +630,12 @@ at the start.
 def case_test_modes(branches):
     case = Case("test_modes", """
 An internal test instruction loaded in mid-traffic holds the core in reset, so
-the symbols and the dwell in flight are lost, until bypass returns. Memory BIST
+the symbols and the dwell in flight are lost, until bypass returns. External
+test follows straight from internal test, and bypass then returns. Memory BIST
 then runs, and test_wrst_n during it returns the instruction to bypass. After a
-core reset and a code reload, a normal run follows.
+core reset and a code reload, a normal run follows. The reload after external
+test needs every lane's code write credit, so it also shows that the lanes'
+output boundary cells follow the core again once external test has ended.
 """, branches)
     codes = Codes(branches)
     begin = setup_codes(case, codes, 0)
@@ -642,8 +645,9 @@ core reset and a code reload, a normal run follows.
     starts = case.stream(begin + 100, 8, signal)
     hold = starts[4] + 127 + 280
     case.test(hold, 1)
-    case.test(hold + 1500, 0)
-    bist = hold + 3000
+    case.test(hold + 1500, 2)
+    case.test(hold + 3000, 0)
+    bist = hold + 4500
     case.test(bist, 3)
     case.wrapper_reset(bist + 1200, 13)
     after = bist + 3000
