@@ -1,10 +1,10 @@
-# Equivalence of each level's placed netlist with the RTL
+# Equivalence of each level's routed netlist with the RTL
 
 EQCHECK_BUILD := $(BUILD)/eqcheck
 EQCHECK_THREADS := 4
 EQCHECK_WALL := 600
-EQCHECK_LANE_NETLIST ?= $(BUILD)/acq_lane/place.v
-EQCHECK_TOP_NETLIST ?= $(BUILD)/acq_top/place.v
+EQCHECK_LANE_NETLIST ?= $(BUILD)/acq_lane/final.v
+EQCHECK_TOP_NETLIST ?= $(BUILD)/acq_top/final.v
 
 EQCHECK_LANE_LIBS = $(SYNTH_CELL_LIB) $(foreach m,$(FLOW_LANE_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 EQCHECK_TOP_LIBS = $(SYNTH_CELL_LIB) $(foreach m,$(FLOW_TOP_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
@@ -17,9 +17,11 @@ EQCHECK_TOP_ARGS = --design designs/acq_top.json --box designs/acq_lane.json $(a
   --constant test_scan_en=0 --remove-port test_scan_out \
   --synthesis $(SYNTH) --checker $(EQCHECK) --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL)
 
-# Take each level's netlist from its placement stage
+# Take each level's netlist from its placement or final stage
 $(BUILD)/acq_lane/place.v: $(BUILD)/acq_lane/place.odb ;
 $(BUILD)/acq_top/place.v: $(BUILD)/acq_top/place.odb ;
+$(BUILD)/acq_lane/final.v: $(BUILD)/acq_lane/final.odb ;
+$(BUILD)/acq_top/final.v: $(BUILD)/acq_top/final.odb ;
 
 .PHONY: eqcheck eqcheck-lane eqcheck-top eqcheck-faults
 

@@ -208,8 +208,8 @@ def main():
         log(f"{top}: the fault {args.fault} was found")
         return
     if code != 0:
-        fail(f"{top}: the placed netlist is not proved equal to the RTL")
-    log(f"{top}: the placed netlist is equal to the RTL")
+        fail(f"{top}: the netlist is not proved equal to the RTL")
+    log(f"{top}: the netlist is equal to the RTL")
 
 
 if __name__ == "__main__":

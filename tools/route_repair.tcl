@@ -9,7 +9,13 @@ if {[info exists ::env(CTS_MAX_SKEW)]} {
 }
 
 # Repair setup, hold and limits on extracted wires, with the router's own rounds
-repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) -extract_args $rc_rules
+# A level that needs its margin at any cost in area sets a higher effort and more rounds.
+set setup_margin [expr {[info exists ::env(ROUTED_SETUP_MARGIN)] ? $::env(ROUTED_SETUP_MARGIN) : 0}]
+set extra_args [expr {[info exists ::env(ROUTED_REPAIR_ARGS)] ? $::env(ROUTED_REPAIR_ARGS) : ""}]
+if {[info exists ::env(ROUTED_EFFORT)]} {
+  set_effort $::env(ROUTED_EFFORT)
+}
+repair_routed_timing -setup_margin $setup_margin -hold_margin $::env(ROUTED_HOLD_MARGIN) -extract_args $rc_rules {*}$extra_args
 
 # Mend the markers that the repair rounds leave behind
 finish_route
