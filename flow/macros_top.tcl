@@ -57,7 +57,9 @@ foreach name [lrange $lanes 2 3] x $south_x {
 # the pocket above the keep-out
 # The pocket has no other way out than north. With the stack over it, its logic could only
 # cross the stack on TopMetal1 and global routing overflowed there.
-set strip 40.0
+# Every lane pin edge faces at least as many open rows as an SRAM pin edge, since the spine's
+# east-west wiring runs in these strips.
+set strip 80.0
 set pin_channel 80.0
 set back_gap 20.0
 lassign [master_size [lindex $capture_banks 0]] capture_width capture_height

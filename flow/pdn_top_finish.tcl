@@ -58,3 +58,25 @@ foreach net_name {VDD VSS} places $::env(SUPPLY_TAPS) {
   }
   puts "supply taps: $net_name at $places um, north and south"
 }
+
+# Narrow the TopMetal2 straps that run past the keep-out
+# The keep-out's TopMetal2 blockage counts as a wide line, so a strap beside it keeps the 5 um
+# of wide-line spacing. Only the part below the keep-out's top edge is narrowed.
+set clearance [expr {6 * $dbu}]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2" || [$box getDY] < [$box getDX]} {
+        continue
+      }
+      if {[$box xMin] < $keepout || [$box xMin] >= $keepout + $clearance || [$box yMin] >= $keepout} {
+        continue
+      }
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] left bottom right top
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $layer [expr {$keepout + $clearance}] $bottom $right $keepout STRIPE
+      odb::dbSBox_create $swire $layer $left $keepout $right $top STRIPE
+      puts "supply straps: $net_name narrowed beside the keep-out at x [expr {$left / double($dbu)}] um"
+    }
+  }
+}

@@ -3,9 +3,9 @@
 SIGNOFF := signoff
 SIGNOFF_JOBS := 12
 
-.PHONY: ci ci-model ci-units ci-rtl-signoff ci-layout ci-route ci-early ci-equivalence
+.PHONY: ci ci-model ci-units ci-rtl-signoff ci-layout ci-route ci-layout-checks ci-early ci-equivalence
 
-ci: ci-model ci-units ci-rtl-signoff ci-layout ci-route ci-early ci-equivalence
+ci: ci-model ci-units ci-rtl-signoff ci-layout ci-route ci-layout-checks ci-early ci-equivalence
 	@echo "ci: every check passed"
 
 # Check that the generated cases and vectors follow the model
@@ -25,16 +25,19 @@ ci-rtl-signoff:
 # Place both levels and hold them to the floorplan
 ci-layout: place check-floorplan
 
-# Route the lane and judge its wires and slack
-# The top does not route reliably yet, so it stops at placement.
+# Route both levels and judge their wires, antennas and slack
 ci-route: ci-layout
-	$(MAKE) --no-print-directory route-lane gds-lane
+	$(MAKE) --no-print-directory gds-lane gds-top
 	$(SIGNOFF) run signoff/acq_lane.toml --only routing,antenna,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lane_route
+	$(SIGNOFF) run signoff/acq_top.toml --only routing,antenna,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_route
+
+# Hold the routed top's TopMetal2 spacing and clock trunk
+ci-layout-checks: ci-route check-tm2 check-trunk
 
 # Judge constraints on each placed level
 ci-early: ci-layout
 	$(SIGNOFF) run signoff/acq_lane.toml --early $(BUILD)/acq_lane/place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lane_early
 	$(SIGNOFF) run signoff/acq_top.toml --early $(BUILD)/acq_top/place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_early
 
-# Prove the placed netlists equal to the RTL
-ci-equivalence: ci-layout eqcheck-lane eqcheck-top eqcheck-faults
+# Prove the routed netlists equal to the RTL
+ci-equivalence: ci-route eqcheck-lane eqcheck-top eqcheck-faults

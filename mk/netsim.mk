@@ -1,8 +1,8 @@
 # Netlist simulations: scan, reset and memory BIST
 
 NETSIM_BUILD := $(BUILD)/netsim
-NETSIM_LANE_NETLIST ?= $(BUILD)/acq_lane/place.v
-NETSIM_TOP_NETLIST ?= $(BUILD)/acq_top/place.v
+NETSIM_LANE_NETLIST ?= $(BUILD)/acq_lane/final.v
+NETSIM_TOP_NETLIST ?= $(BUILD)/acq_top/final.v
 NETSIM_SIM = $(SIM) $(SIM_FLAGS) $(SIM_DEFINES) -I tests/netsim
 NETSIM_LANE_FILES = $(SRAM_MODELS) $(CELL_MODELS) rtl/acq_pkg.sv $(NETSIM_LANE_NETLIST)
 NETSIM_TOP_FILES = $(NETSIM_LANE_FILES) $(NETSIM_TOP_NETLIST)

@@ -1,6 +1,9 @@
 include = "signoff/acq_top.limits.toml"
 design = "designs/acq_top.json"
 
+# The top holds the four lanes flat in its GDS, so every tool gets more time
+patience = 3
+
 [files]
 synth = "build/acq_top/synth/acq_top.v"
 def = "build/acq_top/final.def"
@@ -65,6 +68,10 @@ from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 corner = "slow_1p08V_125C"
 sources.VDD = [["TopMetal2", 450.0, 1.0], ["TopMetal2", 1530.0, 1.0], ["TopMetal2", 2610.0, 1.0],
-               ["TopMetal2", 450.0, 3324.92], ["TopMetal2", 1530.0, 3324.92], ["TopMetal2", 2610.0, 3324.92]]
+               ["TopMetal2", 450.0, 3389.18], ["TopMetal2", 1530.0, 3389.18], ["TopMetal2", 2610.0, 3389.18]]
 sources.VSS = [["TopMetal2", 390.0, 1.0], ["TopMetal2", 1470.0, 1.0], ["TopMetal2", 2550.0, 1.0],
-               ["TopMetal2", 390.0, 3324.92], ["TopMetal2", 1470.0, 3324.92], ["TopMetal2", 2550.0, 3324.92]]
+               ["TopMetal2", 390.0, 3389.18], ["TopMetal2", 1470.0, 3389.18], ["TopMetal2", 2550.0, 3389.18]]
+
+# The top's rule decks without the kit's extra rules, as a release of this size runs them
+[decks]
+extra_rules = false

@@ -6,7 +6,7 @@ MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPS
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
-# Outline, derived in the floorplan document
+# Outline, derived in the specification's Floorplan section
 export LANE_WIDTH = 1280.16
 export LANE_HEIGHT = 1334.34
 export DIE_AREA = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)

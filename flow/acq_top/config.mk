@@ -16,13 +16,13 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 # Routed lane layout for the stream
 export ADDITIONAL_GDS += $(abspath $(WORK_HOME)/../../acq_lane/final.gds)
 
-# Outline, derived in the floorplan document
-export DIE_AREA = 0 0 3080.16 3325.92
-export CORE_AREA = 60 60.48 3020.16 3265.92
+# Outline, derived in the specification's Floorplan section
+export DIE_AREA = 0 0 3080.16 3390.18
+export CORE_AREA = 60 60.48 3020.16 3330.18
 export UTILIZATION_TARGET = 62
 export ROW_SHIFT = 360
 export LANE_CHANNEL = 39.84
-export SPINE_HEIGHT = 536.76
+export SPINE_HEIGHT = 601.02
 export KEEPOUT_SIZE = 320
 
 # Floorplan hooks
@@ -49,10 +49,13 @@ export SCAN_ENABLE = test_scan_en
 export SCAN_INPUTS = test_scan_in[4] test_scan_in[5] test_scan_in[6] test_scan_in[7]
 export SCAN_OUTPUTS = test_scan_out[4] test_scan_out[5] test_scan_out[6] test_scan_out[7]
 export SCAN_PORT_GATE = u_test_seq.test_mode*
-export SCAN_EXCLUDE = u_wrapper_port.* u_test_seq.* u_test_rst_sync.* u_compare_sync.* u_scan_compare.*
+# The lane resets, the core reset and the port ready flag stay plain flops too. In capture they
+# would load different bits, so the lanes would leave reset apart and set their compare flags.
+export SCAN_EXCLUDE = u_wrapper_port.* u_test_seq.* u_test_rst_sync.* u_compare_sync.* u_scan_compare.* lane_rst* core_rst* port_ready*
 
 # Placement
 export PLACE_DENSITY = 0.68
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair_top.tcl
 
 # Clock trunk to the lanes and diodes at their pins
 # The tree builder's own rules would cover the whole tree here, because the lanes fill most of
@@ -61,3 +64,23 @@ export CTS_MAX_SKEW = 0.25
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) -apply_ndr none
 export CLOCK_TRUNK_PIN = clk
 export BLOCK_ANTENNAS = 1
+
+# Global routing, with more of TopMetal1 kept free and margin on the antennas at the lane pins
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route_top.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route_top.tcl
+export TOP_LAYER_ADJUSTMENT = 0.3
+export LANE_ANTENNA_MARGIN = 15
+export GRT_SETUP_MARGIN = 0.25
+
+# Repair margins on extracted wires
+# Sign-off extracts with the rules' capacitance 12% higher at the slow corner and 12% lower at
+# the fast one, while the flow extracts at nominal. On the spine's long nets that costs up to
+# 0.25 ns of setup and a few ps of hold, so the routed top is repaired to these margins. Placement
+# keeps no setup margin, because the extra buffers moved the placement and crowded the west end
+# of the capture stack past what the detailed router could clear. At normal effort the repair
+# stopped at 0.13 ns, judging further gains too dear in area, so it runs at high effort and takes
+# every gain.
+export ROUTED_SETUP_MARGIN = 0.35
+export ROUTED_HOLD_MARGIN = 0.08
+export ROUTED_EFFORT = high
+export ROUTED_REPAIR_ARGS = -all_gains -more_rounds -rounds 6

@@ -1,0 +1,56 @@
+# Top-level detailed placement hook
+
+source $::env(FLOW_DIR)/place_repair.tcl
+
+# Turn the delay cells that setup repair left on a scan path into buffers
+# Setup repair pads the hold of a few SRAM inputs, and at the top such a pad can sit between a
+# scan flop and the next flop of its chain, where the chain may pass buffers and inverters only.
+# Hold on those nets is repaired after the clock tree in any case.
+proc reaches_scan_input {net} {
+  set frontier [list $net]
+  set visited {}
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier current]
+    if {[dict exists $visited [$current getName]]} {
+      continue
+    }
+    dict set visited [$current getName] 1
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dfrbp* [$master getName]])} {
+        return 1
+      }
+      if {[string match sg13g2_buf* [$master getName]] || [string match sg13g2_inv* [$master getName]]} {
+        set output [[[$iterm getInst] findITerm [expr {[$master findMTerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+        if {$output ne "NULL"} {
+          lappend frontier $output
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set buffer [[ord::get_db] findMaster sg13g2_buf_1]
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net ne "NULL" && [reaches_scan_input $net]} {
+    $inst swapMaster $buffer
+    incr swapped
+  }
+}
+puts "scan paths: $swapped delay cells turned into buffers"
+
+# Legalize the swapped cells
+if {$swapped} {
+  detailed_placement
+  check_placement
+}
