@@ -26,7 +26,7 @@ function, costs margin.
        the model's correlation SNR. The code memory's width follows the branch
        count.
      - First-synthesis size table in the specification; floorplan check in CI.
-       Open: the die is 10.244 mm2 at 62% (run place-2)
+       Open: the die is 10.442 mm2 at 62% (run Sign-off of the top)
    * - DR-2
      - Four rows of accumulation banks take 548 um of a 650 um spine, leaving
        102 um for two pin channels of 744 pins each, and two lanes face the
@@ -34,8 +34,8 @@ function, costs margin.
      - blocks sign-off
      - The spine height is derived from the SRAM stack with pin channels of at
        least 80 um, the recombine logic, and a row strip along each lane edge.
-     - Top placement and the floorplan check (run place-2); global route not
-       run yet
+     - Top routed clean with a 601.02 um spine and 80 um strips along the
+       lane edges (run Sign-off of the top); floorplan check in CI
    * - DR-3
      - Pipelines that step on valid samples or a lane clock gated between
        symbols add each 27-cycle gap to the latency, close the gap at
@@ -69,8 +69,9 @@ function, costs margin.
      - Boundary cells on every lane port, SRAMs off in scan with their output
        registers capturing the write data, and a compare enable set after the
        first load.
-     - Boundary cells in the lane bench's test run; scan simulation on the final
-       netlist not run yet
+     - Boundary cells in the lane bench's test run; scan simulation of every
+       chain on the routed netlists of both levels, with the compare flags
+       (``make netsim-scan``)
    * - DR-7
      - A synchronized BIST select can switch on an access cycle, the wrapper
        reset alone drops the select in mid-BIST, and BIST status crosses
@@ -78,8 +79,9 @@ function, costs margin.
      - breaks function
      - A sequencer applies instruction changes with the core in reset and every
        macro enable low around the switch. Status is synchronized into ``tck``.
-     - test_modes and memory_bist cases, lane_bist run; BIST on the final
-       netlist not run yet
+     - test_modes and memory_bist cases, lane_bist run; BIST on the routed
+       netlists with every SRAM, clean and with a fault in a lane and a top
+       macro (``make netsim-bist``)
    * - DR-8
      - With one-symbol dwells a swap accepted while code words are queued takes
        effect before they drain.
@@ -93,8 +95,8 @@ function, costs margin.
      - costs margin
      - Every ``DOUT`` goes straight into a register in its wrapper, and BIST
        compares are local.
-     - Placed slow-corner timing of each macro read path: +0.29 to +0.45 ns
-       (run place-2)
+     - Sign-off timing of the routed levels, where the worst path of the lane
+       and of the top's flow report is an SRAM read (run Sign-off of the top)
    * - R-1
      - A swap sent before the start command held ``cmd_tready`` low until a
        dwell boundary that never comes, so the usual load, swap, start order

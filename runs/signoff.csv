@@ -11,8 +11,26 @@ acq_lane,excepted_endpoints,0
 acq_lane,exceptions,2
 acq_lane,hold_slack_ns,0.03091
 acq_lane,period_ns,6.41
-acq_lane,power_mw,127.467
+acq_lane,power_mw,119.581
 acq_lane,setup_slack_ns,0.149389
 acq_lane,synth_cells,42285
 acq_lane,timed_endpoints,38771
 acq_lane,wire_length_um,1.58749e+06
+acq_top,bench_latency_cycles,398
+acq_top,bench_latency_spread_cycles,0
+acq_top,bench_peak_end_ns,60610
+acq_top,bench_peak_start_ns,17503
+acq_top,bench_symbol_cycles,155
+acq_top,cell_area_um2,1.0686e+06
+acq_top,core_area_um2,9.67884e+06
+acq_top,die_area_um2,1.04423e+07
+acq_top,excepted_endpoints,678
+acq_top,exceptions,9
+acq_top,hold_slack_ns,0.054675
+acq_top,max_delays_ns,6.41
+acq_top,period_ns,6.41
+acq_top,power_mw,599.632
+acq_top,setup_slack_ns,0.107702
+acq_top,synth_cells,59560
+acq_top,timed_endpoints,49641
+acq_top,wire_length_um,5.09445e+06
