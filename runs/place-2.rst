@@ -4,6 +4,9 @@ Placement after the timing fixes
 Run: ``make place`` at commit c3128c5, 8 threads, slow corner with 5% OCV and
 the locked uncertainty, ideal clocks and placement parasitics.
 
+.. image:: acq_top_place.png
+   :width: 360
+
 The RTL registers every port before logic, looks twiddles up a cycle ahead of
 the multiply, and gives squares, wide sums and compares cycles of their own
 (latency 395 to 398 cycles). The flow synthesizes for 6.01 ns (0.4 ns of margin

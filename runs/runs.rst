@@ -14,7 +14,17 @@ place-1                0baf451  top    placement  -2.90     -901.5     -0.63    
 place-2                c3128c5  lane   placement  +0.341    0          -0.113     not run   -      1.708 mm2 die
 place-2                c3128c5  top    placement  +0.294    0          -0.526     not run   -      10.24 mm2 die
 signoff-lane           3fbe0a8  lane   sign-off   +0.149    0          +0.031     0         0      1.708 mm2 die
+signoff-lane-2         051cb95  lane   sign-off   +0.149    0          +0.031     0         0      1.708 mm2 die
+top-route-1            -        top    route      +0.026    0          +0.022     0         0      10.44 mm2 die
+signoff-top            5ace32b  top    sign-off   +0.108    0          +0.055     0         0      10.44 mm2 die
 =====================  =======  =====  =========  ========  =========  =========  ========  =====  ==========
 
+Slack of the route row is the flow's own, on nominal extraction, from the
+working tree before the repair margins; sign-off's extraction took it to
+-0.225 ns. Overflow counts gcell edges over the
+real capacity; the top's global routing leaves 1,712 edges over the adjusted
+capacity, all with free tracks. The sign-off rows' DRC is the kit's deck.
+
 Records: First synthesis and the branch count, First placement of both levels,
-Placement after the timing fixes, and Sign-off of the lane.
+Placement after the timing fixes, Sign-off of the lane, and Sign-off of the top
+(which also holds the route variants after top-route-1).

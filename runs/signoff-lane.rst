@@ -9,6 +9,9 @@ layout once the configuration took power over the workload's sustained peak
 the average over the whole workload. That run also ended in SIGNOFF PASS with
 28 checks passed, and its figures are the ones in runs/signoff.csv.
 
+.. image:: acq_lane_final.png
+   :width: 320
+
 The lane's tree took 10 s, global routing 6 s and detailed routing with repair
 7 s. Hold was repaired to 0.03 ns at registers and 0.1 ns at the SRAM clock pins,
 because a 0.1 ns margin everywhere cost 7,375 delay cells against 184.
