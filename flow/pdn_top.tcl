@@ -21,7 +21,9 @@ add_pdn_ring -grid top -layers TopMetal1 -widths 20.0 -spacings 5.0 -core_offset
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width 10.0 -pitch 120.0 -offset 30.0 -spacing 50.0 \
   -starts_with POWER
-add_pdn_stripe -grid top -layer TopMetal2 -width 16.0 -pitch 120.0 -offset 30.0 -spacing 44.0 \
+# The TopMetal2 straps are 40 um wide, a third of the pitch for each rail. At 16 um they alone
+# dropped 2.9% of the supply at peak, against the top's share of 0.8%.
+add_pdn_stripe -grid top -layer TopMetal2 -width 40.0 -pitch 120.0 -offset 30.0 -spacing 20.0 \
   -starts_with POWER -extend_to_core_ring
 
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
