@@ -69,6 +69,7 @@ export BLOCK_ANTENNAS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route_top.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route_top.tcl
 export TOP_LAYER_ADJUSTMENT = 0.3
+export STACK_LAYER_ADJUSTMENT = 0.5
 export LANE_ANTENNA_MARGIN = 15
 export GRT_SETUP_MARGIN = 0.25
 
