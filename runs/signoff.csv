@@ -21,16 +21,16 @@ acq_top,bench_latency_spread_cycles,0
 acq_top,bench_peak_end_ns,60610
 acq_top,bench_peak_start_ns,17503
 acq_top,bench_symbol_cycles,155
-acq_top,cell_area_um2,1.0686e+06
+acq_top,cell_area_um2,1.0852e+06
 acq_top,core_area_um2,9.67884e+06
 acq_top,die_area_um2,1.04423e+07
 acq_top,excepted_endpoints,678
 acq_top,exceptions,9
-acq_top,hold_slack_ns,0.054675
+acq_top,hold_slack_ns,0.036171
 acq_top,max_delays_ns,6.41
 acq_top,period_ns,6.41
-acq_top,power_mw,599.632
-acq_top,setup_slack_ns,0.107702
+acq_top,power_mw,600.441
+acq_top,setup_slack_ns,0.001284
 acq_top,synth_cells,59560
 acq_top,timed_endpoints,49641
-acq_top,wire_length_um,5.09445e+06
+acq_top,wire_length_um,5.16272e+06
