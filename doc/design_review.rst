@@ -4,7 +4,8 @@ Sunward-ACQ design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second review of the plan added the cases
 R-1 to R-5. Each finding below holds for the plan as first written, and the
-specification carries its fix. Severity is one of: blocks sign-off, breaks
+specification carries its fix. S-1 comes from the top's first sign-off run
+rather than from a review. Severity is one of: blocks sign-off, breaks
 function, costs margin.
 
 .. list-table::
@@ -135,3 +136,12 @@ function, costs margin.
      - Short reports are admitted only whole, dumps wait for space, and a dump
        ends with a status word that flags a dwell boundary during it.
      - fifo_full case
+   * - S-1
+     - The planned top grid (16 um TopMetal2 straps, 20 um TopMetal1 edge
+       buses, six taps per rail) dropped 2.86% on VDD and 3.17% on VSS at
+       peak against the top's share of 0.8%.
+     - blocks sign-off
+     - The straps are 40 um wide (1.78% and 1.59%). Open: edge buses that
+       spread each tap's current to the other straps on their own.
+     - Records "Sign-off of the top" and "Sign-off of the top with 40 um
+       straps"; ``make check-ir check-em``

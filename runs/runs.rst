@@ -17,6 +17,7 @@ signoff-lane           3fbe0a8  lane   sign-off   +0.149    0          +0.031   
 signoff-lane-2         051cb95  lane   sign-off   +0.149    0          +0.031     0         0      1.708 mm2 die
 top-route-1            -        top    route      +0.026    0          +0.022     0         0      10.44 mm2 die
 signoff-top            5ace32b  top    sign-off   +0.108    0          +0.055     0         0      10.44 mm2 die
+signoff-top-2          77efac9  top    sign-off   +0.001    0          +0.036     0         0      10.44 mm2 die
 =====================  =======  =====  =========  ========  =========  =========  ========  =====  ==========
 
 Slack of the route row is the flow's own, on nominal extraction, from the
@@ -26,5 +27,6 @@ real capacity; the top's global routing leaves 1,712 edges over the adjusted
 capacity, all with free tracks. The sign-off rows' DRC is the kit's deck.
 
 Records: First synthesis and the branch count, First placement of both levels,
-Placement after the timing fixes, Sign-off of the lane, and Sign-off of the top
-(which also holds the route variants after top-route-1).
+Placement after the timing fixes, Sign-off of the lane, Sign-off of the top
+(which also holds the route variants after top-route-1), and Sign-off of the
+top with 40 um straps.

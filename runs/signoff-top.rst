@@ -8,7 +8,7 @@ lane signed off in the record "Sign-off of the lane". Verdict: SIGNOFF FAIL,
 20 minutes, with DRC run without the kit's extra rules, as a release of this
 size runs it.
 
-.. image:: acq_top_final.png
+.. image:: acq_top_first_grid.png
    :width: 360
 
 =========================  ==========================================
