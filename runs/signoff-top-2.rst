@@ -5,8 +5,9 @@ Run: ``signoff run signoff/acq_top.toml -j 12 --record`` on the top routed by
 ``make gds-top`` (8 threads) with the scripts of commit 77efac9, against the
 lane of the record "Sign-off of the lane". Verdict: SIGNOFF FAIL, 26 checks
 passed, failed: ir; open (on the pending list): gatesim, electrical, goals. The
-run took 21 minutes. A clean CI build of commit 62bfca5 (the 40 um straps
-before the last two changes) reproduced that layout's flow figures exactly.
+run took 21 minutes. A clean CI build of commit 2ef9f77, which holds these
+scripts, reproduced this layout's flow figures exactly, and the whole CI run
+passed in 22.5 minutes.
 
 .. image:: acq_top_final.png
    :width: 360
