@@ -23,18 +23,18 @@ $(BUILD)/acq_top/place.v: $(BUILD)/acq_top/place.odb ;
 $(BUILD)/acq_lane/final.v: $(BUILD)/acq_lane/final.odb ;
 $(BUILD)/acq_top/final.v: $(BUILD)/acq_top/final.odb ;
 
-.PHONY: eqcheck eqcheck-lane eqcheck-top eqcheck-faults
+.PHONY: equivalence equivalence-lane equivalence-top equivalence-faults
 
-eqcheck: eqcheck-lane eqcheck-top
+equivalence: equivalence-lane equivalence-top
 
-eqcheck-lane: $(EQCHECK_LANE_NETLIST)
+equivalence-lane: $(EQCHECK_LANE_NETLIST)
 	python3 tools/eqcheck_run.py $(EQCHECK_LANE_ARGS) --netlist $< --work $(EQCHECK_BUILD)/acq_lane/check
 
-eqcheck-top: $(EQCHECK_TOP_NETLIST)
+equivalence-top: $(EQCHECK_TOP_NETLIST)
 	python3 tools/eqcheck_run.py $(EQCHECK_TOP_ARGS) --netlist $< --work $(EQCHECK_BUILD)/acq_top/check
 
 # Plant a fault in a copy of each netlist and expect the check to find it
-eqcheck-faults: $(EQCHECK_LANE_NETLIST) $(EQCHECK_TOP_NETLIST)
+equivalence-faults: $(EQCHECK_LANE_NETLIST) $(EQCHECK_TOP_NETLIST)
 	python3 tools/eqcheck_run.py $(EQCHECK_LANE_ARGS) --netlist $(EQCHECK_LANE_NETLIST) \
 	  --work $(EQCHECK_BUILD)/acq_lane/fault_swap --fault 'swap:in_re[0],in_re[1]'
 	python3 tools/eqcheck_run.py $(EQCHECK_TOP_ARGS) --netlist $(EQCHECK_TOP_NETLIST) \
