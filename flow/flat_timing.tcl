@@ -65,3 +65,135 @@ puts "flat timing: $summary"
 set stream [open $::env(FLAT_OUT).summary w]
 puts $stream $summary
 close $stream
+
+# Report the clock tree once a corner
+# The tree is the same in every mode, so only func writes the report. Each arrival is
+# taken midway between early and late, which leaves the derates out of the skew.
+if {$::env(SIGNOFF_MODE) ne "func"} {
+  exit 0
+}
+
+# Read the arrival of one clock edge at a pin, less the edge's own time
+# The clock's waveform comes in seconds, the arrivals in ns.
+proc clock_arrival {pin clock edge} {
+  with_output_to_variable text [list report_arrival -digits 4 $pin]
+  set name [get_name $clock]
+  set offset [expr {[lindex [$clock waveform] [expr {$edge eq "^" ? 0 : 1}]] * 1e9}]
+  foreach line [split $text \n] {
+    if {![string match "($name $edge) *" $line]} {
+      continue
+    }
+    if {[scan [string range $line [string length "($name $edge) "] end] "r %s f %s" rise fall] != 2} {
+      return ""
+    }
+    foreach pair [expr {$edge eq "^" ? [list $rise $fall] : [list $fall $rise]}] {
+      if {[scan $pair %f:%f early late] == 2} {
+        return [format %.4f [expr {($early + $late) / 2 - $offset}]]
+      }
+    }
+  }
+  return ""
+}
+
+set stream [open $::env(FLAT_OUT).clock w]
+set missing 0
+set lane_paths [lmap lane $lanes {get_full_name $lane}]
+
+# Take each lane's clock pin
+foreach lane $lanes {
+  set path [get_full_name $lane]
+  set clock_pin ""
+  foreach pin [get_pins -of_objects $lane] {
+    if {[get_full_name $pin] eq "$path/clk"} {
+      set clock_pin $pin
+    }
+  }
+  with_output_to_variable text [list report_arrival -digits 4 $clock_pin]
+  if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+    puts "flat timing: no clock arrival at $path/clk"
+    incr missing
+    continue
+  }
+  puts $stream [format "latency %s clk %.4f %.4f" $path $early $late]
+}
+
+# Collect the registers of each clock by level, macros and clock gates aside
+set arrivals {}
+set register_arrival {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  foreach {edge option} {^ -rise_clock v -fall_clock} {
+    foreach pin [all_registers $option $clock -edge_triggered -clock_pins] {
+      set cell [$pin instance]
+      if {[get_property $cell is_memory] || [get_property $cell is_clock_gate]} {
+        continue
+      }
+      set arrival [clock_arrival $pin $clock $edge]
+      if {$arrival eq ""} {
+        puts "flat timing: no $name arrival at [get_full_name $pin]"
+        incr missing
+        continue
+      }
+      set cell_name [get_full_name $cell]
+      set owner top
+      foreach path $lane_paths {
+        if {[string first "$path/" $cell_name] == 0} {
+          set owner $path
+        }
+      }
+      dict lappend arrivals $owner,$name $arrival
+      dict set register_arrival $cell_name $name $arrival
+    }
+  }
+}
+
+# Write the registers of each level and clock
+dict for {key times} $arrivals {
+  lassign [split $key ,] owner name
+  puts $stream [format "registers %s %s %d %.4f %.4f" $owner $name [llength $times] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# Find each lane's boundary registers from its ports
+# The clock and scan ports are left out, because the clock reaches every register and the
+# scan ports reach only the chain ends, in shift. An output that the top leaves open
+# reaches no register, so such a lane counts fewer boundary registers.
+foreach lane $lanes {
+  set path [get_full_name $lane]
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -of_objects $lane] {
+    set port [lindex [split [get_full_name $pin] /] end]
+    if {[regexp {^(clk|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$} $port]} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } else {
+      lappend outputs $pin
+    }
+  }
+  set found {}
+  foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+                  [get_fanin -to $outputs -startpoints_only -only_cells]] {
+    set cell_name [get_full_name $cell]
+    if {[string first "$path/" $cell_name] == 0 && [dict exists $register_arrival $cell_name]} {
+      dict set found $cell_name [dict get $register_arrival $cell_name]
+    }
+  }
+  set times {}
+  dict for {cell_name clocks} $found {
+    lappend times {*}[dict values $clocks]
+  }
+  if {![llength $times]} {
+    puts "flat timing: no boundary registers found in $path"
+    incr missing
+    continue
+  }
+  puts $stream [format "boundary %s clk %d %.4f %.4f" $path [llength $times] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+puts $stream "missing $missing"
+close $stream
+puts "flat timing: clock tree written to $::env(FLAT_OUT).clock"

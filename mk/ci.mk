@@ -40,4 +40,4 @@ ci-early: ci-layout
 	$(SIGNOFF) run signoff/acq_top.toml --early $(BUILD)/acq_top/place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_early
 
 # Prove the routed netlists equal to the RTL
-ci-equivalence: ci-route eqcheck-lane eqcheck-top eqcheck-faults
+ci-equivalence: ci-route equivalence-lane equivalence-top equivalence-faults

@@ -15,12 +15,15 @@ SRAM_NAMES := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_
 flat_libs = $(CELL_LIB_DIR)/sg13g2_stdcell_$(1).lib \
   $(foreach name,$(SRAM_NAMES),$(SRAM_LIB_DIR)/$(name)_$(if $(filter fast%,$(1)),fast_1p32V_m55C,$(1)).lib)
 
-.PHONY: flat-timing
+FLAT_FAULTS := $(FLAT_BUILD)/faults
+
+.PHONY: flat-timing flat-timing-faults
 
 # Time both levels flat at each corner in each mode, one session each
+# The func session of each corner also writes the clock tree.
 flat-timing:
 	@mkdir -p $(FLAT_BUILD)
-	@rm -f $(FLAT_BUILD)/*.summary
+	@rm -f $(FLAT_BUILD)/*.summary $(FLAT_BUILD)/*.clock
 	@for corner in $(FLAT_CORNERS); do \
 	  for mode in $(FLAT_MODES); do \
 	    echo "flat timing: $$corner $$mode"; \
@@ -34,4 +37,19 @@ flat-timing:
 	    test -s $(FLAT_BUILD)/$$corner.$$mode.summary || { echo "flat timing: no summary for $$corner $$mode"; exit 1; }; \
 	  done; \
 	done
-	@$(PYTHON) scripts/check_flat_timing.py $(FLAT_BUILD)/*.summary
+	@$(PYTHON) scripts/check_flat_timing.py $(FLAT_BUILD)/*.summary --clock $(FLAT_BUILD)/*.clock \
+	  --clock-table $(FLAT_BUILD)/clock_tree.txt
+
+# Show that the check fails on a missing clock report and on a doctored one
+flat-timing-faults:
+	rm -rf $(FLAT_FAULTS) && mkdir -p $(FLAT_FAULTS)
+	cp $(FLAT_BUILD)/*.summary $(FLAT_FAULTS)/
+	sed 's/^missing 0$$/missing 1/' $(FLAT_BUILD)/slow_1p08V_125C.func.clock > $(FLAT_FAULTS)/slow_1p08V_125C.func.clock
+	@echo "flat-timing-faults: one arrival missing at the slow corner, no report at the fast one"
+	@set -o pipefail; if $(PYTHON) scripts/check_flat_timing.py $(FLAT_FAULTS)/*.summary \
+	  --clock $(FLAT_FAULTS)/slow_1p08V_125C.func.clock | tee $(FLAT_FAULTS)/check.log; \
+	  then echo "flat-timing-faults: the check passed a doctored clock report"; exit 1; fi
+	@grep -q '^MISS  slow_1p08V_125C clock tree: 1 arrivals' $(FLAT_FAULTS)/check.log && \
+	  grep -q '^MISS  fast_1p32V_m40C clock tree: no report' $(FLAT_FAULTS)/check.log || \
+	  { echo "flat-timing-faults: the check failed for another reason"; exit 1; }
+	@echo "flat-timing-faults: both bad reports failed, as they must"
