@@ -12,8 +12,8 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 from check_floorplan import Report, read_pending
+from power_run import PEAK_MARGIN, check_solver_power, find_def, load_report, supply_nets
 
-PEAK_MARGIN = 1.25
 LIMIT_SHARE = 0.5
 BIN_UM = 10.0
 ON_SHAPE_UM = 0.01
@@ -227,7 +227,7 @@ class Shapes:
                max(b[2] for _, b in metal), max(b[3] for _, b in metal))
         index = len(self.vias)
         self.vias.append({"name": name, "cut": via["cut"], "cuts": via["cuts"], "x": x, "y": y, "box": box,
-                          "nodes": (defaultdict(float), defaultdict(float))})
+                          "metal": dict(metal), "nodes": (defaultdict(float), defaultdict(float))})
         for key in self.bins(box, VIA_REACH_UM):
             self.via_bins[(via["cut"], *key)].append(index)
 
@@ -236,6 +236,10 @@ class Shapes:
 
     def rects_at(self, layer, x, y):
         return [i for i in self.rects_near(layer, x, y) if distance(self.rects[i][1], x, y) <= ON_SHAPE_UM]
+
+    def joins(self, layer, x, y, box):
+        """Whether a point lies on a shape of this net that touches the given box on its layer."""
+        return any(touching(self.rects[i][1], box) for i in self.rects_at(layer, x, y))
 
     def vias_near(self, cut, x, y):
         key = (cut, math.floor(x / BIN_UM), math.floor(y / BIN_UM))
@@ -342,6 +346,7 @@ def judge_net(net, path, shapes, stack, kinds, limits, findings):
     unmatched = Counter()
     examples = {}
     segments = 0
+    beside = 0
 
     def miss(reason, row):
         unmatched[reason] += 1
@@ -383,12 +388,27 @@ def judge_net(net, path, shapes, stack, kinds, limits, findings):
             if cut is None:
                 miss(f"a via from {layer_a} to {layer_b} spans no single cut layer", row)
                 continue
+            candidates = set(shapes.vias_near(cut, xa, ya)) | set(shapes.vias_near(cut, xb, yb))
             best = None
-            for index in set(shapes.vias_near(cut, xa, ya)) | set(shapes.vias_near(cut, xb, yb)):
+            for index in candidates:
                 box = shapes.vias[index]["box"]
                 near, far = sorted((distance(box, xa, ya), distance(box, xb, yb)))
                 if near <= ON_SHAPE_UM and far <= VIA_REACH_UM and (best is None or near + far < best[0]):
                     best = (near + far, index)
+            # Where the solver has no node on a via array's own metal (seen on Via4 and TopVia1 arrays of
+            # the SRAMs' Metal5 grid), both ends of the via's resistor lie beside it. Such a segment
+            # is the via's when each end lies on a shape that touches the via's metal on that layer.
+            if best is None:
+                for index in candidates:
+                    via = shapes.vias[index]
+                    box_a, box_b = via["metal"].get(layer_a), via["metal"].get(layer_b)
+                    if box_a is None or box_b is None:
+                        continue
+                    reach = distance(box_a, xa, ya) + distance(box_b, xb, yb)
+                    if reach <= VIA_REACH_UM and (best is None or reach < best[0]) and \
+                            shapes.joins(layer_a, xa, ya, box_a) and shapes.joins(layer_b, xb, yb, box_b):
+                        best = (reach, index)
+                beside += best is not None
             if best is None:
                 miss(f"no {cut} via of {net} within {VIA_REACH_UM} um of both ends", row)
                 continue
@@ -397,7 +417,7 @@ def judge_net(net, path, shapes, stack, kinds, limits, findings):
             upper = (layer_b, xb, yb) if lower[0] == layer_a else (layer_a, xa, ya)
             via["nodes"][0][lower[1:]] += amps
             via["nodes"][1][upper[1:]] += amps
-    return segments, unmatched, examples
+    return segments, unmatched, examples, beside
 
 
 def touching(a, b):
@@ -422,9 +442,31 @@ def rate_vias(shapes, limits, net, findings):
                                              via["name"], net))
 
 
-def def_from_report(data):
-    names = [name for name in data.get("inputs", {}) if name.endswith(".def")]
-    return names[0] if len(names) == 1 else None
+def self_test():
+    """Match via segments beside a drawn TopVia1 array: only ends on shapes that touch it may count."""
+    import tempfile
+    stack = ["Metal5", "TopVia1", "TopMetal1"]
+    kinds = {"Metal5": "ROUTING", "TopVia1": "CUT", "TopMetal1": "ROUTING"}
+    limits = {"Metal5": 2.0, "TopVia1": 1.4, "TopMetal1": 15.0}
+    shapes = Shapes()
+    shapes.add_rect("Metal5", (0.0, -1.5, 100.0, 1.5), "strap")
+    shapes.add_rect("TopMetal1", (45.0, -50.0, 55.0, 50.0), "strap")
+    shapes.add_via("via56", {"cut": "TopVia1", "cuts": 33, "metal": [("Metal5", -4.5, -1.5, 4.5, 1.5),
+                                                                       ("TopMetal1", -5.0, -1.5, 5.0, 1.5)]}, 50.0, 0.0)
+    rows = ["Metal5,44.3450,0.0000,TopMetal1,50.0000,-2.9200,1.0e-04",
+            "Metal5,44.3450,4.0000,TopMetal1,50.0000,-2.9200,1.0e-04",
+            "Metal5,80.0000,0.0000,TopMetal1,50.0000,-20.0000,1.0e-04"]
+    with tempfile.TemporaryDirectory() as folder:
+        path = Path(folder) / "VDD.current.csv"
+        path.write_text("Node0 Layer,Node0 X location,Node0 Y location,Node1 Layer,Node1 X location,"
+                        "Node1 Y location,Current\n" + "\n".join(rows) + "\n")
+        findings = {"straps": defaultdict(list), "vias": defaultdict(list), "unrated": Counter()}
+        segments, unmatched, _, beside = judge_net("VDD", path, shapes, stack, kinds, limits, findings)
+    missing = sum(unmatched.values())
+    ok = (segments, beside, missing) == (3, 1, 2)
+    print(f"current density self-test: {'passed' if ok else 'FAILED'} ({segments} segments, {beside} matched "
+          f"beside the via, {missing} unmatched; expected 3, 1 and 2)")
+    return 0 if ok else 1
 
 
 def main():
@@ -434,21 +476,28 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", nargs="*", default=[], help="cell, macro and block LEFs")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--config-dir", default="signoff", help="sign-off configurations, one a level")
+    parser.add_argument("--level-runs", nargs="*", default=[], help="sign-off runs of the levels below")
+    parser.add_argument("--summary", help="JSON file for the power reports")
     args = parser.parse_args()
 
     pending = read_pending(args.pending)
     report = Report(pending)
     run = Path(args.run)
     try:
-        data = json.loads((run / "report.json").read_text())
+        data = load_report(run)
     except (OSError, ValueError) as error:
         report.check(False, f"{run}: no readable report.json ({error})")
         return 1
     name = data.get("name", run.name)
     key = f"em_{name}"
+    summary = {"name": name, "run": str(run), "peak_margin": PEAK_MARGIN, "limit_share": LIMIT_SHARE,
+               "nets": {}, "straps": {}, "vias": {}, "misses": []}
 
     def check(ok, text):
         report.check(ok, f"{name}: {text}", key)
+        if not ok:
+            summary["misses"].append(text)
 
     # Limits of the technology LEF
     try:
@@ -456,13 +505,25 @@ def main():
     except (OSError, ValueError) as error:
         check(False, f"the technology LEF cannot be read ({error})")
         return 1
+    summary["limits"] = limits
     print(f"{name}: DC limits of the technology LEF, in mA/um for metal and mA per cut:")
     print("  " + ", ".join(f"{layer} {limits[layer]:g}" for layer in stack if layer in limits))
     print(f"{name}: currents at {PEAK_MARGIN} x the run's power, held to {100 * LIMIT_SHARE:.0f}% of the limit")
 
+    # Power of the levels below
+    block_runs = {}
+    for folder in args.level_runs:
+        try:
+            other = load_report(folder)
+        except (OSError, ValueError) as error:
+            check(False, f"{folder}: no readable report.json ({error})")
+            continue
+        block_runs[other.get("name", Path(folder).name)] = other.get("figures", {}).get("power_mw")
+    check_solver_power(check, data, run, args.config_dir, block_runs)
+
     # Layout that the run read
-    def_file = args.def_file or def_from_report(data)
-    if not def_file or not Path(def_file).is_file():
+    def_file, expected = find_def(data, run, args.def_file)
+    if def_file is None or not def_file.is_file():
         check(False, f"the run's DEF ({def_file}) cannot be found")
         return 1
     print(f"{name}: reading {def_file}")
@@ -472,13 +533,11 @@ def main():
     except (OSError, ValueError, AttributeError) as error:
         check(False, f"the DEF or a LEF cannot be read ({error})")
         return 1
-    expected = data.get("inputs", {}).get(def_file)
     check(expected == design["sha"], f"{def_file} is the layout that the run read")
 
     # Segments of each supply net
     findings = {"straps": defaultdict(list), "vias": defaultdict(list), "unrated": Counter()}
-    nets = [item["name"].split("/", 1)[1] for item in data.get("checks", {}).get("ir", {}).get("items", [])
-            if item.get("name", "").startswith("drop/")]
+    nets = supply_nets(data)
     check(bool(nets), f"the run analysed {len(nets)} supply nets")
     for net in nets:
         path = run / "ir" / f"{net}.current.csv"
@@ -489,13 +548,16 @@ def main():
         print(f"{name}: {net}: {len(shapes.rects)} shapes and {len(shapes.vias)} vias in the DEF")
         for reason, count in shapes.unread.items():
             check(False, f"{net}: {count} shapes not read ({reason})")
-        segments, unmatched, examples = judge_net(net, path, shapes, stack, kinds, limits, findings)
+        segments, unmatched, examples, beside = judge_net(net, path, shapes, stack, kinds, limits, findings)
         rate_vias(shapes, limits, net, findings)
         missing = sum(unmatched.values())
         check(segments > 0 and not missing, f"{net}: {segments - missing} of {segments} segments "
               f"of {path.name} matched to shapes of the DEF")
+        print(f"      {beside} via segments matched with both ends beside the via's metal")
         for reason, count in unmatched.most_common():
             print(f"      {count} unmatched: {reason}, first {examples[reason]}")
+        summary["nets"][net] = {"segments": segments, "unmatched": missing, "beside": beside,
+                                "reasons": dict(unmatched)}
     for reason, count in findings["unrated"].items():
         check(False, f"{count} vias unrated ({reason})")
 
@@ -508,6 +570,9 @@ def main():
         over = sum(1 for row in rows if row[0] > LIMIT_SHARE)
         worst = max(rows)
         worst_strap = max(worst_strap or worst, worst)
+        summary["straps"][layer] = {"segments": len(rows), "over": over, "share": worst[0], "ma": 1000 * worst[1],
+                                    "width_um": worst[2], "x": worst[3], "y": worst[4], "shape": worst[5],
+                                    "net": worst[6]}
         check(over == 0, f"{layer}: {over} of {len(rows)} segments over {100 * LIMIT_SHARE:.0f}%, worst "
               f"{1000 * worst[1]:.3f} mA over {worst[2]:.2f} um ({100 * worst[0]:.1f}% of "
               f"{limits[layer]:g} mA/um) on {worst[6]} ({worst[3]:.2f}, {worst[4]:.2f}), {worst[5]}")
@@ -520,6 +585,9 @@ def main():
         over = sum(1 for row in rows if row[0] > LIMIT_SHARE)
         worst = max(rows)
         worst_via = max(worst_via or worst, worst)
+        summary["vias"][layer] = {"vias": len(rows), "over": over, "share": worst[0],
+                                  "ma_per_cut": 1000 * worst[1], "ma": 1000 * worst[2], "cuts": worst[3], "x": worst[4], "y": worst[5],
+                                  "via": worst[6], "net": worst[7]}
         check(over == 0, f"{layer}: {over} of {len(rows)} vias over {100 * LIMIT_SHARE:.0f}%, worst "
               f"{1000 * worst[1]:.4f} mA a cut ({100 * worst[0]:.1f}% of {limits[layer]:g} mA), "
               f"{1000 * worst[2]:.3f} mA over {worst[3]} cuts, {worst[6]} of {worst[7]} at "
@@ -535,8 +603,11 @@ def main():
     if key in pending and key not in report.listed_misses:
         report.check(False, f"pending row {key} lists nothing that fails; remove it")
     print(f"current density: {report.misses} misses, {len(report.listed_misses)} listed as open")
+    if args.summary:
+        summary.update(misses_counted=report.misses, open=sorted(report.listed_misses))
+        Path(args.summary).write_text(json.dumps(summary, indent=1) + "\n")
     return 1 if report.misses else 0
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(self_test() if sys.argv[1:] == ["--self-test"] else main())
