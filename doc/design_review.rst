@@ -4,7 +4,7 @@ Sunward-ACQ design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second review of the plan added the cases
 R-1 to R-5. Each finding below holds for the plan as first written, and the
-specification carries its fix. S-1 comes from the top's first sign-off run
+specification carries its fix. S-1 and S-2 come from the top's sign-off runs
 rather than from a review. Severity is one of: blocks sign-off, breaks
 function, costs margin.
 
@@ -145,3 +145,21 @@ function, costs margin.
        spread each tap's current to the other straps on their own.
      - Records "Sign-off of the top" and "Sign-off of the top with 40 um
        straps"; ``make check-ir check-em``
+   * - S-2
+     - The top's mutant check left three mutants that no bench run caught. The
+       code macro's enable in lane 0, kept on through the quiet window, shows
+       only when a code word reaches its lane in the first cycle of an
+       instruction change, and the specification did not say whether that
+       word is written. The accumulation clock gate's test pin held low, and
+       bit 7 of a capture bank's write data held low during a read, showed at
+       no port. The sign-off's own analysis left the first of these two a
+       survivor and set the second aside without proof.
+     - costs margin
+     - The interface gives the fate of a code load cut by an instruction
+       change, and the test_modes case cuts one so that its last word, for
+       lane 0, falls in that cycle. A proof from a core reset, with the
+       datapath and the wrapper port left free, shows that the mutated pins
+       of the other two take the same effective value in every reachable
+       state, so no port can see them.
+     - test_modes case; ``make formal-mutants``, which also fails on a
+       clock gate and a write data mutant that do show

@@ -211,6 +211,14 @@ swap right after a code load                           the swap waits until ever
 wrapper instruction change in mid-traffic              the core is held in reset, traffic in flight
                                                        is lost, and ``smp_tready`` and
                                                        ``cmd_tready`` are low until bypass returns
+code load cut by a wrapper instruction change          with acquisition stopped, a code word is
+                                                       written when the command port accepted it
+                                                       six or more cycles before the first cycle
+                                                       in which ``smp_tready`` and ``cmd_tready``
+                                                       are low for the change, and lost when it
+                                                       came later. While acquisition runs, a word
+                                                       can wait behind code reads and is then
+                                                       lost as well
 transfer offered while the logic behind a port is in   not accepted: ``smp_tready`` and
 reset                                                  ``cmd_tready`` are low, ``rpt_tvalid`` is low
 =====================================================  ==========================================

@@ -3,9 +3,9 @@
 SIGNOFF := signoff
 SIGNOFF_JOBS := 12
 
-.PHONY: ci ci-model ci-units ci-rtl-signoff ci-layout ci-route ci-layout-checks ci-early ci-equivalence
+.PHONY: ci ci-model ci-units ci-formal ci-rtl-signoff ci-layout ci-route ci-layout-checks ci-early ci-equivalence
 
-ci: ci-model ci-units ci-rtl-signoff ci-layout ci-route ci-layout-checks ci-early ci-equivalence
+ci: ci-model ci-units ci-formal ci-rtl-signoff ci-layout ci-route ci-layout-checks ci-early ci-equivalence
 	@echo "ci: every check passed"
 
 # Check that the generated cases and vectors follow the model
@@ -16,6 +16,9 @@ ci-model: model-check
 
 # Run the unit benches
 ci-units: unit-fft unit-lane unit-lane-branches2 unit-top-datapath unit-control unit-test-access
+
+# Prove the mutants that the benches cannot reach
+ci-formal: formal-mutants
 
 # Run the sign-off command's RTL checks at both levels
 ci-rtl-signoff:

@@ -769,6 +769,45 @@ class Engine:
         self.instruction = instruction
         self.log(cycle, f"wrapper instruction {instruction} requested")
 
+    def on_K(self, cycle, event):
+        """A test instruction whose hold cuts a code load sent just before it.
+
+        The testbench places the packet so that its last word is accepted five
+        cycles before smp_tready and cmd_tready fall. That word is lost, and the
+        words before it are written.
+        """
+        _, _, instruction, words = event
+        if instruction == 0 or self.instruction != 0 or self.hold:
+            self.hazard(cycle, "a cut code load needs bypass in force and a test instruction")
+        if self.running or self.parser is not None:
+            self.hazard(cycle, "a cut code load needs acquisition stopped and no packet open")
+        for symbol in self.symbols:
+            if not symbol.killed and symbol.done[1] + self.margin > cycle:
+                self.hazard(cycle, f"symbol {symbol.index} still in flight at a cut code load")
+        if self.command_free[1] + self.margin > cycle:
+            self.hazard(cycle, "a command word too close before the cut code load")
+        if self.command_index < len(self.commands):
+            following = self.commands[self.command_index][1]
+            if following < cycle + TEST_ENTER[1] + self.margin:
+                self.hazard(cycle, f"command at {following} too close to the cut code load")
+        if self.swap_pending or any(buffer[1][1] + self.margin > cycle for buffer in self.buffers):
+            self.hazard(cycle, "a cut code load needs every lane's code write credit")
+
+        # Write every word but the last into the next-code half
+        header, target = words[0], words[1]
+        if header >> 24 != OP_LOAD or (header & 0xFFFF) != len(words) - 1 or len(words) < 4:
+            self.hazard(cycle, "a cut code load must be a well-formed load of two bins or more")
+        branch = min(target >> 16, self.branches - 1)
+        first = target & 0x1FF
+        half = 1 - self.active_half
+        for offset, word in enumerate(words[2:-1]):
+            bin_index = (first + offset) % SYMBOL_SAMPLES
+            self.code[half][branch][bin_index] = ((word & 0xFFFF) ^ 0x8000) - 0x8000
+            self.code_im[half][branch][bin_index] = ((word >> 16) ^ 0x8000) - 0x8000
+        lost = (first + len(words) - 3) % SYMBOL_SAMPLES
+        self.log(cycle, f"code load cut by instruction {instruction}, bin {lost} of half {half} lost")
+        self.on_T(cycle, ("T", cycle, instruction))
+
     def on_hold(self, cycle, payload):
         instruction, enter = payload
         self.kill_in_flight(enter[1], f"instruction {instruction}")

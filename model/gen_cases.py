@@ -189,6 +189,11 @@ class Case:
     def test(self, cycle, instruction):
         self.add(("T", cycle, instruction))
 
+    def cut_load(self, cycle, instruction, branch, first, words):
+        """Load instruction at cycle with a code load whose last word its hold cuts."""
+        packet = [0x05000000 | (len(words) + 1), (branch << 16) | first] + words
+        self.add(("K", cycle, instruction, packet))
+
     def end(self, cycle):
         self.add(("E", cycle))
 
@@ -214,6 +219,10 @@ class Case:
                 lines.append(f"X {event[1]} {event[2]} {event[3]}")
             elif kind == "T":
                 lines.append(f"T {event[1]} {event[2]}")
+            elif kind == "K":
+                lines.append(f"K {event[1]} {event[2]}")
+                for index, word in enumerate(event[3]):
+                    lines.append(f"P {int(index == len(event[3]) - 1)} {word:08x}")
             elif kind == "E":
                 lines.append(f"E {event[1]}")
         (directory / "stim.txt").write_text("\n".join(lines) + "\n")
@@ -631,11 +640,15 @@ def case_test_modes(branches):
     case = Case("test_modes", """
 An internal test instruction loaded in mid-traffic holds the core in reset, so
 the symbols and the dwell in flight are lost, until bypass returns. External
-test follows straight from internal test, and bypass then returns. Memory BIST
-then runs, and test_wrst_n during it returns the instruction to bypass. After a
-core reset and a code reload, a normal run follows. The reload after external
-test needs every lane's code write credit, so it also shows that the lanes'
-output boundary cells follow the core again once external test has ended.
+test follows straight from internal test, and bypass then returns. A second
+internal test cuts a two-bin code load whose last word is accepted five cycles
+before cmd_tready falls. That word, for lane 0, is lost and the one before it,
+for lane 3, is written. Both carry the negated code, and a one-dwell run after
+a swap shows which of them reached the memory. Memory BIST then runs, and
+test_wrst_n during it returns the instruction to bypass. After a core reset and
+a code reload, a normal run follows. The reload after external test needs every
+lane's code write credit, so it also shows that the lanes' output boundary cells
+follow the core again once external test has ended.
 """, branches)
     codes = Codes(branches)
     begin = setup_codes(case, codes, 0)
@@ -647,7 +660,21 @@ output boundary cells follow the core again once external test has ended.
     case.test(hold, 1)
     case.test(hold + 1500, 2)
     case.test(hold + 3000, 0)
-    bist = hold + 4500
+    # Bins 83 and 84 go to lanes 3 and 0, and bin 84 moves the peak most of the
+    # lane 0 bins where the code has full magnitude
+    cut = hold + 4500
+    first = 83
+    re_part, im_part = codes.spectra[0]
+    negated = (-re_part, -im_part)
+    case.cut_load(cut, 1, 0, first, code_words(negated, first, 2))
+    case.test(cut + 1500, 0)
+    run = cut + 1800
+    case.swap(run)
+    case.write(run + 10, 0x00, 2)
+    case.start(run + 20)
+    starts = case.stream(run + 100, 3, signal)
+    case.stop(starts[-1] + 200)
+    bist = starts[-1] + 1200
     case.test(bist, 3)
     case.wrapper_reset(bist + 1200, 13)
     after = bist + 3000
