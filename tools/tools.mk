@@ -22,6 +22,9 @@ SIM_DEFINES := -DFUNCTIONAL
 # Start registers of the named modules from random values (seed, modules)
 SIM_RANDOM_START = --two-state=random:$(1) $(foreach module,$(2),--two-state-module $(module))
 
+# Start the cells' sequential tables of a netlist from 0, 1 or random:SEED; empty starts from X
+SIM_NETLIST_START = $(if $(1),-initreg $(1))
+
 # Layout flow commands
 include tools/flow.mk
 
