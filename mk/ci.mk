@@ -34,8 +34,8 @@ ci-route: ci-layout
 	$(SIGNOFF) run signoff/acq_lane.toml --only routing,antenna,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lane_route
 	$(SIGNOFF) run signoff/acq_top.toml --only routing,antenna,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_route
 
-# Hold the routed top's TopMetal2 spacing and clock trunk
-ci-layout-checks: ci-route check-tm2 check-trunk
+# Hold the routed top's TopMetal2 spacing and clock trunk, and probe the stricter antenna deck
+ci-layout-checks: ci-route check-tm2 check-trunk antenna-strict-faults
 
 # Judge constraints on each placed level
 ci-early: ci-layout
