@@ -30,8 +30,7 @@ export SCAN_ENABLE = scan_en
 export SCAN_INPUTS = scan_in[0] scan_in[1] scan_in[2] scan_in[3]
 export SCAN_OUTPUTS = scan_out[0] scan_out[1] scan_out[2] scan_out[3]
 # Keep the registered test controls off the chains, so shifting never changes the test mode
-# Keep the reset copies off too: lane_rst is high in internal test and sets them, which would cut a chain.
-export SCAN_EXCLUDE = test_mode_held* intest_held* extest_held* quiet_held* reset_lane* reset_fft* reset_excision* reset_code* reset_ifft*
+export SCAN_EXCLUDE = test_mode_held* intest_held* extest_held* quiet_held*
 
 # Placement
 export PLACE_DENSITY = 0.68
