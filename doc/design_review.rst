@@ -4,8 +4,9 @@ Sunward-ACQ design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second review of the plan added the cases
 R-1 to R-5. Each finding below holds for the plan as first written, and the
-specification carries its fix. S-1 and S-2 come from the top's sign-off runs
-rather than from a review. Severity is one of: blocks sign-off, breaks
+specification carries its fix. S-1 comes from the top's sign-off runs and S-2
+from its mutant check, rather than from a review. P-1 and P-2 are changes to
+the plan's limits after the first full pass. Severity is one of: blocks sign-off, breaks
 function, costs margin.
 
 .. list-table::
@@ -141,10 +142,11 @@ function, costs margin.
        buses, six taps per rail) dropped 2.86% on VDD and 3.17% on VSS at
        peak against the top's share of 0.8%.
      - blocks sign-off
-     - The straps are 40 um wide (1.78% and 1.59%). Open: edge buses that
-       spread each tap's current to the other straps on their own.
-     - Records "Sign-off of the top" and "Sign-off of the top with 40 um
-       straps"; ``make check-ir check-em``
+     - The straps are 40 um wide (1.78% and 1.59%). Open: a grid with
+       edge-to-edge tap straps and edge buses for each rail reached 0.91% and
+       1.05% in trial layouts, which missed setup at sign-off.
+     - Records "Sign-off of the top", "Sign-off of the top with 40 um
+       straps" and "Closure of the top"; ``make check-ir check-em``
    * - S-2
      - The top's mutant check left three mutants that no bench run caught. The
        code macro's enable in lane 0, kept on through the quiet window, shows
@@ -163,3 +165,23 @@ function, costs margin.
        state, so no port can see them.
      - test_modes case; ``make formal-mutants``, which also fails on a
        clock gate and a write data mutant that do show
+   * - P-1
+     - The plan gave the lane and the top an equal share of the static drop
+       (0.8% each at peak). The lane used a fifth of its share (0.159%) while
+       the top missed its own (1.78% on VDD).
+     - costs margin
+     - The drop is shared as 0.4% inside a lane and 1.2% at the top at peak
+       (0.5% and 1.5% at 1.25 times peak), still 2% in all. The project's
+       drop check takes each level's share from its limits file.
+     - Record "Sign-off of the lane"; ``make check-ir``
+   * - P-2
+     - The die area of 7 mm2 is not met at 62% utilization. The branch count
+       was cut from two to one and the transform words to 15 bits, and the
+       die is still 10.442 mm2 (the cells and SRAMs alone need 8.56 mm2 at
+       62%).
+     - blocks sign-off
+     - Open. The lane's outline at RTL freeze is the lane's area goal, and
+       the top keeps the 7 mm2 goal, which stays on the pending list with its
+       figure.
+     - Record "Sign-off of the top with 40 um straps"; ``make
+       check-floorplan``

@@ -227,3 +227,11 @@ check-floorplan: $(FLOW_LANE_BUILD)/place.odb $(FLOW_TOP_BUILD)/place.odb
 	python3 scripts/check_floorplan.py --lane $(FLOW_LANE_BUILD)/place.def --top $(FLOW_TOP_BUILD)/place.def \
 	  --lane-config flow/common.mk flow/acq_lane/config.mk --top-config flow/common.mk flow/acq_top/config.mk \
 	  --lef $(sort $(FLOW_LANE_LEFS) $(FLOW_TOP_LEFS))
+
+# Pictures of each routed level with the wires and supply grid hidden
+.PHONY: placement-pictures
+placement-pictures: $(FLOW_LANE_BUILD)/final.odb $(FLOW_TOP_BUILD)/final.odb
+	DESIGN_DEF=$(abspath $(FLOW_LANE_BUILD))/final.def IMAGE=$(abspath $(FLOW_LANE_BUILD))/cells.png LEFS="$(FLOW_LANE_LEFS)" \
+	  $(call run-viewer-script,flow/placement_image.tcl)
+	DESIGN_DEF=$(abspath $(FLOW_TOP_BUILD))/final.def IMAGE=$(abspath $(FLOW_TOP_BUILD))/cells.png LEFS="$(FLOW_TOP_LEFS)" \
+	  $(call run-viewer-script,flow/placement_image.tcl)

@@ -29,4 +29,4 @@ capacity, all with free tracks. The sign-off rows' DRC is the kit's deck.
 Records: First synthesis and the branch count, First placement of both levels,
 Placement after the timing fixes, Sign-off of the lane, Sign-off of the top
 (which also holds the route variants after top-route-1), Sign-off of the top
-with 40 um straps, and Antennas on the stricter deck.
+with 40 um straps, Antennas on the stricter deck, and Closure of the top (trial layouts, none signed off).
