@@ -19,5 +19,10 @@ repair_routed_timing -setup_margin $setup_margin -hold_margin $::env(ROUTED_HOLD
 
 # Mend the markers that the repair rounds leave behind
 finish_route
+
+# Reroute round what is left, where the level asks for it
+if {[info exists ::env(ROUTE_ECO)]} {
+  source $::env(FLOW_DIR)/route_eco.tcl
+}
 report_worst_slack -max
 report_worst_slack -min
