@@ -12,6 +12,32 @@ proc add_diode {net x y} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+# Buffer each lane input beside its pin
+# Sign-off adds the lane's own input wiring from its abstract to the top's wire, and a broadcast
+# net run on Metal3 to the lane pin reached a ratio of 365 against 200. A buffer beside the pin
+# keeps the top's part of the pin's net short, and leaves the long wire on a standard-cell gate,
+# which the router's antenna repair can protect.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set input_buffers 0
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getName] ne "acq_lane"} {
+    continue
+  }
+  foreach iterm [$lane getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list [$iterm getName]] -location [list $x $y] \
+      -buffer_name lane_input_buffer_$input_buffers -net_name lane_input_net_$input_buffers
+    incr input_buffers
+  }
+}
+puts "lane antennas: $input_buffers input buffers"
+
 foreach lane [$block getInsts] {
   if {[[$lane getMaster] getName] ne "acq_lane"} {
     continue

@@ -13,17 +13,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 [[ord::get_db_tech] findLayer TopMetal2] setDirection VERTICAL
 
 # Cell rails, TopMetal1 straps on the lanes' 120 um grid, and TopMetal2 straps over the whole die
-# The core starts 60 um in, so offsets of 30 and 90 put VDD and VSS over the lanes' own straps.
-# The edge buses are a TopMetal1 ring in the die margin, which the keep-out's blockages cut.
-# The TopMetal1 straps stop at the core, because on their own layer they would short the inner ring.
+# The core starts 60 um in at the west and east, so offsets of 30 and 90 put VDD and VSS over the
+# lanes' own straps. The cell rails run on to the ring, because the cells beside the east edge
+# lie up to 110 um from the last VSS strap. The TopMetal1 straps stop at the core, because on
+# their own layer they would short the inner ring.
+# The edge buses lie in the north and south margins, which are 83 um deep. The ring sits 25 um off
+# the core there, with VDD outside. The finishing step widens the VSS side into the 20 um left
+# before the core, so that VSS spreads along a 40 um TopMetal1 band, and lays a TopMetal2 bus over
+# the VDD side.
 define_pdn_grid -name top -voltage_domains CORE
-add_pdn_ring -grid top -layers TopMetal1 -widths 20.0 -spacings 5.0 -core_offsets 5.0
-add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
+add_pdn_ring -grid top -layers TopMetal1 -widths 20.0 -spacings 5.0 -core_offsets {5.0 25.0 5.0 25.0}
+add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid top -layer TopMetal1 -width 10.0 -pitch 120.0 -offset 30.0 -spacing 50.0 \
   -starts_with POWER
-# The TopMetal2 straps are 40 um wide, a third of the pitch for each rail. At 16 um they alone
-# dropped 2.9% of the supply at peak, against the top's share of 0.8%.
-add_pdn_stripe -grid top -layer TopMetal2 -width 40.0 -pitch 120.0 -offset 30.0 -spacing 20.0 \
+# The TopMetal2 straps are 55 um wide with 5 um between the rails, the wide-line spacing.
+# At 16 um they alone dropped 2.9% of the supply at peak, and at 40 um 1.8%.
+add_pdn_stripe -grid top -layer TopMetal2 -width 55.0 -pitch 120.0 -offset 30.0 -spacing 5.0 \
   -starts_with POWER -extend_to_core_ring
 
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}

@@ -54,3 +54,31 @@ if {$swapped} {
   detailed_placement
   check_placement
 }
+
+# Buffer every output port that port buffering left out
+# Port buffering skips outputs that the constraints hold constant, such as three of the scan
+# outputs in the functional mode, and leaves their gates to drive the pins directly.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver [$net getFirstOutput]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] && $loads == 0} {
+    continue
+  }
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+    -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers
+  incr port_buffers
+}
+if {$port_buffers} {
+  detailed_placement
+}
+puts "port buffers: $port_buffers added"

@@ -20,6 +20,12 @@ set sram_hold [expr {$::env(SRAM_HOLD_UNCERTAINTY)}]
 set_clock_uncertainty -hold $sram_hold $sram_clock_pins
 puts "hold uncertainty $sram_hold ns at [llength $sram_clock_pins] SRAM clock pins"
 
+# Repair capacitance and slew with the margin that the level sets
+if {[info exists ::env(POST_CTS_REPAIR_DESIGN)]} {
+  estimate_parasitics -placement
+  repair_design_helper
+}
+
 # Repair setup and hold at both corners, then legalize
 estimate_parasitics -placement
 repair_timing_helper

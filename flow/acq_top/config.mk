@@ -17,8 +17,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 export ADDITIONAL_GDS += $(abspath $(WORK_HOME)/../../acq_lane/final.gds)
 
 # Outline, derived in the specification's Floorplan section
-export DIE_AREA = 0 0 3080.16 3390.18
-export CORE_AREA = 60 60.48 3020.16 3330.18
+export DIE_AREA = 0 0 3080.16 3435.54
+export CORE_AREA = 60 83.16 3020.16 3352.86
 export UTILIZATION_TARGET = 62
 export ROW_SHIFT = 360
 export LANE_CHANNEL = 39.84
@@ -53,8 +53,14 @@ export SCAN_PORT_GATE = u_test_seq.test_mode*
 # would load different bits, so the lanes would leave reset apart and set their compare flags.
 export SCAN_EXCLUDE = u_wrapper_port.* u_test_seq.* u_test_rst_sync.* u_compare_sync.* u_scan_compare.* lane_rst* core_rst* port_ready*
 
-# Placement
+# Placement, with capacitance and slew repaired to sign-off's extraction
+# Sign-off extracts the slow corner with 12% more capacitance than the flow, and two nets that
+# the flow left just under 300 fF read 303 and 314 fF there. The margins hold at placement and
+# after the clock tree, and global routing repairs without them, since its extra buffers once
+# left router markers over the capture banks.
 export PLACE_DENSITY = 0.68
+export CAP_MARGIN = 15
+export SLEW_MARGIN = 15
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair_top.tcl
 
 # Clock trunk to the lanes and diodes at their pins
@@ -63,6 +69,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair_top.tcl
 export CTS_MAX_SKEW = 0.25
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) -apply_ndr none
 export CLOCK_TRUNK_PIN = clk
+export POST_CTS_REPAIR_DESIGN = 1
 export BLOCK_ANTENNAS = 1
 
 # Global routing, with more of TopMetal1 kept free and margin on the antennas at the lane pins
@@ -85,3 +92,8 @@ export ROUTED_SETUP_MARGIN = 0.35
 export ROUTED_HOLD_MARGIN = 0.08
 export ROUTED_EFFORT = high
 export ROUTED_REPAIR_ARGS = -all_gains -more_rounds -rounds 6
+
+# Reroute the nets round any marker or antenna violation that routing leaves
+# On the 83 um margins one TopMetal1 spacing marker over the spine and two antenna violations
+# were left after the router's own clean-up.
+export ROUTE_ECO = 1
