@@ -145,6 +145,48 @@ module acq_top
   logic       bist_men_large;
   logic       bist_cmp_large;
 
+  // BIST bus, registered once more beside each SRAM group
+  // One register in the controller cannot reach the four lanes and both banks of the spine
+  // in a cycle (sign-off setup of the closure trials), so each group takes its own copy of
+  // the bus. Every bit of every copy is one cycle later alike, so the March sequence and its
+  // compare keep their relative timing; the controller's drain covers the extra cycle.
+  localparam int BIST_GROUPS = LANES + 2;
+  localparam int BIST_CAPTURE = LANES;
+  localparam int BIST_ACCUMULATE = LANES + 1;
+
+  logic [BIST_GROUPS-1:0]      g_bist_men;
+  logic [BIST_GROUPS-1:0]      g_bist_wen;
+  logic [BIST_GROUPS-1:0]      g_bist_ren;
+  logic [BIST_GROUPS-1:0][7:0] g_bist_addr;
+  logic [BIST_GROUPS-1:0][1:0] g_bist_data;
+  logic [BIST_GROUPS-1:0]      g_bist_cmp;
+  logic [BIST_GROUPS-1:0][1:0] g_bist_expect;
+  logic [BIST_GROUPS-1:0]      g_bist_clear;
+
+  for (genvar g = 0; g < BIST_GROUPS; g++) begin : g_bist_stage
+    always_ff @(posedge clk) begin
+      if (!test_rst_n || !bist_mode) begin
+        g_bist_men[g] <= 1'b0;
+        g_bist_wen[g] <= 1'b0;
+        g_bist_ren[g] <= 1'b0;
+        g_bist_cmp[g] <= 1'b0;
+        g_bist_clear[g] <= 1'b0;
+      end else begin
+        g_bist_men[g] <= (g == BIST_CAPTURE) ? bist_men_small : bist_men_large;
+        g_bist_wen[g] <= bist_wen;
+        g_bist_ren[g] <= bist_ren;
+        g_bist_cmp[g] <= (g == BIST_CAPTURE) ? bist_cmp_small : bist_cmp_large;
+        g_bist_clear[g] <= bist_clear;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      g_bist_addr[g] <= bist_addr;
+      g_bist_data[g] <= bist_data;
+      g_bist_expect[g] <= bist_expect;
+    end
+  end
+
   // Capture
   logic            run;
   logic            resync;
@@ -175,14 +217,14 @@ module acq_top
     .test_mode(test_mode),
     .quiet(quiet),
     .bist_en(bist_mode),
-    .bist_men(bist_men_small),
-    .bist_wen(bist_wen),
-    .bist_ren(bist_ren),
-    .bist_addr(bist_addr[5:0]),
-    .bist_data(bist_data),
-    .bist_cmp(bist_cmp_small),
-    .bist_expect(bist_expect),
-    .bist_clear(bist_clear),
+    .bist_men(g_bist_men[BIST_CAPTURE]),
+    .bist_wen(g_bist_wen[BIST_CAPTURE]),
+    .bist_ren(g_bist_ren[BIST_CAPTURE]),
+    .bist_addr(g_bist_addr[BIST_CAPTURE][5:0]),
+    .bist_data(g_bist_data[BIST_CAPTURE]),
+    .bist_cmp(g_bist_cmp[BIST_CAPTURE]),
+    .bist_expect(g_bist_expect[BIST_CAPTURE]),
+    .bist_clear(g_bist_clear[BIST_CAPTURE]),
     .bist_fail(capture_fail)
   );
 
@@ -297,14 +339,14 @@ module acq_top
       .scan_out(lane_scan_out[m]),
       .quiet(quiet),
       .bist_en(bist_mode),
-      .bist_men(bist_men_large),
-      .bist_wen(bist_wen),
-      .bist_ren(bist_ren),
-      .bist_addr(bist_addr),
-      .bist_data(bist_data),
-      .bist_cmp(bist_cmp_large),
-      .bist_expect(bist_expect),
-      .bist_clear(bist_clear),
+      .bist_men(g_bist_men[m]),
+      .bist_wen(g_bist_wen[m]),
+      .bist_ren(g_bist_ren[m]),
+      .bist_addr(g_bist_addr[m]),
+      .bist_data(g_bist_data[m]),
+      .bist_cmp(g_bist_cmp[m]),
+      .bist_expect(g_bist_expect[m]),
+      .bist_clear(g_bist_clear[m]),
       .bist_fail(lane_fail[m])
     );
   end
@@ -370,14 +412,14 @@ module acq_top
     .test_mode(test_mode),
     .quiet(quiet),
     .bist_en(bist_mode),
-    .bist_men(bist_men_large),
-    .bist_wen(bist_wen),
-    .bist_ren(bist_ren),
-    .bist_addr(bist_addr),
-    .bist_data(bist_data),
-    .bist_cmp(bist_cmp_large),
-    .bist_expect(bist_expect),
-    .bist_clear(bist_clear),
+    .bist_men(g_bist_men[BIST_ACCUMULATE]),
+    .bist_wen(g_bist_wen[BIST_ACCUMULATE]),
+    .bist_ren(g_bist_ren[BIST_ACCUMULATE]),
+    .bist_addr(g_bist_addr[BIST_ACCUMULATE]),
+    .bist_data(g_bist_data[BIST_ACCUMULATE]),
+    .bist_cmp(g_bist_cmp[BIST_ACCUMULATE]),
+    .bist_expect(g_bist_expect[BIST_ACCUMULATE]),
+    .bist_clear(g_bist_clear[BIST_ACCUMULATE]),
     .bist_fail(acc_fail)
   );
 
