@@ -145,14 +145,15 @@ module acq_top
   logic       bist_men_large;
   logic       bist_cmp_large;
 
-  // BIST bus, registered once more beside each SRAM group
-  // One register in the controller cannot reach the four lanes and both banks of the spine
-  // in a cycle (sign-off setup of the closure trials), so each group takes its own copy of
-  // the bus. Every bit of every copy is one cycle later alike, so the March sequence and its
-  // compare keep their relative timing; the controller's drain covers the extra cycle.
-  localparam int BIST_GROUPS = LANES + 2;
-  localparam int BIST_CAPTURE = LANES;
-  localparam int BIST_ACCUMULATE = LANES + 1;
+  // BIST bus, registered once more beside the lanes and the accumulation banks
+  // One register in the controller cannot reach the four lanes and the east end of the spine in
+  // a cycle (sign-off setup of the closure trials), so each of these groups takes its own copy of
+  // the bus. Every bit of a copy is one cycle later alike, so the March sequence and its compare
+  // keep their relative timing; the controller's drain covers the extra cycle. The capture banks
+  // sit beside the controller and take the bus directly, since a copy there only added hold
+  // buffers in their crowded pin channels.
+  localparam int BIST_GROUPS = LANES + 1;
+  localparam int BIST_ACCUMULATE = LANES;
 
   logic [BIST_GROUPS-1:0]      g_bist_men;
   logic [BIST_GROUPS-1:0]      g_bist_wen;
@@ -172,10 +173,10 @@ module acq_top
         g_bist_cmp[g] <= 1'b0;
         g_bist_clear[g] <= 1'b0;
       end else begin
-        g_bist_men[g] <= (g == BIST_CAPTURE) ? bist_men_small : bist_men_large;
+        g_bist_men[g] <= bist_men_large;
         g_bist_wen[g] <= bist_wen;
         g_bist_ren[g] <= bist_ren;
-        g_bist_cmp[g] <= (g == BIST_CAPTURE) ? bist_cmp_small : bist_cmp_large;
+        g_bist_cmp[g] <= bist_cmp_large;
         g_bist_clear[g] <= bist_clear;
       end
     end
@@ -217,14 +218,14 @@ module acq_top
     .test_mode(test_mode),
     .quiet(quiet),
     .bist_en(bist_mode),
-    .bist_men(g_bist_men[BIST_CAPTURE]),
-    .bist_wen(g_bist_wen[BIST_CAPTURE]),
-    .bist_ren(g_bist_ren[BIST_CAPTURE]),
-    .bist_addr(g_bist_addr[BIST_CAPTURE][5:0]),
-    .bist_data(g_bist_data[BIST_CAPTURE]),
-    .bist_cmp(g_bist_cmp[BIST_CAPTURE]),
-    .bist_expect(g_bist_expect[BIST_CAPTURE]),
-    .bist_clear(g_bist_clear[BIST_CAPTURE]),
+    .bist_men(bist_men_small),
+    .bist_wen(bist_wen),
+    .bist_ren(bist_ren),
+    .bist_addr(bist_addr[5:0]),
+    .bist_data(bist_data),
+    .bist_cmp(bist_cmp_small),
+    .bist_expect(bist_expect),
+    .bist_clear(bist_clear),
     .bist_fail(capture_fail)
   );
 
