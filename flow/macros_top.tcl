@@ -60,7 +60,7 @@ foreach name [lrange $lanes 2 3] x $south_x {
 # Every lane pin edge faces at least as many open rows as an SRAM pin edge, since the spine's
 # east-west wiring runs in these strips.
 set strip 80.0
-set pin_channel 80.0
+set pin_channel $::env(CAPTURE_PIN_CHANNEL)
 set back_gap 20.0
 lassign [master_size [lindex $capture_banks 0]] capture_width capture_height
 set stack [expr {4 * $capture_height + 2 * $pin_channel + $back_gap}]

@@ -28,12 +28,10 @@ set_global_routing_region_adjustment [lmap edge $stack { expr {$edge / double($d
   -layer TopMetal1 -adjustment $::env(STACK_LAYER_ADJUSTMENT)
 puts "capture stack: TopMetal1 kept [expr {100 * $::env(STACK_LAYER_ADJUSTMENT)}]% free over [lmap edge $stack { expr {$edge / double($dbu)} }] um"
 
-# Repair capacitance at nominal here, and hold every net's slew to 0.75 ns
-# Sign-off's 12% more capacitance turned a memory BIST enable, which crosses the spine through
-# small repair buffers, from +0.16 ns in the flow to -0.20 ns. The slew limit sizes those
-# buffers up from global routing on.
+# Repair capacitance at nominal here
+# The placement's margins, repeated at global routing, added some 2,000 buffers whose wires
+# overflowed the capture banks' pin channels.
 unset -nocomplain ::env(CAP_MARGIN) ::env(SLEW_MARGIN)
-set_max_transition 0.75 [current_design]
 
 # Repair setup at global routing with a margin
 # Sign-off extracts the slow corner with 12% more capacitance than the flow. The memory BIST's

@@ -44,6 +44,50 @@ proc marker_count {} {
   return [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
 }
 
+# Clock the spine SRAMs ahead of their read registers where the level asks for it
+if {[info exists ::env(SRAM_CLOCK_LEAD)]} {
+  source $::env(FLOW_DIR)/sram_clock_eco.tcl
+}
+
+# Repair capacitance and slew on the extracted wires with sign-off's extraction in hand, then timing
+# Sign-off takes the slow corner's capacitance 12% over the rules' figures, which the routed
+# repair does not see, and nets that the flow left just under 300 fF read up to 324 fF there.
+if {[info exists ::env(ROUTED_LIMIT_MARGIN)]} {
+  set block [ord::get_db_block]
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  global_route -start_incremental
+  repair_design -cap_margin $::env(ROUTED_LIMIT_MARGIN) -slew_margin $::env(ROUTED_LIMIT_MARGIN)
+
+  # Win back the setup and hold that the new buffers and moves cost
+  repair_timing -setup_margin $::env(ROUTED_ECO_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN)
+  detailed_placement
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $changed] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_limits.rpt -verbose 0
+  puts "route eco: limits repaired with a margin of $::env(ROUTED_LIMIT_MARGIN)%, [dict size $changed] nets rerouted"
+}
+
 # Reroute the nets round each marker, widening the window each round
 # A marker that the router's own clean-up gave up on usually clears once its neighbours move.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -26,7 +26,7 @@ FLOW_LANE_SCRIPTS := flow/acq_lane/config.mk flow/common.mk flow/floorplan_lane.
   flow/macros_lane.tcl flow/pdn_lane.tcl flow/scan_swap.tcl flow/scan_common.tcl flow/tracks.tcl flow/fastroute.tcl
 FLOW_TOP_SCRIPTS := flow/acq_top/config.mk flow/common.mk flow/floorplan_top.tcl flow/pins_top.tcl \
   flow/macros_top.tcl flow/pdn_top.tcl flow/pdn_top_finish.tcl flow/place_repair_top.tcl flow/pre_global_route_top.tcl \
-  flow/post_global_route_top.tcl flow/route_eco.tcl flow/scan_swap.tcl flow/scan_common.tcl flow/tracks.tcl flow/fastroute.tcl
+  flow/post_global_route_top.tcl flow/route_eco.tcl flow/sram_clock_eco.tcl flow/scan_swap.tcl flow/scan_common.tcl flow/tracks.tcl flow/fastroute.tcl
 FLOW_PLACE_SCRIPTS := flow/common.mk flow/post_global_place.tcl flow/read_registers.tcl flow/scan_stitch.tcl \
   flow/scan_common.tcl flow/place_repair.tcl flow/report_place.tcl flow/export_def.tcl flow/layout_image.tcl
 

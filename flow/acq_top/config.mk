@@ -17,12 +17,13 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 export ADDITIONAL_GDS += $(abspath $(WORK_HOME)/../../acq_lane/final.gds)
 
 # Outline, derived in the specification's Floorplan section
-export DIE_AREA = 0 0 3080.16 3435.54
-export CORE_AREA = 60 83.16 3020.16 3352.86
+export DIE_AREA = 0 0 3080.16 3473.34
+export CORE_AREA = 60 83.16 3020.16 3390.66
 export UTILIZATION_TARGET = 62
 export ROW_SHIFT = 360
 export LANE_CHANNEL = 39.84
-export SPINE_HEIGHT = 601.02
+export SPINE_HEIGHT = 638.82
+export CAPTURE_PIN_CHANNEL = 100
 export KEEPOUT_SIZE = 320
 
 # Floorplan hooks
@@ -97,3 +98,11 @@ export ROUTED_REPAIR_ARGS = -all_gains -more_rounds -rounds 6
 # On the 83 um margins one TopMetal1 spacing marker over the spine and two antenna violations
 # were left after the router's own clean-up.
 export ROUTE_ECO = 1
+
+# Move the spine SRAMs' clock pins up their branch until they lead their read registers by this
+# much, since the read takes 5.5 ns of the period and the tree balances the banks as plain sinks
+export SRAM_CLOCK_LEAD = 0.2
+
+# Repair capacitance and slew on the routed wires with a margin over sign-off's 12% extra
+export ROUTED_LIMIT_MARGIN = 15
+export ROUTED_ECO_SETUP_MARGIN = 0.15
