@@ -41,7 +41,8 @@ set clk_outside [at_mean_arrival clk]
 
 # Budget the links to the top
 # Both ends of every link are registers, so each side takes half the period
-# less the top's own wire.
+# less the top's own wire. lane_rst ends on the asynchronous pins of the reset copies,
+# so its budget bounds their recovery and removal.
 set link_inputs [get_ports {lane_rst in_* thr_valid thr[*] code_wr_valid code_wr_addr[*] code_wr_mask[*] code_wr_data[*]
   dump_req dump_addr[*] test_mode wbc_* quiet bist_en bist_men bist_wen bist_ren bist_addr[*] bist_data[*]
   bist_cmp bist_expect[*] bist_clear}]

@@ -26,7 +26,7 @@
   "reset": {
     "port": "lane_rst",
     "active": "high",
-    "sync": true
+    "sync": false
   },
   "bench": {
     "top": "acq_lane_tb",

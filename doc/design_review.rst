@@ -4,8 +4,8 @@ Sunward-ACQ design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second review of the plan added the cases
 R-1 to R-5. Each finding below holds for the plan as first written, and the
-specification carries its fix. S-1 comes from the top's sign-off runs and S-2
-from its mutant check, rather than from a review. P-1 and P-2 are changes to
+specification carries its fix. S-1 and S-3 come from the top's sign-off runs
+and S-2 from its mutant check, rather than from a review. P-1 and P-2 are changes to
 the plan's limits after the first full pass. Severity is one of: blocks sign-off, breaks
 function, costs margin.
 
@@ -165,6 +165,18 @@ function, costs margin.
        state, so no port can see them.
      - test_modes case; ``make formal-mutants``, which also fails on a
        clock gate and a write data mutant that do show
+   * - S-3
+     - From one of the random start states of the top's gate-level run, a
+       lane's dump credit check fired at the first clock edge. The lane's reset
+       copies were plain registers loaded from ``lane_rst`` at an edge, so a
+       lane ran one edge on its start state while the core reset was asserted.
+     - blocks sign-off
+     - ``lane_rst`` sets the copies at once, and they clear at the first edge
+       after it falls, which keeps the release cycle. The lane's checks are
+       also qualified by ``lane_rst``, and the copies stay off the lane's scan
+       chains.
+     - Sign-off gate-level runs of both levels; ``make netsim-reset
+       netsim-starts netsim-faults`` (lane_reset and top_reset_cross benches)
    * - P-1
      - The plan gave the lane and the top an equal share of the static drop
        (0.8% each at peak). The lane used a fifth of its share (0.159%) while

@@ -52,19 +52,23 @@ Lane ports
 The lane partition ``acq_lane`` is instantiated four times with no parameter
 override. Every data port has a wrapper boundary cell, which is also the port's
 register: an input is registered once on entry and an output leaves from a
-register. ``lane_rst`` is synchronous, active high. It and the test controls
-(``test_mode``, ``quiet``, ``wbc_intest``, ``wbc_extest`` and the ``bist_*`` bus)
-are registered on entry too, so they act one cycle after they reach the port,
-and the output strobes are known from the third cycle of ``lane_rst``. Code writes and dump reads
-use one credit each: the top sends a code write only when the lane's previous
-write has returned ``code_wr_done``, and a dump request only when the previous
-one has returned ``dump_valid``.
+register. ``lane_rst`` is active high. It sets the lane's reset registers as
+soon as it rises, so the lane's counters and valid bits clear at the next clock
+edge, and it releases them at the first edge after it falls. ``out_valid``,
+``sum_valid`` and ``dump_valid`` are low from the second edge after
+``lane_rst`` rises. The test controls (``test_mode``, ``quiet``,
+``wbc_intest``, ``wbc_extest`` and the ``bist_*`` bus) are registered on entry,
+so they act one cycle after they reach the port, and from an unknown state the
+output strobes are known from the third cycle of ``lane_rst``. Code writes and
+dump reads use one credit each: the top sends a code write only when the lane's
+previous write has returned ``code_wr_done``, and a dump request only when the
+previous one has returned ``dump_valid``.
 
 =================  =====  ===================  ====================================
 Port               Dir    Bits                 Function
 =================  =====  ===================  ====================================
 ``clk``            in     1                    lane clock (gated at the top)
-``lane_rst``       in     1                    synchronous reset
+``lane_rst``       in     1                    reset, asserted at once
 ``in_valid``       in     1                    lane input sample valid
 ``in_first``       in     1                    sample n = 0 of a symbol
 ``in_tag``         in     9                    symbol tag, valid with ``in_first``

@@ -5,6 +5,8 @@ module acq_code_mult
 (
   input  logic                     clk,
   input  logic                     rst,
+  // The lane's reset input, read by the checks alone
+  input  logic                     lane_rst,
   input  logic                     test_mode,
   input  logic                     quiet,
 
@@ -138,7 +140,7 @@ module acq_code_mult
 
   // Check the credit rule of the code write port
   always_ff @(posedge clk) begin
-    if (!rst)
+    if (!rst && !lane_rst)
       assert (!(code_wr_valid && wr_full))
         else $error("code write before the previous one was written");
   end

@@ -5,6 +5,8 @@ module acq_excision
 (
   input  logic              clk,
   input  logic              rst,
+  // The lane's reset input, read by the checks alone
+  input  logic              lane_rst,
   input  logic              test_mode,
   input  logic              quiet,
 
@@ -151,7 +153,7 @@ module acq_excision
 
   // Check the credit rule of the dump port
   always_ff @(posedge clk) begin
-    if (!rst)
+    if (!rst && !lane_rst)
       assert (!(dump_req && (dump_pending || dump_issued != '0)))
         else $error("dump request before the previous one returned");
   end

@@ -122,12 +122,22 @@ module acq_lane (
   logic                 bist_clear_held;
 
   // Register the reset, one copy for each large group of counters
-  always_ff @(posedge clk) begin
-    reset_lane <= lane_rst;
-    reset_fft <= lane_rst;
-    reset_excision <= lane_rst;
-    reset_code <= lane_rst;
-    reset_ifft <= {BRANCHES{lane_rst}};
+  // The copies are set as soon as lane_rst rises, so no edge runs the lane on its old state while
+  // the top is in reset. They clear at the first edge after lane_rst falls.
+  always_ff @(posedge clk or posedge lane_rst) begin
+    if (lane_rst) begin
+      reset_lane <= 1'b1;
+      reset_fft <= 1'b1;
+      reset_excision <= 1'b1;
+      reset_code <= 1'b1;
+      reset_ifft <= '1;
+    end else begin
+      reset_lane <= 1'b0;
+      reset_fft <= 1'b0;
+      reset_excision <= 1'b0;
+      reset_code <= 1'b0;
+      reset_ifft <= '0;
+    end
   end
 
   // Register the test controls and the BIST bus
@@ -192,6 +202,7 @@ module acq_lane (
   acq_excision u_excision (
     .clk(clk),
     .rst(reset_excision),
+    .lane_rst(lane_rst),
     .test_mode(test_mode_held),
     .quiet(quiet_held),
     .in_valid(x_valid),
@@ -224,6 +235,7 @@ module acq_lane (
   acq_code_mult u_code_mult (
     .clk(clk),
     .rst(reset_code),
+    .lane_rst(lane_rst),
     .test_mode(test_mode_held),
     .quiet(quiet_held),
     .in_valid(x_valid),
@@ -318,8 +330,10 @@ module acq_lane (
       ifft_busy <= 1'b0;
   end
 
+  // Check only outside both resets, because a simulation from a random start sees no edge on a lane_rst
+  // that starts high, and the copies then keep their start values until the first clock edge.
   always_ff @(posedge clk) begin
-    if (!reset_lane) begin
+    if (!reset_lane && !lane_rst) begin
       assert (!(fft_in_first && fft_busy && !(x_valid && x_first)))
         else $error("second symbol entered the forward transform before the first left");
       assert (!(z_valid && z_first && ifft_busy && !(w_valid[0] && w_first[0])))

@@ -18,6 +18,7 @@ signoff-lane-2         051cb95  lane   sign-off   +0.149    0          +0.031   
 top-route-1            -        top    route      +0.026    0          +0.022     0         0      10.44 mm2 die
 signoff-top            5ace32b  top    sign-off   +0.108    0          +0.055     0         0      10.44 mm2 die
 signoff-top-2          77efac9  top    sign-off   +0.001    0          +0.036     0         0      10.44 mm2 die
+lane-reset             -        lane   sign-off   +0.086    0          +0.048     -         -      1.708 mm2 die
 =====================  =======  =====  =========  ========  =========  =========  ========  =====  ==========
 
 Slack of the route row is the flow's own, on nominal extraction, from the
@@ -29,4 +30,4 @@ capacity, all with free tracks. The sign-off rows' DRC is the kit's deck.
 Records: First synthesis and the branch count, First placement of both levels,
 Placement after the timing fixes, Sign-off of the lane, Sign-off of the top
 (which also holds the route variants after top-route-1), Sign-off of the top
-with 40 um straps, Antennas on the stricter deck, and Closure of the top (trial layouts, none signed off).
+with 40 um straps, Antennas on the stricter deck, Closure of the top (trial layouts, none signed off), and Lane with the reset fix (checks of its own, no whole run).

@@ -38,6 +38,12 @@ sdc = ["constraints/acq_lane.sdc"]
 name = "mbist"
 sdc = ["constraints/acq_lane.sdc"]
 
+# Lane reset, asserted at once and released at a clock edge
+[[crossing]]
+scheme = "other"
+from = ["lane_rst"]
+reason = "driven by a register of the top's clk domain; it sets the reset copies at once, and its release is timed as recovery and removal within the port budget"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]

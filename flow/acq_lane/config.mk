@@ -30,7 +30,19 @@ export SCAN_ENABLE = scan_en
 export SCAN_INPUTS = scan_in[0] scan_in[1] scan_in[2] scan_in[3]
 export SCAN_OUTPUTS = scan_out[0] scan_out[1] scan_out[2] scan_out[3]
 # Keep the registered test controls off the chains, so shifting never changes the test mode
-export SCAN_EXCLUDE = test_mode_held* intest_held* extest_held* quiet_held*
+# Keep the reset copies off too: lane_rst is high in internal test and sets them, which would cut a chain.
+export SCAN_EXCLUDE = test_mode_held* intest_held* extest_held* quiet_held* reset_lane* reset_fft* reset_excision* reset_code* reset_ifft*
 
 # Placement
 export PLACE_DENSITY = 0.68
+
+# Clock tree, with its skew bounded and repaired again on the routed clock nets
+# Unbounded, global routing of the clock took the tree from 0.09 to 0.23 ns of skew, and the SRAM
+# read paths and the transform multipliers lost up to 0.13 ns of setup at sign-off.
+export CTS_MAX_SKEW = 0.1
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE)
+
+# Reroute the nets round any marker that the routed repair leaves
+# The routed clock tree repair once left two TopMetal1 spacing markers on a hold buffer's net,
+# which the router's own clean-up gave up on.
+export ROUTE_ECO = 1

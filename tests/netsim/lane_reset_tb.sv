@@ -10,6 +10,8 @@ module lane_reset_tb;
   localparam int RESET_CYCLES = 16;
   localparam int KNOWN_FROM = 3;
   localparam int WATCH_CYCLES = 400;
+  localparam int DUMP_RETURN = 4;
+  localparam int DUMP_WAIT = 8;
 
   // Ports
   logic                       clk = 1'b0;
@@ -65,6 +67,21 @@ module lane_reset_tb;
   int failures = 0;
   int cycle = 0;
   bit watching = 1'b0;
+  bit quiet_strobes = 1'b0;
+  int rise_cycle = 0;
+  int dump_returns = 0;
+  int dump_return_cycle = 0;
+
+  // Offer one dump request, registered at the next edge, and return that edge's number
+  task automatic request_dump(input bit at_once, output int registered);
+    if (!at_once)
+      @(negedge clk);
+    dump_req = 1'b1;
+    dump_addr = 8'h11;
+    @(negedge clk);
+    dump_req = 1'b0;
+    registered = cycle;
+  endtask
 
   // Check the strobes at every clk edge while watching
   always @(posedge clk) begin
@@ -75,11 +92,49 @@ module lane_reset_tb;
         $display("ERROR cycle %0d: out_valid %b out_first %b sum_valid %b code_wr_done %b dump_valid %b scan_out %b",
                  cycle, out_valid, out_first, sum_valid, code_wr_done, dump_valid, scan_out);
     end
+
+    // Count the dump words
+    if (dump_valid === 1'b1) begin
+      dump_returns++;
+      dump_return_cycle = cycle;
+    end
+
+    // Check that the strobes are low from the second edge after lane_rst rises
+    // The reset copies are set at once, so the counters clear at the first edge and the port
+    // registers at the second. A copy that loads lane_rst at an edge is one edge late here. The
+    // values sampled at an edge are those that the edge before left.
+    if (quiet_strobes && cycle > rise_cycle + 2 && {out_valid, sum_valid, dump_valid} !== 3'b000) begin
+      failures++;
+      if (failures <= 8)
+        $display("ERROR cycle %0d: out_valid %b sum_valid %b dump_valid %b after edge %0d of lane_rst",
+                 cycle, out_valid, sum_valid, dump_valid, cycle - 1 - rise_cycle);
+    end
   end
+
+  // Offer a dump and check that one word returns a fixed number of edges after the request is registered
+  task automatic check_dump(input string label, input bit at_once, input int count, input int edges);
+    int registered;
+    int returns_before;
+    returns_before = dump_returns;
+    request_dump(at_once, registered);
+    repeat (DUMP_WAIT) @(posedge clk);
+    @(negedge clk);
+    if (dump_returns - returns_before != count || dump_return_cycle - registered != edges) begin
+      failures++;
+      $display("ERROR dump with %s: %0d words, the last at edge %0d after its request, expected %0d at edge %0d", label,
+               dump_returns - returns_before, dump_return_cycle - registered, count, edges);
+    end else
+      $display("%0.1f ns: dump with %s returned at edge %0d after its request", $realtime, label, edges);
+  endtask
 
   initial begin
     bit skip_reset;
+    int fault;
+    int registered;
+    int dumps_before;
 
+    if (!$value$plusargs("fault=%d", fault))
+      fault = 0;
     skip_reset = $test$plusargs("skip_reset");
     if (skip_reset) begin
       $display("lane_rst left out, which must fail");
@@ -101,10 +156,43 @@ module lane_reset_tb;
     $display("%0.1f ns: out_valid %b out_first %b sum_valid %b code_wr_done %b dump_valid %b scan_out %b after %0d idle cycles",
              $realtime, out_valid, out_first, sum_valid, code_wr_done, dump_valid, scan_out, WATCH_CYCLES);
 
+    // Time a dump without a reset
+    check_dump("no reset", 1'b0, 1, DUMP_RETURN);
+
+    // Raise lane_rst between the dump's first and second edges, and hold it for 16 cycles as rst_n
+    // The dump must never return. With the fault, lane_rst rises one edge later than the bench counts.
+    request_dump(1'b0, registered);
+    @(posedge clk);
+    #(PERIOD_NS / 4.0);
+    rise_cycle = cycle;
+    quiet_strobes = 1'b1;
+    dumps_before = dump_returns;
+    if (fault == 1) begin
+      $display("lane_rst raised one edge late, which must fail");
+      @(posedge clk);
+      #(PERIOD_NS / 4.0);
+    end
+    lane_rst = 1'b1;
+    $display("%0.1f ns: lane_rst raised after edge %0d, with the dump registered at edge %0d in flight", $realtime,
+             rise_cycle, registered);
+    repeat (RESET_CYCLES) @(posedge clk);
+    @(negedge clk);
+    quiet_strobes = 1'b0;
+    if (dump_returns != dumps_before) begin
+      failures++;
+      $display("ERROR the dump in flight returned at edge %0d, %0d edges after lane_rst rose", dump_return_cycle,
+               dump_return_cycle - rise_cycle);
+    end else
+      $display("%0.1f ns: the dump in flight was dropped, strobes low from the second edge of lane_rst", $realtime);
+
+    // Release lane_rst with a dump offered in the first cycle after it, which returns as usual
+    lane_rst = 1'b0;
+    check_dump("first cycle after lane_rst", 1'b1, 1, DUMP_RETURN);
+
     if (failures == 0)
       $display("BENCH PASS");
     else begin
-      $display("%0d unknown samples", failures);
+      $display("%0d errors", failures);
       $display("BENCH FAIL");
     end
     $finish;

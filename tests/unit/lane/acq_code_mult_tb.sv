@@ -49,6 +49,7 @@ module acq_code_mult_tb;
   acq_code_mult dut (
     .clk(clk),
     .rst(rst),
+    .lane_rst(rst),
     .test_mode(1'b0),
     .quiet(1'b0),
     .in_valid(in_valid),

@@ -51,6 +51,7 @@ module acq_excision_tb;
   acq_excision dut (
     .clk(clk),
     .rst(rst),
+    .lane_rst(rst),
     .test_mode(1'b0),
     .quiet(1'b0),
     .in_valid(in_valid),
