@@ -62,8 +62,13 @@ if {[info exists ::env(ROUTED_LIMIT_MARGIN)]} {
   global_route -start_incremental
   repair_design -cap_margin $::env(ROUTED_LIMIT_MARGIN) -slew_margin $::env(ROUTED_LIMIT_MARGIN)
 
-  # Win back the setup and hold that the new buffers and moves cost
+  # Win back the setup and hold that the new buffers and moves cost, with data paths slowed as
+  # sign-off's extraction slows them
+  # The same routed path read +0.36 ns here and -0.03 ns at sign-off, its data 7% slower there
+  # through small cells on long wires.
+  set_timing_derate -late -data $::env(ROUTED_ECO_DATA_DERATE)
   repair_timing -setup_margin $::env(ROUTED_ECO_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN)
+  unset_timing_derate
   detailed_placement
   set changed [dict create]
   foreach inst [$block getInsts] {

@@ -1,6 +1,6 @@
 # SRAM clock lead on the routed top
 
-# Move each spine SRAM's clock pins up its clock branch until they lead the read registers
+# Move each spine SRAM that is clocked after its read registers up its clock branch, until it leads them
 # A capture bank's clock-to-output takes 5.5 ns of the 6.41 ns period at the slow corner, so its
 # read registers miss setup whenever the tree clocks the bank later than them, and the tree
 # builder balances the banks as plain sinks. Their inputs have nanoseconds to spare.
@@ -18,6 +18,16 @@ proc clock_driver {net} {
   return NULL
 }
 
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 proc branch_input_net {driver} {
   foreach iterm [[$driver getInst] getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -29,7 +39,10 @@ proc branch_input_net {driver} {
 
 set block [ord::get_db_block]
 set lead $::env(SRAM_CLOCK_LEAD)
-set touched {}
+set buffer_delay $::env(SRAM_CLOCK_BUFFER_DELAY)
+set max_lead $::env(SRAM_CLOCK_MAX_LEAD)
+set max_fanout 8
+set groups [dict create]
 foreach macro [$block getInsts] {
   set name [$macro getName]
   if {![[$macro getMaster] isBlock] || ![string match RM_IHPSG13_* [[$macro getMaster] getName]]} {
@@ -66,7 +79,7 @@ foreach macro [$block getInsts] {
   }
   set leaf [[lindex $clock_iterms 0] getNet]
   set now [clock_arrival [lindex $clock_iterms 0]]
-  if {$now <= $target} {
+  if {$now <= $target + $lead} {
     puts [format "sram clock eco: %s clocked at %.3f ns, read registers from %.3f ns, left" $name $now [expr {$target + $lead}]]
     continue
   }
@@ -86,35 +99,79 @@ foreach macro [$block getInsts] {
       break
     }
     set net $upper
-    if {[clock_arrival $upper_driver] <= $target} {
+    set arrival [expr {[clock_arrival $upper_driver] + $buffer_delay}]
+    if {$arrival < $target + $lead - $max_lead} {
+      break
+    }
+    if {$arrival <= $target && [net_loads $upper] < $max_fanout} {
       set chosen $upper
       break
     }
   }
   if {$chosen eq "NULL"} {
-    puts [format "sram clock eco: %s clocked at %.3f ns, no branch within six levels reaches %.3f ns" $name $now $target]
+    puts [format "sram clock eco: %s clocked at %.3f ns, no branch within six levels lands between %.3f and %.3f ns" \
+      $name $now [expr {$target + $lead - $max_lead}] $target]
     continue
   }
-  foreach iterm $clock_iterms {
-    set old [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $chosen
-    lappend touched $old
-  }
-  lappend touched $chosen
-  puts [format "sram clock eco: %s moved from %s (%.3f ns) to %s, read registers from %.3f ns" \
+  dict lappend groups [$chosen getName] [list $name $clock_iterms]
+  puts [format "sram clock eco: %s moves from %s (%.3f ns) to a buffer on %s, read registers from %.3f ns" \
     $name [$leaf getName] $now [$chosen getName] [expr {$target + $lead}]]
 }
 
-# Route the changed clock nets again
-if {[llength $touched]} {
-  global_route -start_incremental
-  foreach net [lsort -unique $touched] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# Hang the macros of each branch on a clock buffer of their own beside them
+# Wired straight to the upper branch, the pins broke the fanout limit of 8 and the slew limit of
+# the macros' clock pins.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
+global_route -start_incremental
+set touched [dict create]
+set buffers 0
+dict for {net_name members} $groups {
+  set chosen [$block findNet $net_name]
+  set pins {}
+  set xs {}
+  set ys {}
+  foreach member $members {
+    lassign $member name clock_iterms
+    foreach iterm $clock_iterms {
+      set old [$iterm getNet]
+      dict set touched [$old getName] $old
+      $iterm disconnect
+      $iterm connect $chosen
+      lappend pins [$iterm getName]
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     }
   }
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_sram_clock.rpt -verbose 0
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins $pins -location [list $x $y] \
+    -buffer_name sram_clock_buffer_$buffers -net_name sram_clock_net_$buffers
+  dict set touched $net_name $chosen
+  incr buffers
 }
-puts "sram clock eco: [llength [lsort -unique $touched]] clock nets rerouted"
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_sram_clock.rpt -verbose 0
+puts "sram clock eco: $buffers clock buffers added, [dict size $touched] nets rerouted"

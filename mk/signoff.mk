@@ -9,6 +9,10 @@ SIGNOFF_CHECKS := flat-timing netsim-scan netsim-reset netsim-bist check-ir chec
 SIGNOFF_SUMMARY_ARGS = --levels $(SIGNOFF_LEVELS) --runs $(SIGNOFF_RUNS) --checks $(SIGNOFF_CHECKS)
 SIGNOFF_FAULTS := $(BUILD)/signoff_summary_faults
 
+# Extra options of the whole runs: a release run after a change that moves the main figures
+# passes SIGNOFF_ARGS=--record, and runs/signoff.csv is then committed with it.
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff signoff-summary signoff-summary-faults
 
 # Build both levels, sign each off whole, run the project's checks and summarize
@@ -25,7 +29,7 @@ signoff:
 	if [ "$$(cat $(SIGNOFF_SUMMARY)/build.status)" = 0 ]; then \
 	  for level in $(SIGNOFF_LEVELS); do \
 	    echo "signoff: whole run of $$level"; \
-	    set -o pipefail; $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$$level 2>&1 \
+	    set -o pipefail; $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_RUNS)/$$level 2>&1 \
 	      | tee $(SIGNOFF_SUMMARY)/signoff-$$level.log; \
 	    echo $$? > $(SIGNOFF_SUMMARY)/signoff-$$level.status; \
 	  done; \

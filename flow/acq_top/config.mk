@@ -102,7 +102,11 @@ export ROUTE_ECO = 1
 # Move the spine SRAMs' clock pins up their branch until they lead their read registers by this
 # much, since the read takes 5.5 ns of the period and the tree balances the banks as plain sinks
 export SRAM_CLOCK_LEAD = 0.2
+export SRAM_CLOCK_BUFFER = sg13g2_buf_8
+export SRAM_CLOCK_BUFFER_DELAY = 0.15
+export SRAM_CLOCK_MAX_LEAD = 0.5
 
 # Repair capacitance and slew on the routed wires with a margin over sign-off's 12% extra
 export ROUTED_LIMIT_MARGIN = 15
-export ROUTED_ECO_SETUP_MARGIN = 0.15
+export ROUTED_ECO_SETUP_MARGIN = 0.1
+export ROUTED_ECO_DATA_DERATE = 1.08
