@@ -516,7 +516,8 @@ def check_top(report, design, masters, config, limits):
     percent, cells, region = utilization(design, masters, core_box, clipped)
     target = float(config["UTILIZATION_TARGET"])
     report.check(abs(percent - target) <= UTILIZATION_TOLERANCE,
-                 f"top: utilization of its own region {percent:.1f}% ({cells:.0f} um2 over {region:.0f} um2)")
+                 f"top: utilization of its own region {percent:.1f}% ({cells:.0f} um2 over {region:.0f} um2)",
+                 key="floorplan_top_utilization")
     check_macros_face_logic(report, "top", design, masters, PIN_CHANNEL)
     scan_chains(report, "top", design, masters, config)
     check_read_registers(report, "top", design, masters)
