@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second review of the plan added the cases
 R-1 to R-5. Each finding below holds for the plan as first written, and the
 specification carries its fix. S-1 and S-3 come from the top's sign-off runs
-and S-2 from its mutant check, rather than from a review. P-1 and P-2 are changes to
-the plan's limits after the first full pass. Severity is one of: blocks sign-off, breaks
+and S-2 from its mutant check, rather than from a review. P-1 to P-3 are changes to
+the plan's limits and floorplan after the first full pass. Severity is one of: blocks sign-off, breaks
 function, costs margin.
 
 .. list-table::
@@ -189,7 +189,7 @@ function, costs margin.
    * - P-2
      - The die area of 7 mm2 is not met at 62% utilization. The branch count
        was cut from two to one and the transform words to 15 bits, and the
-       die is still 10.442 mm2 (the cells and SRAMs alone need 8.56 mm2 at
+       die is still 10.442 mm2, 10.698 mm2 after P-3 (the cells and SRAMs alone need 8.56 mm2 at
        62%).
      - blocks sign-off
      - Open. The lane's outline at RTL freeze is the lane's area goal, and
@@ -197,3 +197,12 @@ function, costs margin.
        figure.
      - Record "Sign-off of the top with 40 um straps"; ``make
        check-floorplan``
+   * - P-3
+     - The plan's spine left 80 um between each facing pair of capture banks.
+       About 1,000 nets must leave such a channel against some 740 tracks,
+       and detailed routing left 40 to 130 markers there in four runs.
+     - blocks sign-off
+     - The spine is 37.8 um taller (638.82 um) for 100 um channels. The die
+       grows to 10.698 mm2, and the top's own region falls to 57.7%
+       utilization, which stays on the pending list.
+     - Record "Closure of the top"; ``make check-floorplan``

@@ -12,42 +12,42 @@ need to place the top in a chip. The function behind the ports is in the
 Sunward-ACQ specification, and the ports, packets and registers are in the
 Sunward-ACQ interface.
 
-The design described here is the one at commit c58884e. Three of its changes
-since the signed-off layouts matter for integration. A register stage on the
-memory BIST bus beside the four lanes and the accumulation banks adds one cycle
-on that bus and leaves the BIST drain as it was, while the capture banks take
-the bus directly from the controller. The top's supply grid has tap straps
-drawn from die edge to die edge, a TopMetal2 VDD bus along the north and south
-edges and a 40 um TopMetal1 VSS band, and this grows the south margin from
-60.48 to 83.16 um and the north margin from 60 to 82.68 um. The spine is
-37.8 um taller, for 100 um pin channels between the capture banks, so the die
-is 3,473.34 um tall. No layout of this design has been through a whole
-sign-off run yet.
+The design described here is the one at commit 0db54ff. A register stage on
+the memory BIST bus beside the four lanes and the accumulation banks adds one
+cycle on that bus and leaves the BIST drain as it was, while the capture banks
+take the bus directly from the controller. The top's supply grid has tap
+straps drawn from die edge to die edge, a TopMetal2 VDD bus along the north and
+south edges and a 40 um TopMetal1 VSS band, which set the south margin to
+83.16 um and the north margin to 82.68 um. The spine has 100 um pin channels
+between the capture banks.
+
+A whole ``make signoff`` has run on this design. The lane passes, and the top
+ends in SIGNOFF FAIL on the items listed under Open items. The only commit
+after 0db54ff takes each lane's copy of the BIST bus off the top's scan
+chains, which changes nothing else described here (see Scan).
 
 Figures and their runs
 ----------------------
 
 Every figure that comes from a run carries a tag that names the run. Figures
-tagged S, F, N, P or V come from the signed-off layout, which has none of the
-changes above, and figures tagged T come from a trial layout. All of these must
-be replaced from the final run. Figures without a tag come from the layout
-settings or the RTL at commit c58884e, or from the specification.
+without a tag come from the layout settings or the RTL at commit 0db54ff, or
+from the specification.
 
 ===  =====================================================================  ===========
 Tag  Run                                                                    Layout
 ===  =====================================================================  ===========
-S    record "Sign-off of the top with 40 um straps", a whole sign-off run   signed-off
-     of the top routed with the scripts of commit 77efac9
-F    ``make flat-timing`` on the sign-off runs of S and of record           signed-off
-     "Sign-off of the lane"
-N    ``make netsim`` on the routed netlists of S                            signed-off
-P    ``make power-reports`` on the sign-off runs of S                       signed-off
-V    ``make views`` on the layouts and sign-off extraction of S             signed-off
-T    routed trial with the cell rails run on to the ring, record            trial
-     "Closure of the top" (trial scripts d593de1, not on main)
-B    ``make bench-top`` at commit c808b9d, cases workload, memory_bist,     RTL
-     test_modes and resets
+R    record "Release run", ``make signoff`` from a clean clone of commit    0db54ff
+     0db54ff (both levels to GDS, the whole sign-off of each with its
+     benches and gate-level runs, flat timing, netlist simulations, drop
+     and current density, clock trunk and TopMetal2 checks)
+V    ``make views`` on the layouts and sign-off extraction of record        older
+     "Sign-off of the top with 40 um straps" (scripts of commit 77efac9)
 ===  =====================================================================  ===========
+
+The release run did not run ``make views`` or ``make power-reports``. The
+figures tagged V therefore come from the older layout, which has a die
+83.16 um lower and none of the register stage, grid and spine changes above.
+They must be taken again from views of this design.
 
 Outline
 -------
@@ -65,22 +65,20 @@ signal routing    Metal2 to TopMetal1                            Metal1 for pin 
 supply            TopMetal2 over the whole die                   no signal on TopMetal2
 ================  =============================================  ==========================
 
-The signed-off layout is 3,080.16 x 3,390.18 um (10.442 mm2) [S]. The keep-out
-holds no instance, supply wire, pin or row of the top, and the top blocks it on
-every metal and via layer. Note that the abstract that ``make views`` writes
-obstructs every layer from Metal1 to TopMetal2 over the whole outline, keep-out
-included [V], so a chip flow that reads it sees the keep-out as occupied.
+The release layout has this outline [R]. The keep-out holds no instance,
+supply wire, pin or row of the top, and the top blocks it on every metal and
+via layer. Note that the abstract that ``make views`` wrote from the older
+layout obstructs every layer from Metal1 to TopMetal2 over the whole outline,
+keep-out included [V], so a chip flow that reads it sees the keep-out as
+occupied.
 
 Pins
 ----
 
 Signal pins are 0.2 x 1.0 um shapes at the die edge, spread evenly in name
 order on the tracks of their layer (0.42 um on Metal3, 0.48 um on Metal2). The
-places below follow from the flow's pin script on the outline of this design.
-The west and east pins lie at spine height, 20 um inside each end of the spine.
-Against the signed-off layout the spine starts 22.68 um higher, because of the
-wider south margin, and is 37.8 um taller, so the lower ends of these ranges
-lie 22.68 um higher and the upper ends 60.48 um higher.
+west and east pins lie at spine height, 20 um inside each end of the spine.
+The places below are those of the release layout's DEF [R].
 
 =======================  ======  =========  ==========================================
 Ports                    Edge    Layer      Place
@@ -100,10 +98,10 @@ Supply taps
 
 Each tap is one of the top's 55 um TopMetal2 straps, drawn from the south die
 edge to the north die edge, with a 55 x 2 um pin at each end. The drop
-analysis feeds the rail at these pins and holds them at the ideal supply, so
-the static drop budget of the block (1.6% of the supply at peak, 2% at 1.25
-times peak, shared as 1.2% at the top and 0.4% in a lane) starts at the pins.
-The drop of the chip's grid up to the taps is not part of it.
+analysis holds a 55 x 55 um square of the strap at each end at the ideal
+supply, so the static drop budget of the block (1.6% of the supply at peak,
+2% at 1.25 times peak, shared as 1.2% at the top and 0.4% in a lane) starts at
+the tap ends. The drop of the chip's grid up to the taps is not part of it.
 
 =====  ==========  ======================  ==========================  ==========================
 Rail   Layer       Tap centres, x (um)     South pin, y (um)           North pin, y (um)
@@ -115,18 +113,36 @@ VSS    TopMetal2   390, 1,470, 2,550       0 to 2                      3,471.34 
 The current of a rail is the top's power over the analysis voltage (1.08 V at
 the slow corner).
 
-=====  ========================  ================================  ================================
-Rail   Rail current at peak      Rail current at 1.25 x peak       Current of each tap
-=====  ========================  ================================  ================================
-VDD    556 mA (600.4 mW) [S]     695 mA (750.6 mW) [S]             open
-VSS    556 mA [S]                695 mA [S]                        open
-=====  ========================  ================================  ================================
+=====  ========================  ================================
+Rail   Rail current at peak      Rail current at 1.25 x peak
+=====  ========================  ================================
+VDD    556 mA (600.1 mW) [R]     695 mA (750.2 mW) [R]
+VSS    556 mA [R]                695 mA [R]
+=====  ========================  ================================
 
-No report gives the share of each tap yet. The drop analysis divides the rail
-current among the six taps by the grid's resistance, and the final run's
-solver currents must be summed at each tap pin. The signed-off layout is no
-guide here, because its solver fed almost nothing through the south taps
-(record "Closure of the top"), which the edge-to-edge tap straps correct.
+The drop analysis divides the rail current among the six tap ends by the
+grid's resistance. The currents below are at peak and were summed from the
+branch currents that the release run's analysis wrote
+(``build/signoff/acq_top/ir/VDD.current.csv`` and ``VSS.current.csv``). For
+each tap end, every wire and via segment with one node on the square held at
+the supply and the other node off it was added. Segments inside a square carry
+no current, and the six ends of each rail add up to 555.7 mA, the rail current
+[R]. Multiply by 1.25 for 1.25 times peak.
+
+=====  =================  ===========  ===========  ===========
+Rail   Tap centre, x      South end    North end    Tap
+=====  =================  ===========  ===========  ===========
+VDD    450 um             57.1 mA      138.5 mA     195.5 mA
+VDD    1,530 um           64.9 mA      124.8 mA     189.8 mA
+VDD    2,610 um           60.0 mA      110.4 mA     170.5 mA
+VSS    390 um             17.7 mA      163.5 mA     181.2 mA
+VSS    1,470 um           33.1 mA      157.1 mA     190.2 mA
+VSS    2,550 um           28.8 mA      155.6 mA     184.3 mA
+=====  =================  ===========  ===========  ===========
+
+The south ends take 33% of the VDD current but only 14% of the VSS current,
+so most of the VSS current of the south lanes crosses the die to the north
+edge. This is why VSS has the larger drop (see Power).
 
 Between the taps, a TopMetal2 VDD bus lies over the VDD ring side along the
 north and south edges, 5 um inside the die edge, and is cut where the VSS taps
@@ -144,25 +160,34 @@ jammer, a symbol every 155 cycles, five dwells of eight), so power over the
 workload and power at peak are the same figure.
 
 ======================================  =============
-Part                                    Power [S]
+Part                                    Power [R]
 ======================================  =============
-four lanes (119.6 mW each, record       478.3 mW
-"Sign-off of the lane")
+four lanes (118.9 mW each, from the     475.7 mW
+lane's own sign-off)
 eight SRAMs of the top                  32.7 mW
-clock tree of the top                   16.1 mW
-registers of the top                    53.4 mW
-combinational logic of the top          20.0 mW
-total at peak                           600.4 mW
-total at 1.25 x peak                    750.6 mW
-energy over the window (43,107 ns)      25,883 nJ
+clock tree of the top                   17.6 mW
+registers of the top                    54.3 mW
+combinational logic of the top          19.9 mW
+total at peak                           600.1 mW
+total at 1.25 x peak                    750.2 mW
+energy over the window (43,107 ns)      25,871 nJ
 ======================================  =============
 
 No run gives the power with acquisition stopped and the clock gates closed.
 
-Static drop at peak is 1.78% on VDD and 1.59% on VSS on the signed-off layout
-[S], against the top's share of 1.2%. The grid of this design measured 0.91% on
-VDD and 1.05% on VSS on the trial's routed top with the same drop analysis [T],
-from a script and not from a whole sign-off run.
+=====  ======================================  ===========================================
+Rail   Static drop at peak [R]                 Static drop at 1.25 x peak [R]
+=====  ======================================  ===========================================
+VDD    0.90% (9.71 mV)                         1.124% (12.14 mV)
+VSS    1.333% (14.40 mV), at the VSS pins      1.667% (18.00 mV)
+       of lane 2 (1,050, 750.5 um)
+=====  ======================================  ===========================================
+
+The top's share is 1.2% at peak and 1.5% at 1.25 times peak, so VDD passes and
+VSS misses both. The lane's own drop is 0.116% at peak [R]. At 1.25 times peak
+the worst wire segment carries 66.9% of the LEF's DC limit (Metal1, VSS, at
+(399.36, 1,640.52) um), 23 Metal1 segments lie over the 50% target, and the
+worst via carries 10.4% [R].
 
 Clocks
 ------
@@ -181,25 +206,23 @@ Timing takes 5% on-chip variation (early 0.95, late 1.05).
 
 Inside the top, every net from ``clk`` through the tree's buffers and the lane
 clock gates to each lane's clock pin is routed at twice the minimum width and
-spacing (rule ``clock_trunk``). The trunk check found no miss, with 19 to 21
-nets on the rule per lane clock pin [S]. ``tck`` has a tree of its own.
+spacing (rule ``clock_trunk``). The trunk check found no miss, with 17 to 18
+nets on the rule per lane clock pin [R]. ``tck`` has a tree of its own.
 
 The insertion delay from the pin to the registers, from the clock report that
 ``make flat-timing`` writes (``build/flat/clock_tree.txt``), is given below.
-The means come from the sign-off run.
+The means are over the top's port registers and come from the top's sign-off.
 
 ====================  ====================  =================  =================  =================
 Corner                Top registers,        Lane registers,    Lane clock pins    Top registers,
                       ``clk``               ``clk``                               ``tck``
 ====================  ====================  =================  =================  =================
-slow, 1.08 V, 125 C   3.050 to 3.442 ns,    3.017 to 3.445 ns  1.715 to 2.007 ns  1.365 to 1.413 ns
-                      mean 3.18 ns          [F]                [F]                [F]
-                      [F, S]
-typical, 1.20 V,      mean 2.01 ns [S]      not reported       not reported       mean 0.86 ns [S]
+slow, 1.08 V, 125 C   2.784 to 3.381 ns,    2.889 to 3.236 ns  1.437 to 1.624 ns  1.647 to 1.701 ns,
+                      mean 2.99 ns [R]      [R]                [R]                mean 1.66 ns [R]
+typical, 1.20 V,      mean 1.89 ns [R]      not reported       not reported       mean 1.02 ns [R]
 25 C
-fast, 1.32 V, -40 C   1.282 to 1.430 ns,    1.358 to 1.486 ns  0.794 to 0.870 ns  0.581 to 0.613 ns
-                      mean 1.35 ns          [F]                [F]                [F]
-                      [F, S]
+fast, 1.32 V, -40 C   1.187 to 1.417 ns,    1.230 to 1.373 ns  0.636 to 0.717 ns  0.663 to 0.675 ns,
+                      mean 1.28 ns [R]      [R]                [R]                mean 0.67 ns [R]
 ====================  ====================  =================  =================  =================
 
 Port budgets
@@ -234,7 +257,7 @@ bounded to 6.41 ns with no hold check.
 
 Each budget counts from the clock at the top's registers, taken at the register
 whose arrival lies nearest the mean, and not from the ``clk`` pin. At the slow
-corner that is 3.18 ns after the pin [S]. A chip register on these ports must
+corner that is 2.99 ns after the pin [R]. A chip register on these ports must
 therefore be clocked at about the top's insertion delay, so balance the chip's
 tree against the clock tree path that the top's Liberty views give at ``clk``
 and ``tck``.
@@ -262,7 +285,7 @@ Reset              Domain     Minimum length   What it does
 Keep ``clk`` running while ``rst_n`` is low, because the lanes take their reset
 as a registered synchronous copy from the top. The bench expects
 ``smp_tready`` and ``cmd_tready`` high within 8 ``clk`` cycles after the
-release of ``rst_n`` [B]. Release ``test_wrst_n`` with ``tck`` stopped, since
+release of ``rst_n``, and it passed in the release run [R]. Release ``test_wrst_n`` with ``tck`` stopped, since
 nothing synchronizes its release.
 
 Test access
@@ -287,7 +310,7 @@ Code    Instruction     Data register   Core
 
 A change of instruction holds the core in reset. ``smp_tready`` and
 ``cmd_tready`` fall within 60 ``clk`` cycles of the update (4 cycles in the
-bench [B]) and stay low until bypass has been back in force for about 10
+bench [R]) and stay low until bypass has been back in force for about 10
 cycles. Traffic in flight is lost.
 
 =========  =============  =========================================================
@@ -311,19 +334,25 @@ all four and only lane 0 reaches ``test_scan_out[3:0]``. Lanes 1 to 3 are
 compared with lane 0 inside the top. The top's own chains run from
 ``test_scan_in[7:4]`` to ``test_scan_out[7:4]``. The scan outputs are 0 outside
 internal and external test. The lengths below are those that the netlist
-simulation shifted [N]. The register stage on the BIST bus adds flops to the
-top's chains, so their lengths will change.
+simulation shifted on the release netlists [R].
 
 =============================  ===========================  ===============================
 Scan in                        Scan out                     Length (flops)
 =============================  ===========================  ===============================
-``test_scan_in[3:0]``, lanes   ``test_scan_out[3:0]``,      2,499, 2,472, 2,469, 2,480 [N]
+``test_scan_in[3:0]``, lanes   ``test_scan_out[3:0]``,      2,498, 2,467, 2,472, 2,479 [R]
                                lane 0
-``test_scan_in[7:4]``, top     ``test_scan_out[7:4]``       1,868, 1,867, 1,868, 1,867 [N]
+``test_scan_in[7:4]``, top     ``test_scan_out[7:4]``       1,889, 1,889, 1,888, 1,889 [R]
 =============================  ===========================  ===============================
 
-Shift at 25 MHz on ``clk``, so one load of the longest chain takes 2,499
-cycles (about 100 us) [N]. Capture paths are timed as functional paths at 156
+On the release netlists the lane compare set the mismatch flags
+(``110111010101``) [R]. Each lane takes its own copy of the BIST bus, and these
+copies were on the top's chains, so the lanes captured different BIST inputs.
+The commit after 0db54ff takes those registers (about 60) off the top's
+chains, so the top's chain lengths fall by that number. Its figures are in
+record "Release run". The lane chains do not change.
+
+Shift at 25 MHz on ``clk``, so one load of the longest chain takes 2,498
+cycles (about 100 us) [R]. Capture paths are timed as functional paths at 156
 MHz. A scan test runs as follows.
 
 #. Assert ``rst_n`` and ``test_wrst_n``, then load instruction 1.
@@ -344,9 +373,7 @@ parallel and compared beside each macro, so only fail flags travel. The run
 takes 5,129 ``clk`` cycles (32.9 us at 156 MHz). The extra register stage lies
 beside the four lanes and the accumulation banks only, and the capture banks
 take the BIST bus directly from the controller. The stage adds one cycle on the
-bus to the groups behind it, which the controller's drain covers. The bench
-passed the memory BIST case at commit c808b9d [B], which also registered the
-bus beside the capture banks, and has not run on this design since.
+bus to the groups behind it, which the controller's drain covers.
 
 #. Assert ``rst_n`` and ``test_wrst_n``, then load instruction 3 with ``clk``
    at 156 MHz.
@@ -357,8 +384,9 @@ bus beside the capture banks, and has not run on this design since.
 #. Load bypass, then assert ``rst_n`` and load the code spectra again.
 
 The bench reads done 5,547 ``clk`` cycles after the load, at its 26th read
-[B], and the netlist simulation 5,241 cycles after the load, at its 60th read
-[N]. The bench fails if done comes before 5,129 cycles.
+[R], and the netlist simulation 5,241 cycles after the load, at its 60th read,
+where it also flagged a forced fault in a lane and in a capture bank [R]. The
+bench fails if done comes before 5,129 cycles.
 
 Latency
 -------
@@ -367,8 +395,8 @@ The latency from a symbol's last sample beat (the beat with ``smp_tlast``) to
 the cycle in which ``rpt_symbol_done`` pulses is 398 ``clk`` cycles (2,551.18 ns
 at 6.41 ns), the same for every symbol. The timestamp unit subtracts these 398
 cycles from the cycle of ``rpt_symbol_done``. The bench measures the latency in
-every run. It is 398 cycles with a spread of 0 in each of the four cases [B]
-and in the run table (``runs/signoff.csv``) [S]. The specification's limit is 420 cycles.
+every run. It is 398 cycles with a spread of 0 in every case and in the run
+table (``runs/signoff.csv``) [R]. The specification's limit is 420 cycles.
 
 Views
 -----
@@ -398,8 +426,8 @@ views`` then checks the files, places the top's abstract in a larger test die
 with three registers of its own and times it, and compares port timing at each
 corner in three ways: flat, the top over the lane models, and the top's model
 alone. The comparison writes ``build/views/integration_timing.rst``, and the
-target fails while any arc lies beyond the tolerance, as it did on the
-signed-off layouts [V].
+target fails while any arc lies beyond the tolerance, as it did on the older
+layouts [V].
 
 ``make power-reports`` writes a drop map of each rail and a drop and current
 report of each level at 1.25 times peak into ``build/power``, from the sign-off
@@ -408,7 +436,9 @@ runs. ``make flat-timing`` writes the clock report quoted under Clocks.
 Views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every lane arc of the models lies within -0.002 and +0.011 ns of flat timing,
+The views have not been written from the release layout, so every figure in
+this section is from the older layout. Every lane arc of the models lies
+within -0.002 and +0.011 ns of flat timing,
 and every clock-to-output arc of the top's model within -0.001 and +0.011 ns
 [V]. Five setup arcs of the top's model lie beyond the tolerance of 0.05 ns,
 all on the pessimistic side.
@@ -447,27 +477,23 @@ what this document could not give, are listed below.
 =================================  ==============================================================
 Item                               State
 =================================  ==============================================================
-final layout and sign-off          not run for this design. Every tagged figure except B is from
-                                   an older layout. ``make signoff`` has never run whole
-setup margin                       +0.001 ns at sign-off [S]. The trials missed setup by 0.10
-                                   to 0.47 ns on the BIST paths into the lanes and the spine
-                                   banks [T], which the register stage is meant to cure
+top sign-off                       SIGNOFF FAIL [R]. DRC, LVS, routing, antennas, electrical
+                                   limits, equivalence and the gate-level runs from every start
+                                   pass
+clock slew                         153 ps against 150 ps at the typical corner, on the clock pin
+                                   of ``u_capture.g_bank[1].u_bank.u_sram.rd_data[31]``, one of
+                                   8,063 pins [R]
+setup margin                       -0.027 ns at the slow corner in func and mbist, from
+                                   ``u_capture.read_phase[0]`` into ``A_DIN[50]`` of capture
+                                   bank 0, and the same in flat timing [R]
 die area                           10.698 mm2 against the specification's 7 mm2
-static drop at peak                1.78% VDD and 1.59% VSS [S] against 1.2%. The new grid
-                                   measured 0.91% and 1.05% on the trial [T]
-drop and current at 1.25 x peak    2.23% VDD and 1.98% VSS against 1.5%, and 662 Metal1 rail
-                                   segments over half the LEF's DC limit, worst 90.1% [P]
-current of each tap                no report yet
-electrical limits                  313.8 fF and 303.3 fF against 300 fF, and
-                                   ``test_scan_out[0]``, ``[2]`` and ``[3]`` with no port buffer
-                                   [S]. The flow now buffers every output port, and the trials
-                                   passed that check, but one capture read register still drove
-                                   317.6 fF [T]
-gate-level start from seed2        the lane's dump-credit assertion fires at the first clock edge
-                                   of one random start, before the lane's reset copy is loaded
-                                   [S]. Every other start passes
+static drop at peak                VSS 1.333% against 1.2%, VDD 0.90% [R]
+drop and current at 1.25 x peak    VSS 1.667% against 1.5%, and 23 Metal1 segments over half the
+                                   LEF's DC limit, worst 66.9% [R]
+scan compare                       fails on the release netlists [R], fixed by the commit after
+                                   0db54ff, which has had no whole sign-off run
 views against flat timing          five setup arcs beyond 0.05 ns, and the gaps listed under
-                                   Views against flat timing [V]
-keep-out in the abstract           obstructed on every layer [V]
+                                   Views against flat timing, on the older layout [V]
+keep-out in the abstract           obstructed on every layer, on the older layout [V]
 power with acquisition stopped     not measured
 =================================  ==============================================================

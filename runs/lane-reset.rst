@@ -5,7 +5,9 @@ The lane was rebuilt with its reset copies set at once by ``lane_rst`` and
 released at the next edge, and with its run-time checks qualified by
 ``lane_rst`` (review item S-3). Each layout was built by ``make gds-lane
 FLOW_THREADS=4`` and judged with ``signoff run signoff/acq_lane.toml --only
-slack,electrical,routing,antenna``, each run with its own ``--out``. The lane
+slack,electrical,routing,antenna``, each run with its own ``--out``. The same
+lane built with 8 threads, as ``make`` builds it by default, gave the same
+sign-off slack and hold (record "Closure of the top"). The lane
 of the record "Sign-off of the lane" was rebuilt from main with the same flow
 and gave the recorded figures exactly, so it stands as the reference.
 

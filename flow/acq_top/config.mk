@@ -52,7 +52,9 @@ export SCAN_OUTPUTS = test_scan_out[4] test_scan_out[5] test_scan_out[6] test_sc
 export SCAN_PORT_GATE = u_test_seq.test_mode*
 # The lane resets, the core reset and the port ready flag stay plain flops too. In capture they
 # would load different bits, so the lanes would leave reset apart and set their compare flags.
-export SCAN_EXCLUDE = u_wrapper_port.* u_test_seq.* u_test_rst_sync.* u_compare_sync.* u_scan_compare.* lane_rst* core_rst* port_ready*
+# The BIST bus copies of the lanes stay off too: loaded from the chains, each lane's copy holds other
+# bits, so the lanes capture apart and set their compare flags.
+export SCAN_EXCLUDE = u_wrapper_port.* u_test_seq.* u_test_rst_sync.* u_compare_sync.* u_scan_compare.* lane_rst* core_rst* port_ready* g_bist_*
 
 # Placement, with capacitance and slew repaired to sign-off's extraction
 # Sign-off extracts the slow corner with 12% more capacitance than the flow, and two nets that
