@@ -29,6 +29,31 @@ antenna-strict         see below
 check-floorplan        see below
 =====================  ===============  =====================================================
 
+Drop and current density at 1.25 times peak (``make power-reports``):
+
+========  ====  =================  ===============  ================================
+Level     Rail  Drop               Limit            Worst pin (um)
+========  ====  =================  ===============  ================================
+acq_lane  VDD   1.57 mV (0.145%)   5.40 mV (0.5%)   ``FILLER_313_2077`` (1002, 1191)
+acq_lane  VSS   1.49 mV (0.138%)   5.40 mV (0.5%)   ``FILLER_41_2612`` (1260, 166)
+acq_top   VDD   12.14 mV (1.124%)  16.20 mV (1.5%)  ``FILLER_184_698`` (396, 782)
+acq_top   VSS   18.00 mV (1.667%)  16.20 mV (1.5%)  ``g_lane[2].u_lane`` (1050, 751)
+========  ====  =================  ===============  ================================
+
+acq_lane: worst strap or rail Metal1 of VSS at (1181.87, 718.20) um, 0.44 um wide (follow-pin), 0.145 mA, 33.0% of the LEF limit (66% of the half that is allowed). Worst via Via1 (via1_2_10000_440_1_24_410_410) of VSS at (1170.00, 189.00) um, 24 cuts, 0.203 mA in all and 20.8 uA in the busiest cut, 5.2% of the LEF limit (10% of the half that is allowed).
+
+acq_top: worst strap or rail Metal1 of VSS at (399.36, 1640.52) um, 0.44 um wide (pin VSS of sg13g2_a22oi_1), 0.294 mA, 66.9% of the LEF limit (134% of the half that is allowed). Worst via Via1 (via1_2_10000_440_1_24_410_410) of VSS at (390.00, 1436.40) um, 24 cuts, 0.281 mA in all and 41.6 uA in the busiest cut, 10.4% of the LEF limit (21% of the half that is allowed).
+
+.. image:: acq_top_VDD_drop.png
+   :width: 320
+.. image:: acq_top_VSS_drop.png
+   :width: 320
+
+The top's drop maps at 1.25 times peak (``make power-reports`` on this run);
+the lane's are ``acq_lane_VDD_drop.png`` and ``acq_lane_VSS_drop.png``. The
+routed top of this run is ``acq_top_final.png``, drawn by the flow's layout
+picture script from the run's DEF at 5 um a pixel.
+
 The top's sign-off failures, each with its cause:
 
 - ``clocks``: ``u_capture.g_bank[1].u_bank.u_sram.rd_data[31]`` gets a clock
@@ -77,5 +102,5 @@ The other checks of the release run were not repeated on this layout.
 
 Not run or not compared: the sign-off lock (the clean clone has no lock
 folder beside it, so the check had nothing to compare), the record check (the
-run wrote the figures instead), ``make views`` and ``make power-reports`` on
-this run.
+run wrote the figures instead), ``make views`` on this run. ``make power-reports`` was run on it after the
+summary.
