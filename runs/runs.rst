@@ -19,6 +19,10 @@ top-route-1            -        top    route      +0.026    0          +0.022   
 signoff-top            5ace32b  top    sign-off   +0.108    0          +0.055     0         0      10.44 mm2 die
 signoff-top-2          77efac9  top    sign-off   +0.001    0          +0.036     0         0      10.44 mm2 die
 lane-reset             -        lane   sign-off   +0.086    0          +0.048     -         -      1.708 mm2 die
+closure-2, last        0db54ff  top    route      -0.027    -0.027     +0.085     0         0      10.698 mm2 die
+release-run            0db54ff  lane   sign-off   +0.086    0          +0.048     0         0      1.708 mm2 die
+release-run            0db54ff  top    sign-off   -0.027    -0.027     +0.085     0         0      10.698 mm2 die
+bist-copies-off-scan   d98d774  top    route      -0.025    -0.025     +0.077     0         0      10.698 mm2 die
 =====================  =======  =====  =========  ========  =========  =========  ========  =====  ==========
 
 Slack of the route row is the flow's own, on nominal extraction, from the
@@ -30,4 +34,4 @@ capacity, all with free tracks. The sign-off rows' DRC is the kit's deck.
 Records: First synthesis and the branch count, First placement of both levels,
 Placement after the timing fixes, Sign-off of the lane, Sign-off of the top
 (which also holds the route variants after top-route-1), Sign-off of the top
-with 40 um straps, Antennas on the stricter deck, Closure of the top (trial layouts, none signed off), and Lane with the reset fix (checks of its own, no whole run).
+with 40 um straps, Antennas on the stricter deck, Closure of the top (trial layouts and the second round, judged with sign-off's routing, antenna, slack and electrical checks), Lane with the reset fix, and Release run (``make signoff`` from a clean clone, and the layout of the commit after it). Route rows of the top give sign-off's slack from those checks.
