@@ -25,8 +25,9 @@ check-em               open             worst strap 66.9% of the limit (VSS, Met
                                         (399.36, 1640.52) um), worst via 10.4% (Via1)
 check-tm2              pass             0 misses among 28 wide TopMetal2 lines
 check-trunk            pass             17 or 18 nets from ``clk`` to each lane's clock pin
-antenna-strict         see below
-check-floorplan        see below
+antenna-strict         pass             0 markers on both GDS (lane 643 s, top 1,851 s)
+check-floorplan        open             die area and the top region's 57.7% utilization, both
+                                        listed; 67 items pass
 =====================  ===============  =====================================================
 
 Drop and current density at 1.25 times peak (``make power-reports``):
@@ -53,6 +54,11 @@ The top's drop maps at 1.25 times peak (``make power-reports`` on this run);
 the lane's are ``acq_lane_VDD_drop.png`` and ``acq_lane_VSS_drop.png``. The
 routed top of this run is ``acq_top_final.png``, drawn by the flow's layout
 picture script from the run's DEF at 5 um a pixel.
+
+The summary ended ``signoff summary: 7 PASS, 3 OPEN, 3 FAIL`` and ``make
+signoff`` exited with status 2. The three failures are the top's whole run
+(``clocks``), flat timing (the -0.027 ns setup miss, which the flat check
+cannot list as open) and the top's scan capture.
 
 The top's sign-off failures, each with its cause:
 
