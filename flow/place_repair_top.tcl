@@ -1,5 +1,96 @@
 # Top-level detailed placement hook
 
+# Buffer every output port that port buffering left out
+# Port buffering skips outputs that the constraints hold constant, such as three of the scan
+# outputs in the functional mode, and leaves their gates to drive the pins directly.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver [$net getFirstOutput]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] && $loads == 0} {
+    continue
+  }
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+    -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers
+  incr port_buffers
+}
+if {$port_buffers} {
+  detailed_placement
+}
+puts "port buffers: $port_buffers added"
+
+# Keep every port's buffer at its pin
+# Global placement pulls a port buffer toward the logic that it feeds or that feeds it, up to
+# 2.2 mm inside the die. The wire between pin and buffer then counts as the port's own: the
+# top's Liberty view lumps an input's wire into its pin capacitance (0.218 pF at smp_tvalid,
+# whose setup arc read 0.068 ns over flat timing), and an integrator's budget assumes the
+# boundary cell at the edge. Each port's buffer goes to the core point nearest its pin, and
+# repair buffers the long net that it now drives or is fed by.
+proc port_buffer {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  set cells {}
+  foreach iterm [$net getITerms] {
+    lappend cells $iterm
+  }
+  if {[llength $cells] != 1} {
+    return NULL
+  }
+  set inst [[lindex $cells 0] getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    return NULL
+  }
+  return $inst
+}
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set reach [expr {round($::env(PORT_BUFFER_REACH) * $dbu)}]
+set moved 0
+set farthest 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ni {INPUT OUTPUT}} {
+    continue
+  }
+  set inst [port_buffer $bterm]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set master [$inst getMaster]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  lassign [$inst getLocation] old_x old_y
+  set distance [expr {abs($old_x - $x) + abs($old_y - $y)}]
+  set farthest [expr {max($farthest, $distance)}]
+  if {$distance > $reach} {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts [format "port buffers: %d moved to their pins, the farthest from %.1f um" $moved [expr {$farthest / double($dbu)}]]
+detailed_placement
+check_placement
+estimate_parasitics -placement
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+detailed_placement
+check_placement
+
 source $::env(FLOW_DIR)/place_repair.tcl
 
 # Turn the delay cells that setup repair left on a scan path into buffers
@@ -54,31 +145,3 @@ if {$swapped} {
   detailed_placement
   check_placement
 }
-
-# Buffer every output port that port buffering left out
-# Port buffering skips outputs that the constraints hold constant, such as three of the scan
-# outputs in the functional mode, and leaves their gates to drive the pins directly.
-set port_buffers 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} {
-    continue
-  }
-  set net [$bterm getNet]
-  set driver [$net getFirstOutput]
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] && $loads == 0} {
-    continue
-  }
-  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
-    -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers
-  incr port_buffers
-}
-if {$port_buffers} {
-  detailed_placement
-}
-puts "port buffers: $port_buffers added"

@@ -65,6 +65,8 @@ export PLACE_DENSITY = 0.68
 export CAP_MARGIN = 15
 export SLEW_MARGIN = 15
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair_top.tcl
+# A port buffer farther than this from its pin is moved to it after placement
+export PORT_BUFFER_REACH = 20
 
 # Clock trunk to the lanes and diodes at their pins
 # The tree builder's own rules would cover the whole tree here, because the lanes fill most of
