@@ -69,12 +69,43 @@ if {[info exists ::env(SRAM_CLOCK_LEAD)]} {
 # Repair capacitance and slew on the extracted wires with sign-off's extraction in hand, then timing
 # Sign-off takes the slow corner's capacitance 12% over the rules' figures, which the routed
 # repair does not see, and nets that the flow left just under 300 fF read up to 324 fF there.
-if {[info exists ::env(ROUTED_LIMIT_MARGIN)]} {
-  set block [ord::get_db_block]
+# Place of every instance, to find the nets that a repair touched
+proc instance_places {} {
   set places [dict create]
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     dict set places [$inst getName] [$inst getLocation]
   }
+  return $places
+}
+
+# Route again the nets of every instance that is new or moved since the places were taken
+proc reroute_changed {places report} {
+  set changed [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $changed] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $report -verbose 0
+  return [dict size $changed]
+}
+
+if {[info exists ::env(ROUTED_LIMIT_MARGIN)]} {
+  set block [ord::get_db_block]
+  set places [instance_places]
   read_corner_parasitics
   global_route -start_incremental
 
@@ -107,27 +138,66 @@ if {[info exists ::env(ROUTED_LIMIT_MARGIN)]} {
   # Win back the setup and hold that the new buffers and moves cost
   repair_timing -setup_margin $::env(ROUTED_ECO_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN)
   detailed_placement
-  set changed [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set changed [$net getName] $net
+  set rerouted [reroute_changed $places $::env(REPORTS_DIR)/5_route_drc_limits.rpt]
+  puts "route eco: limits repaired with a margin of $::env(ROUTED_LIMIT_MARGIN)%, $rerouted nets rerouted"
+
+  # Repair the limits once more on the wires as they are now routed
+  # The round above routes its buffers and hold cells only after the repair, and a net into an
+  # SRAM pin can come out longer than it planned: on one top, a capture bank's BIST address read
+  # 0.70 ns of slew at sign-off against the SRAM's limit of 0.595 ns, behind a buffer that drove
+  # 0.33 pF of wire. Timing is not repaired again here, since the buffers sit on nets over a limit.
+  set places [instance_places]
+  read_corner_parasitics
+  global_route -start_incremental
+
+  # Buffer at its pins each net into a block whose wire has more resistance than the level allows
+  # Sign-off's delay calculation reads the slew at the end of a resistive wire well above the
+  # flow's: on a 744 ohm net into two capture banks, 0.70 ns against 0.35 ns, over the SRAM's
+  # limit of 0.595 ns, and the repair above does not see it. A buffer beside the pins cuts the wire.
+  if {[info exists ::env(ROUTED_BLOCK_PIN_OHMS)]} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set buffered 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "SIGNAL"} {
+        continue
       }
+      set pins {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isBlock]} {
+          continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend pins [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      if {![llength $pins]} {
+        continue
+      }
+      set ohms 0.0
+      foreach segment [$net getRSegs] {
+        set ohms [expr {$ohms + [$segment getResistance]}]
+      }
+      if {$ohms <= $::env(ROUTED_BLOCK_PIN_OHMS)} {
+        continue
+      }
+      set x [expr {$sum_x / [llength $pins] / $dbu}]
+      set y [expr {$sum_y / [llength $pins] / $dbu}]
+      puts [format "route eco: %s has %.0f ohm into %d block pins, buffered at (%.1f, %.1f)" \
+        [$net getName] $ohms [llength $pins] $x $y]
+      insert_buffer -buffer_cell $::env(ROUTED_BLOCK_PIN_BUFFER) -load_pins $pins -location [list $x $y] \
+        -buffer_name block_pin_buffer_$buffered -net_name block_pin_net_$buffered
+      incr buffered
     }
+    puts "route eco: $buffered nets into blocks buffered at their pins"
   }
-  foreach net [dict values $changed] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_limits.rpt -verbose 0
-  puts "route eco: limits repaired with a margin of $::env(ROUTED_LIMIT_MARGIN)%, [dict size $changed] nets rerouted"
+
+  repair_design -cap_margin $::env(ROUTED_LIMIT_MARGIN) -slew_margin $::env(ROUTED_LIMIT_MARGIN)
+  detailed_placement
+  set rerouted [reroute_changed $places $::env(REPORTS_DIR)/5_route_drc_limits_2.rpt]
+  puts "route eco: limits repaired again on the routed wires, $rerouted nets rerouted"
 }
 
 # Reroute the nets round each marker, widening the window each round

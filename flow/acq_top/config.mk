@@ -113,5 +113,8 @@ export SRAM_CLOCK_MAX_LEAD = 0.5
 # Repair the routed top on its extracted wires scaled as sign-off scales them
 export ROUTED_CAP_SCALES = slow 1.12 fast 0.88
 export ROUTED_LIMIT_MARGIN = 5
+# A net into a block with more wire resistance than this gets a buffer at its pins after routing
+export ROUTED_BLOCK_PIN_OHMS = 500
+export ROUTED_BLOCK_PIN_BUFFER = sg13g2_buf_4
 export ROUTED_ECO_SETUP_MARGIN = 0.1
 export SCAN_INPUT_DELAY_CELL = sg13g2_dlygate4sd1_1
