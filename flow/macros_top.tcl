@@ -57,9 +57,11 @@ foreach name [lrange $lanes 2 3] x $south_x {
 # the pocket above the keep-out
 # The pocket has no other way out than north. With the stack over it, its logic could only
 # cross the stack on TopMetal1 and global routing overflowed there.
-# Every lane pin edge faces at least as many open rows as an SRAM pin edge, since the spine's
-# east-west wiring runs in these strips.
-set strip 80.0
+# Every lane pin edge faces a strip of open rows, where the spine's east-west wiring runs. Strips
+# of 40 um overflowed at global routing; 80 um strips routed clean but left the top's region at
+# 57.7% against its 62% target, and strips of 65 um at the accumulation banks and 67.5 um at the
+# capture stack route clean too, with the spine at 162 rows (specification, Top outline).
+set strip 65.0
 set pin_channel $::env(CAPTURE_PIN_CHANNEL)
 set back_gap 20.0
 lassign [master_size [lindex $capture_banks 0]] capture_width capture_height

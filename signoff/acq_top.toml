@@ -68,9 +68,9 @@ from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 corner = "slow_1p08V_125C"
 sources.VDD = [["TopMetal2", 450.0, 1.0], ["TopMetal2", 1530.0, 1.0], ["TopMetal2", 2610.0, 1.0],
-               ["TopMetal2", 450.0, 3472.34], ["TopMetal2", 1530.0, 3472.34], ["TopMetal2", 2610.0, 3472.34]]
+               ["TopMetal2", 450.0, 3445.88], ["TopMetal2", 1530.0, 3445.88], ["TopMetal2", 2610.0, 3445.88]]
 sources.VSS = [["TopMetal2", 510.0, 1.0], ["TopMetal2", 1470.0, 1.0], ["TopMetal2", 2550.0, 1.0],
-               ["TopMetal2", 510.0, 3472.34], ["TopMetal2", 1470.0, 3472.34], ["TopMetal2", 2550.0, 3472.34]]
+               ["TopMetal2", 510.0, 3445.88], ["TopMetal2", 1470.0, 3445.88], ["TopMetal2", 2550.0, 3445.88]]
 
 # The top's rule decks without the kit's extra rules, as a release of this size runs them
 [decks]

@@ -17,12 +17,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 export ADDITIONAL_GDS += $(abspath $(WORK_HOME)/../../acq_lane/final.gds)
 
 # Outline, derived in the specification's Floorplan section
-export DIE_AREA = 0 0 3080.16 3473.34
-export CORE_AREA = 60 83.16 3020.16 3390.66
+export DIE_AREA = 0 0 3080.16 3446.88
+export CORE_AREA = 60 83.16 3020.16 3364.20
 export UTILIZATION_TARGET = 62
 export ROW_SHIFT = 360
 export LANE_CHANNEL = 39.84
-export SPINE_HEIGHT = 638.82
+export SPINE_HEIGHT = 612.36
 export CAPTURE_PIN_CHANNEL = 100
 export KEEPOUT_SIZE = 320
 
