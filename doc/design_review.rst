@@ -189,8 +189,9 @@ function, costs margin.
    * - P-2
      - The die area of 7 mm2 is not met at 62% utilization. The branch count
        was cut from two to one and the transform words to 15 bits, and the
-       die is still 10.442 mm2, 10.698 mm2 after P-3 (the cells and SRAMs alone need 8.56 mm2 at
-       62%).
+       die is still 10.442 mm2, 10.698 mm2 after P-3 and 10.617 mm2 with the
+       narrower strips along the lane edges (the cells and SRAMs alone need
+       8.56 mm2 at 62%).
      - blocks sign-off
      - Open. The lane's outline at RTL freeze is the lane's area goal, and
        the top keeps the 7 mm2 goal, which stays on the pending list with its
@@ -202,7 +203,10 @@ function, costs margin.
        About 1,000 nets must leave such a channel against some 740 tracks,
        and detailed routing left 40 to 130 markers there in four runs.
      - blocks sign-off
-     - The spine is 37.8 um taller (638.82 um) for 100 um channels. The die
-       grows to 10.698 mm2, and the top's own region falls to 57.7%
-       utilization, which stays on the pending list.
-     - Record "Closure of the top"; ``make check-floorplan``
+     - The spine was 37.8 um taller (638.82 um) for 100 um channels, the die
+       10.698 mm2, and the top's own region fell to 57.7% utilization. The
+       strips of open rows along the lane edges then went from 80 um to 65 and
+       67.46 um: the spine is 612.36 um (162 rows), the die 10.617 mm2, and
+       the region 59.5% after placement, within the target's tolerance.
+     - Records "Closure of the top" and "Closure of the top, fourth round";
+       ``make check-floorplan``

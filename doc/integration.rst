@@ -52,11 +52,11 @@ Outline
 ================  =============================================  ==========================
 Item              Value                                          Note
 ================  =============================================  ==========================
-die               3,080.16 x 3,473.34 um, 10.698 mm2             aspect 0.89
-core              (60, 83.16) to (3,020.16, 3,390.66) um         875 rows
+die               3,080.16 x 3,446.88 um, 10.617 mm2             aspect 0.89
+core              (60, 83.16) to (3,020.16, 3,364.20) um         868 rows
 margins           60 um west and east, 83.16 um south and        edge buses of the grid
                   82.68 um north
-spine             y 1,417.50 to 2,056.32 um                      638.82 um, 169 rows
+spine             y 1,417.50 to 2,029.86 um                      612.36 um, 162 rows
 keep-out          (0, 0) to (320, 320) um, south-west corner     every layer
 signal routing    Metal2 to TopMetal1                            Metal1 for pin access only
 supply            TopMetal2 over the whole die                   no signal on TopMetal2
@@ -80,10 +80,10 @@ The places below are those of the second release run's DEF [R].
 =======================  ======  =========  ==========================================
 Ports                    Edge    Layer      Place
 =======================  ======  =========  ==========================================
-``rst_n``, ``smp_*``     west    Metal3     y 1,437.66 to 2,036.16 um, south to north
-``clk``                  west    Metal3     y 1,737.12 um, middle of the spine
-``cmd_*``                east    Metal3     y 1,437.66 to 1,728.30 um
-``rpt_*``                east    Metal3     y 1,737.12 to 2,036.16 um
+``rst_n``, ``smp_*``     west    Metal3     y 1,437.66 to 2,009.70 um, south to north
+``clk``                  west    Metal3     y 1,723.68 um, middle of the spine
+``cmd_*``                east    Metal3     y 1,437.66 to 1,715.70 um
+``rpt_*``                east    Metal3     y 1,723.68 to 2,009.70 um
 ``tck``, ``test_*``      south   Metal2     x 330.24 to 409.92 um, between the keep-out
                                             and the south lane row
 VDD and VSS taps         north,  TopMetal2  see Supply taps
@@ -103,8 +103,8 @@ the tap ends. The drop of the chip's grid up to the taps is not part of it.
 =====  ==========  ======================  ==========================  ==========================
 Rail   Layer       Tap centres, x (um)     South pin, y (um)           North pin, y (um)
 =====  ==========  ======================  ==========================  ==========================
-VDD    TopMetal2   450, 1,530, 2,610       0 to 2                      3,471.34 to 3,473.34
-VSS    TopMetal2   510, 1,470, 2,550       0 to 2                      3,471.34 to 3,473.34
+VDD    TopMetal2   450, 1,530, 2,610       0 to 2                      3,444.88 to 3,446.88
+VSS    TopMetal2   510, 1,470, 2,550       0 to 2                      3,444.88 to 3,446.88
 =====  ==========  ======================  ==========================  ==========================
 
 The current of a rail is the top's power over the analysis voltage (1.08 V at
