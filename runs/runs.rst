@@ -29,6 +29,10 @@ closure-3, scaled C    -        top    route      +0.051    0          -0.0009  
 closure-3, last        d4c1115  top    route      +0.051    0          +0.086     0         0      10.698 mm2 die
 release-run-2          e36d3e2  lane   sign-off   +0.086    0          +0.048     0         0      1.708 mm2 die
 release-run-2          e36d3e2  top    sign-off   +0.051    0          +0.086     0         0      10.698 mm2 die
+closure-4, A ports     -        top    route      +0.108    0          +0.092     0         0      10.698 mm2 die
+closure-4, B spine     -        top    route      +0.087    0          +0.088     0         0      10.617 mm2 die
+closure-4, C limits    -        top    route      +0.087    0          +0.088     0         0      10.617 mm2 die
+closure-4, D, last     3e2996a  top    route      +0.092    0          +0.088     0         0      10.617 mm2 die
 =====================  =======  =====  =========  ========  =========  =========  ========  =====  ==========
 
 Slack of the route row is the flow's own, on nominal extraction, from the
@@ -40,4 +44,4 @@ capacity, all with free tracks. The sign-off rows' DRC is the kit's deck.
 Records: First synthesis and the branch count, First placement of both levels,
 Placement after the timing fixes, Sign-off of the lane, Sign-off of the top
 (which also holds the route variants after top-route-1), Sign-off of the top
-with 40 um straps, Antennas on the stricter deck, Closure of the top (trial layouts and the second round, judged with sign-off's routing, antenna, slack and electrical checks), Lane with the reset fix, Release run (``make signoff`` from a clean clone, and the layout of the commit after it), Closure of the top, third round (the closure-3 rows), and Second release run. Route rows of the top give sign-off's slack from those checks.
+with 40 um straps, Antennas on the stricter deck, Closure of the top (trial layouts and the second round, judged with sign-off's routing, antenna, slack and electrical checks), Lane with the reset fix, Release run (``make signoff`` from a clean clone, and the layout of the commit after it), Closure of the top, third round (the closure-3 rows), Second release run, and Closure of the top, fourth round (the closure-4 rows). Route rows of the top give sign-off's slack from those checks.
