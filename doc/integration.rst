@@ -12,14 +12,15 @@ need to place the top in a chip. The function behind the ports is in the
 Sunward-ACQ specification, and the ports, packets and registers are in the
 Sunward-ACQ interface.
 
-The design described here is the one at commit e36d3e2. A register stage on
+The design described here is release 1.0, commit 3e2996a. A register stage on
 the memory BIST bus beside the four lanes and the accumulation banks adds one
 cycle on that bus and leaves the BIST drain as it was, while the capture banks
 take the bus directly from the controller. The top's supply grid has tap
 straps drawn from die edge to die edge, a TopMetal2 VDD bus along the north and
 south edges and a 40 um TopMetal1 VSS band, which set the south margin to
 83.16 um and the north margin to 82.68 um. Every VSS tap lies over a lane. The
-spine has 100 um pin channels between the capture banks.
+spine is 162 rows high, with 100 um pin channels between the capture banks, and
+every port's buffer stands at its pin.
 
 A whole ``make signoff`` has run on this design. The lane passes, and the top
 ends in SIGNOFF OPEN with the die area as its only open item (see Open items).
@@ -28,14 +29,14 @@ Figures and their runs
 ----------------------
 
 Every figure that comes from a run carries a tag that names the run. Figures
-without a tag come from the layout settings or the RTL at commit e36d3e2, or
+without a tag come from the layout settings or the RTL at commit 3e2996a, or
 from the specification.
 
 ===  =====================================================================  ===========
 Tag  Run                                                                    Layout
 ===  =====================================================================  ===========
-R    record "Second release run", ``make signoff`` from a clean clone of    e36d3e2
-     commit e36d3e2 (both levels to GDS, the whole sign-off of each with
+R    record "Release 1.0 run", ``make signoff`` from a clean clone of       3e2996a
+     commit 3e2996a (both levels to GDS, the whole sign-off of each with
      its benches and gate-level runs, and the project's checks: flat
      timing, netlist simulations, drop and current density, clock trunk,
      TopMetal2, stricter antenna and floorplan checks), with ``make
@@ -43,8 +44,8 @@ R    record "Second release run", ``make signoff`` from a clean clone of    e36d
 ===  =====================================================================  ===========
 
 The run's summary ended with 12 checks passing, 2 open and none failing. The
-open ones are the top's sign-off, on the die area, and the floorplan check, on
-the die area and the top region's utilization (see Open items).
+open ones are the top's sign-off and the floorplan check, both on the die area
+alone (see Open items).
 
 Outline
 -------
@@ -62,7 +63,7 @@ signal routing    Metal2 to TopMetal1                            Metal1 for pin 
 supply            TopMetal2 over the whole die                   no signal on TopMetal2
 ================  =============================================  ==========================
 
-The layout of the second release run has this outline [R]. The keep-out
+The layout of the release 1.0 run has this outline [R]. The keep-out
 holds no instance, supply wire, pin or row of the top, and the top blocks it on
 every metal and via layer. Note that the abstract that ``make views`` writes
 obstructs every layer from Metal1 to TopMetal2 over the whole outline,
@@ -75,7 +76,7 @@ Pins
 Signal pins are 0.2 x 1.0 um shapes at the die edge, spread evenly in name
 order on the tracks of their layer (0.42 um on Metal3, 0.48 um on Metal2). The
 west and east pins lie at spine height, 20 um inside each end of the spine.
-The places below are those of the second release run's DEF [R].
+The places below are those of the release 1.0 run's DEF [R].
 
 =======================  ======  =========  ==========================================
 Ports                    Edge    Layer      Place
@@ -113,8 +114,8 @@ the slow corner).
 =====  ========================  ================================
 Rail   Rail current at peak      Rail current at 1.25 x peak
 =====  ========================  ================================
-VDD    554 mA (598.4 mW) [R]     693 mA (748.0 mW) [R]
-VSS    554 mA [R]                693 mA [R]
+VDD    555 mA (599.7 mW) [R]     694 mA (749.6 mW) [R]
+VSS    555 mA [R]                694 mA [R]
 =====  ========================  ================================
 
 The drop analysis divides the rail current among the six tap ends by the
@@ -123,26 +124,26 @@ power-reports`` (``build/power/taps.log``) from the branch currents that the
 sign-off drop analysis wrote. For each tap end, every wire and via segment with
 one node on the square held at the supply and the other node off it was added.
 Segments inside a square carry no current, and the six ends of each rail add
-up to 554.0 mA, the rail current [R]. Multiply by 1.25 for 1.25 times peak.
+up to 555.2 mA, the rail current [R]. Multiply by 1.25 for 1.25 times peak.
 
 =====  =================  ===========  ===========  ===========
 Rail   Tap centre, x      South end    North end    Tap
 =====  =================  ===========  ===========  ===========
-VDD    450 um             55.0 mA      135.0 mA     190.0 mA
-VDD    1,530 um           67.7 mA      126.1 mA     193.8 mA
-VDD    2,610 um           60.0 mA      110.3 mA     170.3 mA
-VSS    510 um             57.7 mA      126.0 mA     183.7 mA
-VSS    1,470 um           64.3 mA      117.0 mA     181.3 mA
-VSS    2,550 um           69.4 mA      119.6 mA     189.0 mA
+VDD    450 um             55.0 mA      135.4 mA     190.4 mA
+VDD    1,530 um           67.9 mA      125.7 mA     193.6 mA
+VDD    2,610 um           60.2 mA      111.1 mA     171.3 mA
+VSS    510 um             55.2 mA      129.1 mA     184.3 mA
+VSS    1,470 um           62.4 mA      121.0 mA     183.4 mA
+VSS    2,550 um           66.5 mA      121.1 mA     187.6 mA
 =====  =================  ===========  ===========  ===========
 
-The south ends take 33% of the VDD current and 35% of the VSS current, and the
-north ends the rest. The two rails are fed alike, and their drops are close
+The south ends take 33.0% of the VDD current and 33.2% of the VSS current, and
+the north ends the rest. The two rails are fed alike, and their drops are close
 (see Power).
 
 Between the taps, a TopMetal2 VDD bus lies over the VDD ring side along the
 north and south edges, 5 um inside the die edge, and is cut where the VSS taps
-pass (y 5 to 33.16 um in the south and 3,440.66 to 3,468.34 um in the north).
+pass (y 5 to 33.16 um in the south and 3,414.20 to 3,441.88 um in the north).
 TopMetal2 lines wider than 5 um that run side by side for over 50 um must be at
 least 5 um apart, and this holds for the chip's TopMetal2 beside the block too.
 
@@ -161,12 +162,12 @@ Part                                    Power [R]
 four lanes (118.9 mW each, from the     475.7 mW
 lane's own sign-off)
 eight SRAMs of the top                  32.7 mW
-clock tree of the top                   16.3 mW
-registers of the top                    54.5 mW
-combinational logic of the top          19.2 mW
-total at peak                           598.4 mW
-total at 1.25 x peak                    748.0 mW
-energy over the window (43,107 ns)      25,794 nJ
+clock tree of the top                   17.2 mW
+registers of the top                    54.3 mW
+combinational logic of the top          19.8 mW
+total at peak                           599.7 mW
+total at 1.25 x peak                    749.6 mW
+energy over the window (43,107 ns)      25,850 nJ
 ======================================  =============
 
 No run gives the power with acquisition stopped and the clock gates closed.
@@ -174,17 +175,17 @@ No run gives the power with acquisition stopped and the clock gates closed.
 =====  ======================================  ===========================================
 Rail   Static drop at peak [R]                 Static drop at 1.25 x peak [R]
 =====  ======================================  ===========================================
-VDD    0.97% (10.50 mV), at a filler's VDD     1.215% (13.12 mV)
-       pin at (408.0, 1,349.5) um
-VSS    0.92% (9.93 mV), at a filler's VSS      1.150% (12.42 mV)
-       pin at (310.8, 1,088.6) um
+VDD    0.93% (10.03 mV), at a filler's VDD     1.161% (12.54 mV)
+       pin at (406.1, 1,137.8) um
+VSS    0.89% (9.64 mV), at a cell's VSS pin    1.116% (12.05 mV)
+       at (316.4, 468.5) um
 =====  ======================================  ===========================================
 
 The top's share is 1.2% at peak and 1.5% at 1.25 times peak, so both rails
 pass. The lane's own drop is 0.116% at peak [R]. At 1.25 times peak the worst
-wire segment carries 46.1% of the LEF's DC limit (Metal1, VSS, at the VSS pin
-of a scan flop at (1,323.60, 1,890.00) um), no segment lies over the 50%
-target, and the worst via carries 9.9% (TopVia2, VSS, at (2,550.00, 750.53)
+wire segment carries 43.9% of the LEF's DC limit (Metal1, VDD, at the VDD pin
+of a scan flop at (1,551.29, 1,432.62) um), no segment lies over the 50%
+target, and the worst via carries 9.4% (TopVia2, VSS, at (2,550.00, 750.53)
 um) [R].
 
 Clocks
@@ -204,8 +205,8 @@ Timing takes 5% on-chip variation (early 0.95, late 1.05).
 
 Inside the top, every net from ``clk`` through the tree's buffers and the lane
 clock gates to each lane's clock pin is routed at twice the minimum width and
-spacing (rule ``clock_trunk``). The trunk check found no miss, with 17 nets
-on the rule per lane clock pin [R]. ``tck`` has a tree of its own.
+spacing (rule ``clock_trunk``). The trunk check found no miss, with 21 or 22
+nets on the rule per lane clock pin [R]. ``tck`` has a tree of its own.
 
 The insertion delay from the pin to the registers, from the clock report that
 ``make flat-timing`` writes (``build/flat/clock_tree.txt``), is given below.
@@ -216,12 +217,12 @@ which gives the same means in func, shift and mbist.
 Corner                Top registers,        Lane registers,    Lane clock pins    Top registers,
                       ``clk``               ``clk``                               ``tck``
 ====================  ====================  =================  =================  =================
-slow, 1.08 V, 125 C   2.782 to 3.275 ns,    2.977 to 3.517 ns  1.522 to 1.902 ns  1.062 to 1.074 ns,
-                      mean 2.99 ns [R]      [R]                [R]                mean 1.07 ns [R]
-typical, 1.20 V,      mean 1.91 ns [R]      not reported       not reported       mean 0.70 ns [R]
+slow, 1.08 V, 125 C   3.300 to 3.868 ns,    3.248 to 3.825 ns  1.784 to 2.200 ns  1.370 to 1.407 ns,
+                      mean 3.55 ns [R]      [R]                [R]                mean 1.39 ns [R]
+typical, 1.20 V,      mean 2.21 ns [R]      not reported       not reported       mean 0.86 ns [R]
 25 C
-fast, 1.32 V, -40 C   1.166 to 1.454 ns,    1.284 to 1.536 ns  0.684 to 0.879 ns  0.475 to 0.509 ns,
-                      mean 1.30 ns [R]      [R]                [R]                mean 0.50 ns [R]
+fast, 1.32 V, -40 C   1.359 to 1.588 ns,    1.382 to 1.614 ns  0.782 to 0.958 ns  0.565 to 0.580 ns,
+                      mean 1.46 ns [R]      [R]                [R]                mean 0.57 ns [R]
 ====================  ====================  =================  =================  =================
 
 Port budgets
@@ -256,8 +257,8 @@ bounded to 6.41 ns with no hold check.
 
 Each budget counts from the clock at the top's registers, taken at the register
 whose arrival lies nearest the mean, and not from the clock pin. In every mode
-that is 2.99 ns after ``clk`` and 1.07 ns after ``tck`` at the slow corner,
-1.91 and 0.70 ns at the typical corner and 1.30 and 0.50 ns at the fast corner
+that is 3.55 ns after ``clk`` and 1.39 ns after ``tck`` at the slow corner,
+2.21 and 0.86 ns at the typical corner and 1.46 and 0.57 ns at the fast corner
 [R]. A chip register on these ports must
 therefore be clocked at about the top's insertion delay, so balance the chip's
 tree against the clock tree path that the top's Liberty views give at ``clk``
@@ -286,7 +287,7 @@ Reset              Domain     Minimum length   What it does
 Keep ``clk`` running while ``rst_n`` is low, because the lanes take their reset
 as a registered synchronous copy from the top. The bench expects
 ``smp_tready`` and ``cmd_tready`` high within 8 ``clk`` cycles after the
-release of ``rst_n``, and it passed in the second release run [R]. Release
+release of ``rst_n``, and it passed in the release 1.0 run [R]. Release
 ``test_wrst_n`` with ``tck`` stopped, since nothing synchronizes its release.
 
 Test access
@@ -335,14 +336,14 @@ all four and only lane 0 reaches ``test_scan_out[3:0]``. Lanes 1 to 3 are
 compared with lane 0 inside the top. The top's own chains run from
 ``test_scan_in[7:4]`` to ``test_scan_out[7:4]``. The scan outputs are 0 outside
 internal and external test. The lengths below are those that the netlist
-simulation shifted on the netlists of the second release run [R].
+simulation shifted on the netlists of the release 1.0 run [R].
 
 =============================  ===========================  ===============================
 Scan in                        Scan out                     Length (flops)
 =============================  ===========================  ===============================
 ``test_scan_in[3:0]``, lanes   ``test_scan_out[3:0]``,      2,498, 2,467, 2,472, 2,479 [R]
                                lane 0
-``test_scan_in[7:4]``, top     ``test_scan_out[7:4]``       1,868, 1,867, 1,868, 1,867 [R]
+``test_scan_in[7:4]``, top     ``test_scan_out[7:4]``       1,868, 1,867, 1,867, 1,868 [R]
 =============================  ===========================  ===============================
 
 On these netlists the lane compare left every mismatch flag clear, and a
@@ -429,8 +430,8 @@ views`` then checks the files, places the top's abstract in a larger test die
 with three registers of its own and times it, and compares port timing at each
 corner in three ways: flat, the top over the lane models, and the top's model
 alone. The comparison writes ``build/views/integration_timing.rst``, and the
-target fails while any arc lies beyond the tolerance, as it does on this layout
-[R] (see Views against flat timing).
+target fails while any arc lies beyond the tolerance. On this layout every arc
+lies within it [R] (see Views against flat timing).
 
 ``make power-reports`` writes a drop map of each rail, a drop and current
 report of each level at 1.25 times peak and the current of each supply tap end
@@ -440,28 +441,13 @@ clock report quoted under Clocks.
 Views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every lane arc of the models lies within -0.002 and +0.027 ns of flat timing,
-every clock-to-output arc of the top's model within +0.000 and +0.009 ns, and
-every other setup arc of the top's model within -0.005 and +0.031 ns [R]. The
-setup arc at ``smp_tvalid`` lies beyond the tolerance of 0.05 ns at two
-corners, on the pessimistic side.
-
-======  =========  ====================  ====================================
-Corner  Arc        Port                  Model less flat timing [R]
-======  =========  ====================  ====================================
-slow    setup      ``smp_tvalid``        +0.068 ns
-typ     setup      ``smp_tvalid``        +0.050 ns
-======  =========  ====================  ====================================
-
-The input buffer of ``smp_tvalid`` sits 1.3 mm inside the die, and the model's
-Liberty pin shows the 0.218 pF wire to it as a lumped load. The model is
-therefore pessimistic for setup and optimistic for hold at that port. A probe
-of the same views and flat timing put the hold difference at 0.060 ns at the
-slow corner and 0.028 ns at the fast one, with 0.77 ns of flat hold slack there
-at the fast corner. The project's comparison does not check hold arcs, so add
-0.060 ns to the model's hold requirement at ``smp_tvalid``. Keeping that
-input's buffer at its pin would remove the difference. It needs a new layout
-and has not been made.
+Every lane arc of the models lies within -0.002 and +0.025 ns of flat timing,
+every clock-to-output arc of the top's model within +0.002 and +0.007 ns, and
+every setup arc of the top's model within -0.004 and -0.001 ns, at all three
+corners [R]. Each port's buffer stands at its pin, so a model pin carries the
+buffer's input and a short wire. (In the second release run, with the input
+buffer of ``smp_tvalid`` 1.3 mm inside the die, that port's setup arc lay
+0.068 ns over flat timing.)
 
 The comparison leaves out some arcs, so the views stand unchecked there.
 
@@ -472,11 +458,20 @@ The comparison leaves out some arcs, so the views stand unchecked there.
   are untimed.
 
 In the test die the abstract read back with 165 signal pins and six shapes on
-each rail, and the top timed at +0.846 ns setup and +0.061 ns hold on
-placement wires at the slow corner [R]. The worst hold lies at the test die's
-own registers on ``smp_tlast`` and ``smp_tvalid``. The wrapper inputs, which
-the test die drives with no delay from an ideal ``tck``, hold by +0.068 ns or
-more.
+each rail, and the top timed at +0.494 ns setup and -0.485 ns hold on
+placement wires at the slow corner, with ideal clocks [R]. The hold miss lies
+at ``test_select_wir``, which the test die drives with no delay from an ideal
+``tck``: the top's model asks 0.516 ns of hold there, since the wrapper's
+registers are clocked about 1.45 ns after the ``tck`` pin at the slow corner.
+The budgets count from the top's registers, so a chip register that launches
+``test_select_wir`` at the top's ``tck`` insertion delay, as under Port
+budgets, meets it, and the top's sign-off checks hold that way. The test die
+does not, so drive the wrapper inputs from a ``tck`` balanced against the
+clock tree path of the top's model. The other wrapper inputs hold by +0.301 ns
+or more there, and the test die's own registers on ``smp_tlast`` and
+``smp_tvalid`` by +0.061 ns. In the second release run the ``tck`` tree was
+0.33 ns shorter and ``test_select_wir`` held by +0.068 ns in the same test
+die.
 
 Open items
 ----------
@@ -490,22 +485,23 @@ Item                               State
 top sign-off                       SIGNOFF OPEN [R], with the die-area goal its only open item.
                                    DRC, LVS, routing, antennas, electrical limits, clocks,
                                    slack, drop, equivalence and the gate-level runs from every
-                                   start pass
-die area                           10.698 mm2 against the specification's 7 mm2
-top region utilization             57.7% after placement against 62%, listed as open by the
-                                   floorplan check [R]
-timing margin                      met, setup +0.051 ns at the slow corner in func and mbist
-                                   (``u_control.u_report.u_fifo.rd_ptr[2]`` into ``head[15]``)
-                                   and hold +0.086 ns at the fast corner in shift. Flat timing
-                                   gives +0.050 ns setup at the slow corner and +0.048 ns hold
-                                   at the fast one [R]. Setup only just meets the project's
-                                   target of +0.05 ns
-drop and current                   met, drop VDD 0.97% and VSS 0.92% at peak, 1.215% and 1.150%
-                                   at 1.25 x peak. Worst strap 46.1% of the LEF's DC limit
-                                   against 50%, worst via 9.9% [R]
-views against flat timing          setup at ``smp_tvalid`` 0.068 ns (slow) and 0.050 ns (typ)
-                                   over flat timing, and the gaps listed under Views against
-                                   flat timing [R]. The fix needs a new layout and was not made
+                                   start pass. Under ``signoff run --release`` the die-area
+                                   goal fails the run, since nothing may stay open there [R]
+die area                           10.617 mm2 against the specification's 7 mm2
+top region utilization             met, 59.5% after placement against 62% within 3 points [R]
+timing margin                      met, setup +0.092 ns at the slow corner in func and mbist
+                                   (``rpt_tready`` into ``u_control.u_report.u_fifo.head[12]``)
+                                   and hold +0.088 ns at the fast corner. Flat timing gives
+                                   +0.087 ns setup at the slow corner and +0.048 ns hold at the
+                                   fast one [R]
+drop and current                   met, drop VDD 0.93% and VSS 0.89% at peak, 1.161% and 1.116%
+                                   at 1.25 x peak. Worst strap 43.9% of the LEF's DC limit
+                                   against 50%, worst via 9.4% [R]
+views against flat timing          met, every compared arc within 0.025 ns; the comparison
+                                   leaves out the arcs listed under Views against flat timing
+test die hold at the wrapper       -0.485 ns at ``test_select_wir`` with an ideal ``tck`` in
+inputs                             the test die; met where the chip launches at the top's
+                                   insertion delay, as the budgets assume [R]
 keep-out in the abstract           obstructed on every layer [R]
 stricter antenna deck              passes, 0 markers on both levels [R]
 power with acquisition stopped     not measured

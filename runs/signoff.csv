@@ -21,16 +21,16 @@ acq_top,bench_latency_spread_cycles,0
 acq_top,bench_peak_end_ns,60610
 acq_top,bench_peak_start_ns,17503
 acq_top,bench_symbol_cycles,155
-acq_top,cell_area_um2,1.08434e+06
-acq_top,core_area_um2,9.79073e+06
-acq_top,die_area_um2,1.06984e+07
+acq_top,cell_area_um2,1.09889e+06
+acq_top,core_area_um2,9.7124e+06
+acq_top,die_area_um2,1.06169e+07
 acq_top,excepted_endpoints,678
 acq_top,exceptions,9
-acq_top,hold_slack_ns,0.086295
+acq_top,hold_slack_ns,0.087893
 acq_top,max_delays_ns,6.41
 acq_top,period_ns,6.41
-acq_top,power_mw,598.361
-acq_top,setup_slack_ns,0.050754
+acq_top,power_mw,599.667
+acq_top,setup_slack_ns,0.091617
 acq_top,synth_cells,59579
 acq_top,timed_endpoints,49914
-acq_top,wire_length_um,5.12606e+06
+acq_top,wire_length_um,5.15685e+06
