@@ -33,6 +33,8 @@ closure-4, A ports     -        top    route      +0.108    0          +0.092   
 closure-4, B spine     -        top    route      +0.087    0          +0.088     0         0      10.617 mm2 die
 closure-4, C limits    -        top    route      +0.087    0          +0.088     0         0      10.617 mm2 die
 closure-4, D, last     3e2996a  top    route      +0.092    0          +0.088     0         0      10.617 mm2 die
+release-1.0            3e2996a  lane   sign-off   +0.086    0          +0.048     0         0      1.708 mm2 die
+release-1.0            3e2996a  top    sign-off   +0.092    0          +0.088     0         0      10.617 mm2 die
 =====================  =======  =====  =========  ========  =========  =========  ========  =====  ==========
 
 Slack of the route row is the flow's own, on nominal extraction, from the
@@ -44,4 +46,4 @@ capacity, all with free tracks. The sign-off rows' DRC is the kit's deck.
 Records: First synthesis and the branch count, First placement of both levels,
 Placement after the timing fixes, Sign-off of the lane, Sign-off of the top
 (which also holds the route variants after top-route-1), Sign-off of the top
-with 40 um straps, Antennas on the stricter deck, Closure of the top (trial layouts and the second round, judged with sign-off's routing, antenna, slack and electrical checks), Lane with the reset fix, Release run (``make signoff`` from a clean clone, and the layout of the commit after it), Closure of the top, third round (the closure-3 rows), Second release run, and Closure of the top, fourth round (the closure-4 rows). Route rows of the top give sign-off's slack from those checks.
+with 40 um straps, Antennas on the stricter deck, Closure of the top (trial layouts and the second round, judged with sign-off's routing, antenna, slack and electrical checks), Lane with the reset fix, Release run (``make signoff`` from a clean clone, and the layout of the commit after it), Closure of the top, third round (the closure-3 rows), Second release run, Closure of the top, fourth round (the closure-4 rows), and Release 1.0 run. Route rows of the top give sign-off's slack from those checks.
