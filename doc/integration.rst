@@ -445,9 +445,7 @@ Every lane arc of the models lies within -0.002 and +0.025 ns of flat timing,
 every clock-to-output arc of the top's model within +0.002 and +0.007 ns, and
 every setup arc of the top's model within -0.004 and -0.001 ns, at all three
 corners [R]. Each port's buffer stands at its pin, so a model pin carries the
-buffer's input and a short wire. (In the second release run, with the input
-buffer of ``smp_tvalid`` 1.3 mm inside the die, that port's setup arc lay
-0.068 ns over flat timing.)
+buffer's input and a short wire.
 
 The comparison leaves out some arcs, so the views stand unchecked there.
 
@@ -469,9 +467,7 @@ budgets, meets it, and the top's sign-off checks hold that way. The test die
 does not, so drive the wrapper inputs from a ``tck`` balanced against the
 clock tree path of the top's model. The other wrapper inputs hold by +0.301 ns
 or more there, and the test die's own registers on ``smp_tlast`` and
-``smp_tvalid`` by +0.061 ns. In the second release run the ``tck`` tree was
-0.33 ns shorter and ``test_select_wir`` held by +0.068 ns in the same test
-die.
+``smp_tvalid`` by +0.061 ns.
 
 Open items
 ----------
