@@ -7,6 +7,7 @@
     "rtl/acq_sram_1p_code.sv",
     "rtl/acq_wbc_in.sv",
     "rtl/acq_wbc_out.sv",
+    "rtl/acq_clock_gate.sv",
     "rtl/acq_sdf_stage.sv",
     "rtl/acq_twiddle_mult.sv",
     "rtl/acq_fft128.sv",
@@ -43,7 +44,8 @@
       "+case=lane_halves",
       "+case=lane_credit",
       "+case=lane_bist",
-      "+case=lane_random"
+      "+case=lane_random",
+      "+case=lane_close_symbols"
     ]
   },
   "spec": "doc/specification.rst",

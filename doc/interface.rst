@@ -64,6 +64,19 @@ dump reads use one credit each: the top sends a code write only when the lane's
 previous write has returned ``code_wr_done``, and a dump request only when the
 previous one has returned ``dump_valid``.
 
+The forward transform holds one symbol's tag, which passes on when the
+symbol's first bin leaves it. A symbol's ``in_first`` must therefore come at
+least 137 cycles after the previous symbol's, a gap of 9 cycles after its last
+sample, or the earlier symbol leaves with the later one's tag. The top leaves
+155 cycles. The top's threshold return takes 13 cycles of the gap (Sunward-ACQ
+specification, Band mean), so at the closest spacings a threshold can arrive
+after the next symbol's first bins. The lane_close_symbols case, which steps
+``in_first`` from 137 to 144 cycles apart, therefore runs with notching off.
+
+While ``quiet`` is high no SRAM is accessed, BIST reads included. The read
+registers then keep the last word that a macro returned, so a BIST compare in
+the quiet window sees that word.
+
 =================  =====  ===================  ====================================
 Port               Dir    Bits                 Function
 =================  =====  ===================  ====================================
@@ -223,6 +236,10 @@ code load cut by a wrapper instruction change          with acquisition stopped,
                                                        came later. While acquisition runs, a word
                                                        can wait behind code reads and is then
                                                        lost as well
+dwell finishing during a dump                          the first such dwell report waits and follows
+                                                       the dump's status word; a later dwell that
+                                                       finishes before the dump ends is dropped and
+                                                       counted
 transfer offered while the logic behind a port is in   not accepted: ``smp_tready`` and
 reset                                                  ``cmd_tready`` are low, ``rpt_tvalid`` is low
 =====================================================  ==========================================

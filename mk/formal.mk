@@ -2,7 +2,7 @@
 
 SBY ?= sby
 FORMAL_BUILD := $(BUILD)/formal
-FORMAL_TASKS := proof bad_gate bad_data
+FORMAL_TASKS := proof bad_gate bad_data dump bad_dump
 
 .PHONY: formal-mutants
 
@@ -11,10 +11,12 @@ formal-mutants:
 	@mkdir -p $(FORMAL_BUILD)
 	@for task in $(FORMAL_TASKS); do \
 	  echo "formal-mutants: running $$task"; \
+	  start=$$(date +%s); \
 	  if ! $(SBY) -f tests/formal/acq_mutants.sby -d $(FORMAL_BUILD)/acq_mutants_$$task $$task \
 	       > $(FORMAL_BUILD)/acq_mutants_$$task.log 2>&1; then \
 	    grep -E "summary|DONE" $(FORMAL_BUILD)/acq_mutants_$$task.log; \
 	    echo "formal-mutants: $$task did not end as expected"; exit 1; \
 	  fi; \
-	  echo "formal-mutants: $$task ended $$(cut -d' ' -f1 $(FORMAL_BUILD)/acq_mutants_$$task/status) as expected"; \
+	  echo "formal-mutants: $$task ended $$(cut -d' ' -f1 $(FORMAL_BUILD)/acq_mutants_$$task/status) as expected" \
+	       "in $$(( $$(date +%s) - start )) s"; \
 	done

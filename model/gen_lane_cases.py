@@ -54,6 +54,7 @@ THR_DELAY = 3
 CODE_SPACING = 12
 NOTCH_K = 32
 MARCH_CYCLES = 5124 + 40
+CLOSE_SPACINGS = list(range(137, 145))
 
 
 def read_branches():
@@ -420,12 +421,29 @@ def lane_random():
     case.write(cycle + 700, "Uniform full-range samples and wide code spectra at the minimum spacing")
 
 
+def lane_close_symbols():
+    case = LaneCase("lane_close_symbols", 6)
+    start = case.load_code(0, 0, [case.random_spectrum() for _ in range(BRANCHES)])
+    start = case.load_code(start, 1, [case.random_spectrum() for _ in range(BRANCHES)])
+    case.barrier(start - 20)
+
+    # Step in_first through the closest spacings, notching off so the late thresholds do not matter
+    cycle = start
+    for s, spacing in enumerate(CLOSE_SPACINGS + [PERIOD]):
+        position = s % 2
+        tag = make_tag(first=position == 0, last=position == 1, parity=(s // 2) & 1, code_half=(s // 4) & 1,
+                       fresh=s == 0, notch=False, alpha=1 + s % 7)
+        case.symbol(cycle, tag)
+        cycle += spacing
+    case.write(cycle + 700, "Symbols at the closest in_first spacings that the lane takes")
+
+
 def main():
     global OUTPUT
     parser = argparse.ArgumentParser(description="Write the lane testbench cases from the reference model.")
     parser.add_argument("--check", action="store_true", help="compare with tests/cases instead of writing")
     arguments = parser.parse_args()
-    builders = (lane_workload, lane_halves, lane_credit, lane_bist, lane_random)
+    builders = (lane_workload, lane_halves, lane_credit, lane_bist, lane_random, lane_close_symbols)
     if not arguments.check:
         for builder in builders:
             builder()

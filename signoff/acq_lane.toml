@@ -50,6 +50,12 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout after the floorplan"
 
+# Test controls driven directly: boundary cells, BIST operations and quiet reads and writes
+[[extra_bench]]
+top = "acq_lane_test_tb"
+files = ["tests/unit/lane/acq_lane_test_tb.sv"]
+plusargs = ["+run=test_controls"]
+
 # Judge power over the workload's sustained peak, which the bench marks, at the slow corner of the targets
 [power]
 from_ns = "peak_start_ns"

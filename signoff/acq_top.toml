@@ -23,7 +23,7 @@ name = "acq_lane"
 lef = "build/acq_lane/abstract/acq_lane.lef"
 gds = "build/acq_lane/final.gds"
 lib = { slow = "build/acq_lane/abstract/acq_lane_slow.lib", typical = "build/acq_lane/abstract/acq_lane_typ.lib", fast = "build/acq_lane/abstract/acq_lane_fast.lib" }
-model = ["rtl/acq_sram_2p_256x32.sv", "rtl/acq_sram_1p_code.sv", "rtl/acq_wbc_in.sv", "rtl/acq_wbc_out.sv", "rtl/acq_sdf_stage.sv", "rtl/acq_twiddle_mult.sv", "rtl/acq_fft128.sv", "rtl/acq_ifft128.sv", "rtl/acq_excision.sv", "rtl/acq_code_mult.sv", "rtl/acq_lane.sv"]
+model = ["rtl/acq_sram_2p_256x32.sv", "rtl/acq_sram_1p_code.sv", "rtl/acq_wbc_in.sv", "rtl/acq_wbc_out.sv", "rtl/acq_clock_gate.sv", "rtl/acq_sdf_stage.sv", "rtl/acq_twiddle_mult.sv", "rtl/acq_fft128.sv", "rtl/acq_ifft128.sv", "rtl/acq_excision.sv", "rtl/acq_code_mult.sv", "rtl/acq_lane.sv"]
 
 [[mode]]
 name = "func"
@@ -42,6 +42,12 @@ hold = { test_scan_en = 0 }
 ports = ["test_scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout after the floorplan"
+
+# A dump while one-symbol dwells keep finishing
+[[extra_bench]]
+top = "acq_top_dump_tb"
+files = ["tests/top/acq_top_dump_tb.sv"]
+plusargs = ["+run=dump_under_dwells"]
 
 # Status bits into tck, and the instruction and compare enable into clk
 [[crossing]]

@@ -256,6 +256,16 @@ module acq_lane_test_tb;
     if (bist_fail !== 2'b00) begin
       $error("lane test: BIST fail %b, a quiet write went through", bist_fail);
       errors++;
+    end
+
+    // Check that a read under quiet leaves the read registers as they were
+    bist_op(1'b0, 1'b1, 8'd6, 2'b10);
+    bist_op(1'b0, 1'b0, 8'd5, 2'b00);
+    bist_op(1'b1, 1'b0, 8'd6, 2'b00);
+    bist_compare(2'b01);
+    if (bist_fail !== 2'b00) begin
+      $error("lane test: BIST fail %b, a quiet read reached a macro", bist_fail);
+      errors++;
     end else begin
       $display("lane test: memory BIST ok");
     end
