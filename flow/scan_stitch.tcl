@@ -300,6 +300,14 @@ set sinks {}
 foreach segment $segments {
   lappend sinks [list pin [[lindex $segment 3 0] findITerm SCE]]
 }
+
+# Take the clock gates that the RTL opens for shift into the same tree
+foreach iterm [$enable_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "SCE"} {
+    $iterm disconnect
+    lappend sinks [list pin $iterm]
+  }
+}
 while {[llength $sinks] > 8} {
   set sinks [split_sinks $sinks]
 }

@@ -1,6 +1,7 @@
 # Control unit tests
 
-CONTROL_RTL := rtl/acq_pkg.sv \
+CONTROL_RTL := $(CELL_MODELS) rtl/acq_pkg.sv \
+               rtl/acq_clock_gate.sv \
                rtl/acq_status_counter.sv \
                rtl/acq_report_fifo.sv \
                rtl/acq_report.sv \

@@ -3,7 +3,7 @@
 FFT_DIR := tests/unit/fft
 FFT_BUILD := $(BUILD)/fft
 FFT_SEED ?= 1
-FFT_RTL := rtl/acq_pkg.sv rtl/acq_twiddle_pkg.sv rtl/acq_sdf_stage.sv rtl/acq_twiddle_mult.sv \
+FFT_RTL := $(CELL_MODELS) rtl/acq_pkg.sv rtl/acq_twiddle_pkg.sv rtl/acq_clock_gate.sv rtl/acq_sdf_stage.sv rtl/acq_twiddle_mult.sv \
            rtl/acq_fft128.sv rtl/acq_ifft128.sv
 FFT_SIM = $(SIM) $(SIM_FLAGS) $(SIM_DEFINES) $(FFT_RTL) $(FFT_DIR)/tb_fft.sv --top tb_fft
 FFT_PASS := tb_fft: 2 passed, 0 failed

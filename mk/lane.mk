@@ -4,7 +4,7 @@ LANE_DIR := tests/unit/lane
 LANE_BUILD := $(BUILD)/lane
 LANE_VECTORS := $(LANE_DIR)/vectors
 LANE_SIM = $(SIM) $(SIM_FLAGS) $(SIM_DEFINES)
-LANE_UNITS := rtl/acq_twiddle_pkg.sv rtl/acq_sram_1p_code.sv rtl/acq_sram_2p_256x32.sv \
+LANE_UNITS := $(CELL_MODELS) rtl/acq_twiddle_pkg.sv rtl/acq_clock_gate.sv rtl/acq_sram_1p_code.sv rtl/acq_sram_2p_256x32.sv \
               rtl/acq_sdf_stage.sv rtl/acq_twiddle_mult.sv rtl/acq_fft128.sv rtl/acq_ifft128.sv \
               rtl/acq_wbc_in.sv rtl/acq_wbc_out.sv rtl/acq_excision.sv rtl/acq_code_mult.sv \
               rtl/acq_lane.sv

@@ -8,10 +8,10 @@ TOP_DATAPATH_WIDE_PACKAGES := $(TOP_DATAPATH_BUILD)/two_branches/acq_pkg.sv rtl/
 TOP_DATAPATH_SIM = $(SIM) $(SIM_FLAGS) $(SIM_DEFINES)
 
 # RTL of each testbench, without the packages
-TOP_DATAPATH_RTL_capture_bank := $(SRAM_MODELS) rtl/acq_sram_1p_64x64.sv rtl/acq_capture_bank.sv
+TOP_DATAPATH_RTL_capture_bank := $(SRAM_MODELS) $(CELL_MODELS) rtl/acq_clock_gate.sv rtl/acq_sram_1p_64x64.sv rtl/acq_capture_bank.sv
 TOP_DATAPATH_RTL_capture := $(TOP_DATAPATH_RTL_capture_bank) rtl/acq_capture.sv
 TOP_DATAPATH_RTL_front_radix4 := rtl/acq_front_radix4.sv
-TOP_DATAPATH_RTL_band_mean := rtl/acq_band_mean.sv
+TOP_DATAPATH_RTL_band_mean := $(CELL_MODELS) rtl/acq_clock_gate.sv rtl/acq_band_mean.sv
 TOP_DATAPATH_RTL_recombine := rtl/acq_recombine.sv
 TOP_DATAPATH_RTL_accumulate := $(SRAM_MODELS) rtl/acq_sram_2p_256x32.sv rtl/acq_accumulate.sv \
                                rtl/acq_peak_search.sv

@@ -3,6 +3,7 @@
 module acq_band_mean (
   input  logic             clk,
   input  logic             rst,
+  input  logic             test_enable,
 
   input  logic             clear,
 
@@ -22,6 +23,8 @@ module acq_band_mean (
   logic [44:0] part_low;
   logic [44:0] part_high;
   logic [48:0] product;
+  logic [3:0]  stage_load;
+  logic [3:0]  stage_clk;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -33,31 +36,48 @@ module acq_band_mean (
     end
   end
 
+  // Clock each stage only when the sums reach it
+  // The sums come once a symbol, so the stages hold in between. Each stage keeps its load
+  // condition too, so it loads exactly as the gate allows when the gate is open for test.
+  assign stage_load = {valid_pipe[2:0], sum_valid};
+
+  for (genvar stage = 0; stage < 4; stage++) begin : g_stage
+    acq_clock_gate u_gate (
+      .clk,
+      .enable(stage_load[stage]),
+      .test_enable,
+      .gated_clk(stage_clk[stage])
+    );
+  end
+
   // Register the lane sums as they arrive from the lanes
-  for (genvar lane = 0; lane < 4; lane++) begin : g_sum
-    always_ff @(posedge clk) begin
-      sum_hold[lane] <= sum[lane];
+  always_ff @(posedge stage_clk[0]) begin
+    if (sum_valid) begin
+      for (int lane = 0; lane < 4; lane++)
+        sum_hold[lane] <= sum[lane];
+      k_hold <= notch_k;
     end
   end
 
-  always_ff @(posedge clk) begin
-    k_hold <= notch_k;
-  end
-
   // Add the lane sums
-  always_ff @(posedge clk) begin
-    total <= (41'(sum_hold[0]) + 41'(sum_hold[1])) + (41'(sum_hold[2]) + 41'(sum_hold[3]));
-    multiple <= k_hold;
+  always_ff @(posedge stage_clk[1]) begin
+    if (valid_pipe[0]) begin
+      total <= (41'(sum_hold[0]) + 41'(sum_hold[1])) + (41'(sum_hold[2]) + 41'(sum_hold[3]));
+      multiple <= k_hold;
+    end
   end
 
   // Multiply by K in two nibbles
-  always_ff @(posedge clk) begin
-    part_low <= total * multiple[3:0];
-    part_high <= total * multiple[7:4];
+  always_ff @(posedge stage_clk[2]) begin
+    if (valid_pipe[1]) begin
+      part_low <= total * multiple[3:0];
+      part_high <= total * multiple[7:4];
+    end
   end
 
-  always_ff @(posedge clk) begin
-    product <= (49'(part_high) << 4) + 49'(part_low);
+  always_ff @(posedge stage_clk[3]) begin
+    if (valid_pipe[2])
+      product <= (49'(part_high) << 4) + 49'(part_low);
   end
 
   // Scale by 2^-11 and saturate

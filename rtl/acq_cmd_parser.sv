@@ -7,6 +7,7 @@ module acq_cmd_parser
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 test_enable,
 
   input  logic                 cmd_valid,
   output logic                 cmd_ready,
@@ -76,6 +77,7 @@ module acq_cmd_parser
   logic        leave;
   logic [1:0]  slot;
   logic [QUEUE-1:0][31:0] queue_data;
+  logic                   queue_clk;
   logic [QUEUE-1:0]       queue_last;
   logic [31:0] first_data;
   logic        first_last;
@@ -158,7 +160,17 @@ module acq_cmd_parser
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the queue only when a word enters or leaves
+  // Each entry keeps its load condition too, so it loads exactly as before when the gate is
+  // open for test.
+  acq_clock_gate u_queue_gate (
+    .clk,
+    .enable(enter || leave),
+    .test_enable,
+    .gated_clk(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     for (int entry = 0; entry < QUEUE; entry++) begin
       if (enter && (slot == 2'(entry))) begin
         queue_data[entry] <= arrived_data;

@@ -8,6 +8,7 @@ module acq_code_mult
   // The lane's reset input, read by the checks alone
   input  logic                     lane_rst,
   input  logic                     test_mode,
+  input  logic                     test_enable,
   input  logic                     quiet,
 
   // Forward transform output, tag valid with in_first
@@ -71,6 +72,9 @@ module acq_code_mult
 
   logic [DEPTH:1]             valid_pipe;
   logic [DEPTH:1]             first_pipe;
+  logic                       pipe_live;
+  logic                       pipe_clk;
+  logic                       write_clk;
   logic [FFT_W-1:0]           x_re [1:3];
   logic [FFT_W-1:0]           x_im [1:3];
 
@@ -125,7 +129,16 @@ module acq_code_mult
       wr_full <= wr_waiting && !wr_go;
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the held write only when one arrives
+  // It keeps its load condition too, so it loads exactly as before in scan capture.
+  acq_clock_gate u_write_gate (
+    .clk,
+    .enable(code_wr_valid),
+    .test_enable,
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (code_wr_valid) begin
       wr_addr_held <= code_wr_addr;
       wr_mask_held <= code_wr_mask;
@@ -182,8 +195,20 @@ module acq_code_mult
     end
   end
 
+  // Clock the datapath only while a bin is in it
+  // A stage loads from the stage before it, so the pipeline must move while any bin from the
+  // input to the last stage but one is valid. It is open in reset, and in scan shift alone.
+  assign pipe_live = in_valid || (valid_pipe[DEPTH-1:1] != '0);
+
+  acq_clock_gate u_pipe_gate (
+    .clk,
+    .enable((rst && !test_mode) || pipe_live),
+    .test_enable,
+    .gated_clk(pipe_clk)
+  );
+
   // Delay the bin to meet its code word
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     x_re[1] <= in_re;
     x_im[1] <= in_im;
     x_re[2] <= x_re[1];
@@ -201,14 +226,14 @@ module acq_code_mult
     logic signed [PRODUCT_W-1:0] sum_im;
 
     // Form the code's operands in the cycle after the read register
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipe_clk) begin
       code_re <= code[32*b +: CODE_W];
       code_diff <= $signed(code[32*b+CODE_W +: CODE_W]) - $signed(code[32*b +: CODE_W]);
       code_sum <= $signed(code[32*b +: CODE_W]) + $signed(code[32*b+CODE_W +: CODE_W]);
     end
 
     // Multiply three times, for c (a + b), a (d - c) and b (c + d)
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipe_clk) begin
       product_sum[b] <= code_re * x_sum;
       product_re[b] <= $signed(x_re[3]) * code_diff;
       product_im[b] <= $signed(x_im[3]) * code_sum;
@@ -219,13 +244,13 @@ module acq_code_mult
     assign sum_re = product_sum[b] - product_im[b];
     assign sum_im = product_sum[b] + product_re[b];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipe_clk) begin
       shifted_re[b] <= SHIFTED_W'(sum_re >>> CODE_SHIFT);
       shifted_im[b] <= SHIFTED_W'(sum_im >>> CODE_SHIFT);
     end
 
     // Saturate and clear a notched bin
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipe_clk) begin
       out_re[FFT_W*b +: FFT_W] <= notch ? '0 : saturate(shifted_re[b]);
       out_im[FFT_W*b +: FFT_W] <= notch ? '0 : saturate(shifted_im[b]);
     end

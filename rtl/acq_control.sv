@@ -6,6 +6,7 @@ module acq_control
   input  logic                          clk,
   input  logic                          rst,
   input  logic                          rst_async_n,
+  input  logic                          test_enable,
 
   input  logic                          cmd_valid,
   output logic                          cmd_ready,
@@ -142,6 +143,7 @@ module acq_control
   ) u_parser (
     .clk(clk),
     .rst(rst),
+    .test_enable,
     .cmd_valid(cmd_valid),
     .cmd_ready(cmd_ready),
     .cmd_data(cmd_data),
@@ -208,6 +210,7 @@ module acq_control
   acq_sequencer u_sequencer (
     .clk(clk),
     .rst(rst),
+    .test_enable,
     .start(start),
     .stop(stop),
     .run(run),
@@ -273,6 +276,7 @@ module acq_control
   acq_dump u_dump (
     .clk(clk),
     .rst(rst),
+    .test_enable,
     .start(dump),
     .half(last_half),
     .in_flight(in_flight),
@@ -293,6 +297,7 @@ module acq_control
     .clk(clk),
     .rst(rst),
     .rst_async_n(rst_async_n),
+    .test_enable,
     .dwell_valid(result_valid),
     .dwell_number(record_number),
     .dwell_set(record_set),

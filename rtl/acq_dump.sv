@@ -5,6 +5,7 @@ module acq_dump
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 test_enable,
 
   input  logic                 start,
   input  logic                 half,
@@ -41,6 +42,7 @@ module acq_dump
   logic [3:0]        outstanding;
   logic [3:0]        held;
   logic [3:0][31:0]  held_data;
+  logic [3:0]        held_clk;
   logic              overwritten;
   logic [1:0]        request_lane;
   logic [1:0]        output_lane;
@@ -137,7 +139,20 @@ module acq_dump
     if (request_now) begin
       dump_addr <= {dump_half, request_bin[8:2]};
     end
-    for (int lane = 0; lane < LANES; lane++) begin
+  end
+
+  // Clock each lane's held word only when it arrives
+  // The words keep their load condition too, so they load exactly as before when the gates are
+  // open for test.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_held
+    acq_clock_gate u_gate (
+      .clk,
+      .enable(dump_valid[lane]),
+      .test_enable,
+      .gated_clk(held_clk[lane])
+    );
+
+    always_ff @(posedge held_clk[lane]) begin
       if (dump_valid[lane]) begin
         held_data[lane] <= dump_data[lane];
       end

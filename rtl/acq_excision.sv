@@ -8,6 +8,7 @@ module acq_excision
   // The lane's reset input, read by the checks alone
   input  logic              lane_rst,
   input  logic              test_mode,
+  input  logic              test_enable,
   input  logic              quiet,
 
   // Forward transform output, tag valid with in_first
@@ -67,6 +68,10 @@ module acq_excision
   logic [ALPHA_W-1:0] alpha;
 
   logic [4:1]         valid_pipe;
+  logic               pipe_live;
+  logic               pipe_clk;
+  logic               threshold_clk;
+  logic               sum_clk;
   logic [4:1]         first_pipe;
   logic [4:1]         last_pipe;
   logic [BIN_W-1:0]   bin_pipe [1:4];
@@ -171,31 +176,43 @@ module acq_excision
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the datapath only while a bin is in it
+  // A stage loads from the stage before it, so the pipeline must move while any bin from the
+  // input to the fourth stage but one is valid. It is open in reset, and in scan shift alone.
+  assign pipe_live = in_valid || (valid_pipe[3:1] != '0);
+
+  acq_clock_gate u_pipe_gate (
+    .clk,
+    .enable((rst && !test_mode) || pipe_live),
+    .test_enable,
+    .gated_clk(pipe_clk)
+  );
+
+  always_ff @(posedge pipe_clk) begin
     bin_pipe[1] <= bin;
     for (int stage = 2; stage <= 4; stage++)
       bin_pipe[stage] <= bin_pipe[stage-1];
   end
 
   // Square and add the parts
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     value_re <= in_re;
     value_im <= in_im;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     square_re <= POW_W'(value_re * value_re);
     square_im <= POW_W'(value_im * value_im);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     power <= square_re + square_im;
   end
 
   // Step towards the new power, or take it for a fresh symbol
   // S + ((P - S) >>> alpha) is formed as S - (S >> alpha) + (P >> alpha), less one when the low alpha
   // bits of P are below those of S. The read register then feeds only a shift.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     base <= rd_data;
     base_high <= rd_data >> alpha;
   end
@@ -206,7 +223,7 @@ module acq_excision
   assign base_low = base & low_mask;
   assign borrow = power_low < base_low;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (fresh)
       smooth <= power;
     else
@@ -238,7 +255,16 @@ module acq_excision
 
   // Take the threshold and forget it when a fresh symbol arrives
   // A threshold that lands with a fresh symbol's first bin is older than it, so the clear wins.
-  always_ff @(posedge clk) begin
+  // The threshold and the sum are clocked only when they load, and keep their load conditions
+  // too, so they load exactly as before in scan capture.
+  acq_clock_gate u_threshold_gate (
+    .clk,
+    .enable(thr_valid),
+    .test_enable,
+    .gated_clk(threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk) begin
     if (thr_valid)
       threshold <= thr;
   end
@@ -263,7 +289,14 @@ module acq_excision
   end
 
   // Sum the smoothed powers of the symbol
-  always_ff @(posedge clk) begin
+  acq_clock_gate u_sum_gate (
+    .clk,
+    .enable(valid_pipe[4]),
+    .test_enable,
+    .gated_clk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     if (valid_pipe[4])
       sum <= SUM_W'(smooth) + (first_pipe[4] ? SUM_W'(0) : sum);
   end

@@ -5,6 +5,8 @@ module acq_fft128
 (
   input  logic             clk,
   input  logic             rst,
+  input  logic             test_enable,
+  input  logic             test_mode,
   input  logic             in_valid,
   input  logic             in_first,
   input  logic [FFT_W-1:0] in_re,
@@ -63,6 +65,8 @@ module acq_fft128
   acq_sdf_stage #(.HALF(64), .ROTATE(1), .ROTATE_MASK(7'd96)) u_stage0 (
     .clk,
     .rst,
+    .test_enable,
+    .test_mode,
     .in_first(start),
     .in_re(in_re),
     .in_im(in_im),
@@ -75,6 +79,8 @@ module acq_fft128
   acq_sdf_stage #(.HALF(32), .ROTATE(0), .ROTATE_MASK(7'd0)) u_stage1 (
     .clk,
     .rst,
+    .test_enable,
+    .test_mode,
     .in_first(stage0_first),
     .in_re(stage0_re),
     .in_im(stage0_im),
@@ -87,6 +93,8 @@ module acq_fft128
   acq_twiddle_mult #(.HALF(32), .CONJUGATE(1'b0)) u_twiddle1 (
     .clk,
     .rst,
+    .test_enable,
+    .test_mode,
     .in_first(stage1_first),
     .in_position(stage1_position),
     .in_re(stage1_re),
@@ -100,6 +108,8 @@ module acq_fft128
   acq_sdf_stage #(.HALF(16), .ROTATE(1), .ROTATE_MASK(7'd24)) u_stage2 (
     .clk,
     .rst,
+    .test_enable,
+    .test_mode,
     .in_first(twiddle1_first),
     .in_re(twiddle1_re),
     .in_im(twiddle1_im),
@@ -112,6 +122,8 @@ module acq_fft128
   acq_sdf_stage #(.HALF(8), .ROTATE(0), .ROTATE_MASK(7'd0)) u_stage3 (
     .clk,
     .rst,
+    .test_enable,
+    .test_mode,
     .in_first(stage2_first),
     .in_re(stage2_re),
     .in_im(stage2_im),
@@ -124,6 +136,8 @@ module acq_fft128
   acq_twiddle_mult #(.HALF(8), .CONJUGATE(1'b0)) u_twiddle3 (
     .clk,
     .rst,
+    .test_enable,
+    .test_mode,
     .in_first(stage3_first),
     .in_position(stage3_position),
     .in_re(stage3_re),
@@ -137,6 +151,8 @@ module acq_fft128
   acq_sdf_stage #(.HALF(4), .ROTATE(1), .ROTATE_MASK(7'd6)) u_stage4 (
     .clk,
     .rst,
+    .test_enable,
+    .test_mode,
     .in_first(twiddle3_first),
     .in_re(twiddle3_re),
     .in_im(twiddle3_im),
@@ -149,6 +165,8 @@ module acq_fft128
   acq_sdf_stage #(.HALF(2), .ROTATE(0), .ROTATE_MASK(7'd0)) u_stage5 (
     .clk,
     .rst,
+    .test_enable,
+    .test_mode,
     .in_first(stage4_first),
     .in_re(stage4_re),
     .in_im(stage4_im),
@@ -161,6 +179,8 @@ module acq_fft128
   acq_twiddle_mult #(.HALF(2), .CONJUGATE(1'b0)) u_twiddle5 (
     .clk,
     .rst,
+    .test_enable,
+    .test_mode,
     .in_first(stage5_first),
     .in_position(stage5_position),
     .in_re(stage5_re),
@@ -174,6 +194,8 @@ module acq_fft128
   acq_sdf_stage #(.HALF(1), .ROTATE(0), .ROTATE_MASK(7'd0)) u_stage6 (
     .clk,
     .rst,
+    .test_enable,
+    .test_mode,
     .in_first(twiddle5_first),
     .in_re(twiddle5_re),
     .in_im(twiddle5_im),

@@ -188,6 +188,8 @@ module acq_lane (
   acq_fft128 u_fft (
     .clk(clk),
     .rst(reset_fft),
+    .test_enable(scan_en),
+    .test_mode(test_mode_held),
     .in_valid(y_valid),
     .in_first(fft_in_first),
     .in_re(a_re),
@@ -204,6 +206,7 @@ module acq_lane (
     .rst(reset_excision),
     .lane_rst(lane_rst),
     .test_mode(test_mode_held),
+    .test_enable(scan_en),
     .quiet(quiet_held),
     .in_valid(x_valid),
     .in_first(x_first),
@@ -237,6 +240,7 @@ module acq_lane (
     .rst(reset_code),
     .lane_rst(lane_rst),
     .test_mode(test_mode_held),
+    .test_enable(scan_en),
     .quiet(quiet_held),
     .in_valid(x_valid),
     .in_first(x_first),
@@ -281,6 +285,8 @@ module acq_lane (
     acq_ifft128 u_ifft (
       .clk(clk),
       .rst(reset_ifft[b]),
+      .test_enable(scan_en),
+      .test_mode(test_mode_held),
       .in_valid(z_valid),
       .in_first(z_first),
       .in_re(z_re[FFT_W*b +: FFT_W]),

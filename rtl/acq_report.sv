@@ -6,6 +6,7 @@ module acq_report
   input  logic                         clk,
   input  logic                         rst,
   input  logic                         rst_async_n,
+  input  logic                         test_enable,
 
   input  logic                         dwell_valid,
   input  logic [15:0]                  dwell_number,
@@ -75,6 +76,12 @@ module acq_report
 
   logic [SHORT_WORDS-1:0][31:0] packet;
   logic [2:0]                 packet_left;
+  logic                       packet_load;
+  logic                       packet_clk;
+  logic                       dwell_take;
+  logic                       dwell_clk;
+  logic                       request_take;
+  logic                       request_clk;
 
   logic [5:0]                 level;
   logic                       fifo_full;
@@ -169,8 +176,20 @@ module acq_report
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dwell_valid && (!dwell_full || dwell_release)) begin
+  // Clock the slot only when a dwell is taken
+  // The slot and the words below keep their load conditions too, so they load exactly as before
+  // when their gates are open for test.
+  assign dwell_take = dwell_valid && (!dwell_full || dwell_release);
+
+  acq_clock_gate u_dwell_gate (
+    .clk,
+    .enable(dwell_take),
+    .test_enable,
+    .gated_clk(dwell_clk)
+  );
+
+  always_ff @(posedge dwell_clk) begin
+    if (dwell_take) begin
       slot_number <= dwell_number;
       slot_set <= dwell_set;
       slot_framing <= dwell_framing;
@@ -194,8 +213,17 @@ module acq_report
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (request_valid && (!request_full || request_release)) begin
+  assign request_take = request_valid && (!request_full || request_release);
+
+  acq_clock_gate u_request_gate (
+    .clk,
+    .enable(request_take),
+    .test_enable,
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    if (request_take) begin
       slot_kind <= request_kind;
       slot_word_a <= request_word_a;
       slot_word_b <= request_word_b;
@@ -241,7 +269,17 @@ module acq_report
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the packet only when it loads or shifts
+  assign packet_load = (serve_dwell && dwell_fits) || (serve_request && request_fits) || (mode == SHORT);
+
+  acq_clock_gate u_packet_gate (
+    .clk,
+    .enable(packet_load),
+    .test_enable,
+    .gated_clk(packet_clk)
+  );
+
+  always_ff @(posedge packet_clk) begin
     if (serve_dwell && dwell_fits) begin
       packet <= dwell_packet;
     end else if (serve_request && request_fits) begin
@@ -273,6 +311,7 @@ module acq_report
     .clk(clk),
     .rst(rst),
     .rst_async_n(rst_async_n),
+    .test_enable,
     .wr_valid(fifo_write),
     .wr_data(fifo_word),
     .level(level),

@@ -7,6 +7,7 @@ module acq_report_fifo #(
   input  logic                         clk,
   input  logic                         rst,
   input  logic                         rst_async_n,
+  input  logic                         test_enable,
 
   input  logic                         wr_valid,
   input  logic [WIDTH-1:0]             wr_data,
@@ -43,6 +44,8 @@ module acq_report_fifo #(
   logic               fetch;
   logic               pop;
   logic               popped;
+  logic               pending_clk;
+  logic [DEPTH-1:0]   word_clk;
 
   assign fetch = (stored != '0) && (staged != 2'd2);
   assign pop = head_valid && rd_ready;
@@ -90,13 +93,31 @@ module acq_report_fifo #(
     end
   end
 
-  // Move words without reset
-  always_ff @(posedge clk) begin
-    pending_data <= wr_data;
+  // Move words without reset, each group clocked only when it loads
+  // The store's words keep their write strobes too, so they load exactly as before when the
+  // gates are open for test.
+  acq_clock_gate u_pending_gate (
+    .clk,
+    .enable(wr_valid),
+    .test_enable,
+    .gated_clk(pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    if (wr_valid) begin
+      pending_data <= wr_data;
+    end
   end
 
-  always_ff @(posedge clk) begin
-    for (int word = 0; word < DEPTH; word++) begin
+  for (genvar word = 0; word < DEPTH; word++) begin : g_word
+    acq_clock_gate u_gate (
+      .clk,
+      .enable(word_write[word]),
+      .test_enable,
+      .gated_clk(word_clk[word])
+    );
+
+    always_ff @(posedge word_clk[word]) begin
       if (word_write[word]) begin
         store[word] <= pending_data;
       end

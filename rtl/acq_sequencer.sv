@@ -5,6 +5,7 @@ module acq_sequencer
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              test_enable,
 
   input  logic              start,
   input  logic              stop,
@@ -86,6 +87,9 @@ module acq_sequencer
   logic        record_push;
 
   record_t     records [2];
+  logic        context_load;
+  logic        context_clk;
+  logic        record_clk;
   logic        record_write_ptr;
   logic        record_read_ptr;
   logic [1:0]  record_count;
@@ -213,7 +217,18 @@ module acq_sequencer
   end
 
   // Mark a late framing fault on the newest symbol
-  always_ff @(posedge clk) begin
+  // The contexts and records are clocked only when they load, and keep their load conditions
+  // too, so they load exactly as before when their gates are open for test.
+  assign context_load = issue || (frame_error_late && (queued != '0));
+
+  acq_clock_gate u_context_gate (
+    .clk,
+    .enable(context_load),
+    .test_enable,
+    .gated_clk(context_clk)
+  );
+
+  always_ff @(posedge context_clk) begin
     if (issue) begin
       contexts[push_ptr] <= pushed;
     end else if (frame_error_late && !issue && (queued != '0)) begin
@@ -230,7 +245,14 @@ module acq_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  acq_clock_gate u_record_gate (
+    .clk,
+    .enable(record_push),
+    .test_enable,
+    .gated_clk(record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
     if (record_push) begin
       records[record_write_ptr].number <= head.number;
       records[record_write_ptr].set <= head.set;

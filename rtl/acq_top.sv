@@ -262,6 +262,7 @@ module acq_top
   acq_band_mean u_band_mean (
     .clk(clk),
     .rst(core_rst),
+    .test_enable(gate_test),
     .clear(thr_clear),
     .sum_valid(sum_valid[0]),
     .sum(sum),
@@ -472,6 +473,7 @@ module acq_top
     .clk(clk),
     .rst(core_rst),
     .rst_async_n(rst_sync_n),
+    .test_enable(gate_test),
     .cmd_valid(cmd_tvalid && port_ready),
     .cmd_ready(cmd_ready_core),
     .cmd_data(cmd_tdata),

@@ -8,6 +8,8 @@ module acq_twiddle_mult
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             test_enable,
+  input  logic             test_mode,
   input  logic             in_first,
   input  logic [6:0]       in_position,
   input  logic [FFT_W-1:0] in_re,
@@ -46,11 +48,38 @@ module acq_twiddle_mult
   localparam factor_table_t FACTORS = factor_table();
 
   logic [1:0]         hold_first;
+  logic [1:0]         epoch;
+  logic [1:0]         epoch_now;
+  logic               idle;
+  logic               data_clk;
   logic signed [FFT_W-1:0] data_re;
   logic signed [FFT_W-1:0] data_im;
 
-  // Register the operands
+  // Stop the pipeline once the symbol's last input has left it
+  // The count since in_first is {epoch, in_position}, with epoch 2 for 256 or more. From 130
+  // cycles on, the three stages hold only words of the input gap, which reach no valid output.
+  // The gate stays open in reset, as the delay lines' gates do.
+  assign epoch_now = in_first ? 2'd0 : epoch;
+  assign idle = epoch_now == 2'd2 || (epoch_now == 2'd1 && in_position >= 7'd2);
+
   always_ff @(posedge clk) begin
+    if (rst)
+      epoch <= 2'd2;
+    else if (in_position == 7'd127 && epoch_now != 2'd2)
+      epoch <= epoch_now + 2'd1;
+    else
+      epoch <= epoch_now;
+  end
+
+  acq_clock_gate u_gate (
+    .clk,
+    .enable((rst && !test_mode) || !idle),
+    .test_enable,
+    .gated_clk(data_clk)
+  );
+
+  // Register the operands
+  always_ff @(posedge data_clk) begin
     data_re <= in_re;
     data_im <= in_im;
   end
@@ -71,13 +100,13 @@ module acq_twiddle_mult
     // Register the quadrant of the incoming position's twiddle
     assign index = twiddle_index(in_position);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
       quadrant <= index[7:6];
     end
 
     // Rotate and sum the parts into the operands of each output part
     // Negate before rounding, because the rounding of a negated product differs on ties.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
       diagonal <= quadrant[0];
       case ({CONJUGATE, quadrant})
         3'b0_01: begin
@@ -115,7 +144,7 @@ module acq_twiddle_mult
     assign rounded_re = PRODUCT_W'(operand_re * DIAGONAL) + PRODUCT_W'(1 << (TW_FRAC - 1));
     assign rounded_im = PRODUCT_W'(operand_im * DIAGONAL) + PRODUCT_W'(1 << (TW_FRAC - 1));
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
       out_re <= diagonal ? rounded_re[PRODUCT_W-1:TW_FRAC] : operand_re[FFT_W-1:0];
       out_im <= diagonal ? rounded_im[PRODUCT_W-1:TW_FRAC] : operand_im[FFT_W-1:0];
     end
@@ -134,14 +163,14 @@ module acq_twiddle_mult
     logic signed [PRODUCT_W-1:0] rounded_im;
 
     // Look the factors up a cycle ahead of the multiply
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
       {entry_re, factor_diff, factor_sum} <= FACTORS[in_position];
     end
 
     assign factor_re = (TW_W+1)'($signed(entry_re));
     assign data_sum = (FFT_W+1)'(data_re) + (FFT_W+1)'(data_im);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
       product_sum <= PRODUCT_W'(factor_re * data_sum);
       product_re <= PRODUCT_W'(data_re * factor_diff);
       product_im <= PRODUCT_W'(data_im * factor_sum);
@@ -152,7 +181,7 @@ module acq_twiddle_mult
     assign rounded_re = product_sum - product_im + PRODUCT_W'(1 << (TW_FRAC - 1));
     assign rounded_im = product_sum + product_re + PRODUCT_W'(1 << (TW_FRAC - 1));
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
       out_re <= rounded_re[PRODUCT_W-1:TW_FRAC];
       out_im <= rounded_im[PRODUCT_W-1:TW_FRAC];
     end

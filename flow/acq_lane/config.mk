@@ -42,6 +42,16 @@ export PLACE_DENSITY = 0.68
 export CTS_MAX_SKEW = 0.1
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE)
 
+# Let the leaves of the tree aim at a slew of about 125 ps at the slow corner in place of 84 ps
+# The tree then takes about 2 mW less in each lane at peak, and sign-off's 150 ps limit on clock
+# pin slew applies at the typical corner.
+export CTS_LEAF_SLEW_SCALE = 1.5
+
+# Repair setup after the tree to a margin of 0.1 ns
+# With the delay lines' and twiddle pipelines' clock gates, repair to zero left the transform and
+# code multipliers at +0.017 ns at sign-off; with this margin sign-off read +0.154 ns.
+export SETUP_SLACK_MARGIN = 0.1
+
 # Reroute the nets round any marker that the routed repair leaves
 # The routed clock tree repair once left two TopMetal1 spacing markers on a hold buffer's net,
 # which the router's own clean-up gave up on.

@@ -58,6 +58,7 @@ module tb_acq_control;
     .clk(clk),
     .rst(rst),
     .rst_async_n(!rst),
+    .test_enable(1'b0),
     .cmd_valid(cmd_valid),
     .cmd_ready(cmd_ready),
     .cmd_data(cmd_data),

@@ -57,6 +57,8 @@ module tb_fft;
   acq_fft128 u_fft (
     .clk,
     .rst,
+    .test_enable(1'b0),
+    .test_mode(1'b0),
     .in_valid,
     .in_first,
     .in_re(fft_in_re),
@@ -70,6 +72,8 @@ module tb_fft;
   acq_ifft128 u_ifft (
     .clk,
     .rst,
+    .test_enable(1'b0),
+    .test_mode(1'b0),
     .in_valid,
     .in_first,
     .in_re(ifft_in_re),

@@ -51,6 +51,7 @@ module acq_code_mult_tb;
     .rst(rst),
     .lane_rst(rst),
     .test_mode(1'b0),
+    .test_enable(1'b0),
     .quiet(1'b0),
     .in_valid(in_valid),
     .in_first(in_first),

@@ -19,6 +19,7 @@ module tb_acq_band_mean;
   acq_band_mean dut (
     .clk      (clk),
     .rst      (rst),
+    .test_enable(1'b0),
     .clear    (clear),
     .sum_valid(sum_valid),
     .sum      (sum),
