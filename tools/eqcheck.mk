@@ -39,3 +39,9 @@ equivalence-faults: $(EQCHECK_LANE_NETLIST) $(EQCHECK_TOP_NETLIST)
 	  --work $(EQCHECK_BUILD)/acq_lane/fault_swap --fault 'swap:in_re[0],in_re[1]'
 	python3 tools/eqcheck_run.py $(EQCHECK_TOP_ARGS) --netlist $(EQCHECK_TOP_NETLIST) \
 	  --work $(EQCHECK_BUILD)/acq_top/fault_invert --fault invert:cmd_tready
+
+# Prove one prepared group of register cones, with no clock and the registers paired
+EQCHECK_CONES_THREADS := 3
+EQCHECK_CONES_WALL := 300
+EQCHECK_CONES = python3 tools/eqcheck_cones.py --checker $(EQCHECK) --lib $(SYNTH_CELL_LIB) \
+  --threads $(EQCHECK_CONES_THREADS) --wall $(EQCHECK_CONES_WALL)
