@@ -125,3 +125,12 @@ check-power-faults:
 	@grep -q '^MISS .*: VDD: .*u_lane (acq_lane) carries 0.0 mW' $(POWER_FAULTS)/lane_power_em.log || \
 	  { echo "check-power-faults: the current check missed the lanes' missing power"; exit 1; }
 	@echo "check-power-faults: every check failed on its doctored run, as it must"
+
+# Break each level's power down by kind, unit and register group, with register loads from an RTL trace
+.PHONY: power-breakdown
+power-breakdown:
+	mkdir -p $(POWER_OUT)
+	$(PYTHON) scripts/register_loads.py --sim "$(BENCH_SIM) $(BENCH_MODELS)" --design designs/acq_top.json \
+	  --lane-run $(firstword $(POWER_RUNS)) --top-run $(lastword $(POWER_RUNS)) --out-dir $(POWER_OUT)
+	$(PYTHON) scripts/power_breakdown.py $(POWER_RUNS) --loads $(POWER_OUT)/register_loads.tsv \
+	  --out $(POWER_OUT)/breakdown.txt
