@@ -52,6 +52,19 @@ proc allowed {object} {
   return [extreme min $times]
 }
 
+# Earliest arrival that the worst hold path allows, the greater over both edges
+proc allowed_early {object} {
+  set times {}
+  foreach edge {rise fall} {
+    set arrival [number [get_property $object arrival_min_$edge]]
+    set slack [number [get_property $object slack_min_$edge]]
+    if {$arrival ne "NA" && $slack ne "NA"} {
+      lappend times [expr {$arrival - $slack}]
+    }
+  }
+  return [extreme max $times]
+}
+
 proc is_inside {prefix pin} {
   return [expr {[string first $prefix [get_full_name $pin]] == 0}]
 }
@@ -61,7 +74,7 @@ proc is_leaf {pin} {
 }
 
 set stream [open $::env(VIEW_OUT) w]
-puts $stream [join {scope port direction period pin_allowed pin_arrival pin_slack inner_slack outer_arrival clock_pin_early clock_pin_late reference_early reference_late} \t]
+puts $stream [join {scope port direction period pin_allowed pin_arrival pin_slack inner_slack outer_arrival clock_pin_early clock_pin_late reference_early reference_late pin_allowed_early pin_arrival_early pin_hold_slack inner_hold_slack outer_arrival_early} \t]
 
 # Write the level's own ports
 foreach port [get_ports *] {
@@ -73,15 +86,16 @@ foreach port [get_ports *] {
   }
   set row [list ports [get_full_name $port] $direction $period \
     [allowed $port] [number [get_property $port arrival_max]] \
-    [number [get_property $port slack_max]] NA NA NA NA NA NA]
+    [number [get_property $port slack_max]] NA NA NA NA NA NA \
+    [allowed_early $port] [number [get_property $port arrival_min]] [number [get_property $port slack_min]] NA NA]
   puts $stream [join $row \t]
 }
 
 # Write each block's pins in the level's context
-# Inputs are judged by the worst slack of the pins that the port's net reaches inside the block,
-# outputs by the latest arrival at the loads outside it, from the clock at the output of the cell
-# (or the port) that drives the block's clock pin. These pins exist both in the flat netlist and
-# beside the model.
+# Inputs are judged by the worst setup and hold slack of the pins that the port's net reaches inside
+# the block, outputs by the latest and earliest arrival at the loads outside it, from the clock at the
+# output of the cell (or the port) that drives the block's clock pin. These pins exist both in the
+# flat netlist and beside the model.
 foreach block $blocks {
   set prefix "[get_full_name $block]/"
   set clock_pin [get_pins $prefix$::env(VIEW_BLOCK_CLOCK)]
@@ -119,7 +133,9 @@ foreach block $blocks {
       continue
     }
     set inner {}
+    set inner_hold {}
     set outer {}
+    set outer_early {}
     if {$direction eq "input"} {
       set reached $pin
       if {![is_leaf $pin]} {
@@ -127,24 +143,31 @@ foreach block $blocks {
       }
       foreach other $reached {
         lappend inner [number [get_property $other slack_max]]
+        lappend inner_hold [number [get_property $other slack_min]]
       }
     } else {
       foreach other [get_pins -of_objects $net -filter "direction == input"] {
         if {[is_leaf $other] && ![is_inside $prefix $other]} {
           lappend outer [number [get_property $other arrival_max]]
+          lappend outer_early [number [get_property $other arrival_min]]
         }
       }
       foreach port [get_ports -quiet -of_objects $net -filter "direction == output"] {
         lappend outer [number [get_property $port arrival_max]]
+        lappend outer_early [number [get_property $port arrival_min]]
       }
     }
     set pin_values {NA NA NA}
+    set pin_early {NA NA NA}
     if {[is_leaf $pin]} {
       set pin_values [list [allowed $pin] [number [get_property $pin arrival_max]] \
         [number [get_property $pin slack_max]]]
+      set pin_early [list [allowed_early $pin] [number [get_property $pin arrival_min]] \
+        [number [get_property $pin slack_min]]]
     }
     set row [list [get_full_name $block] $name $direction $period {*}$pin_values \
-      [extreme min $inner] [extreme max $outer] $clock_early $clock_late $reference_early $reference_late]
+      [extreme min $inner] [extreme max $outer] $clock_early $clock_late $reference_early $reference_late \
+      {*}$pin_early [extreme min $inner_hold] [extreme min $outer_early]]
     puts $stream [join $row \t]
   }
 }

@@ -135,9 +135,44 @@ foreach inst [$block getInsts] {
 }
 puts "view readback: $instance_name placed with $others cells of the test top"
 
-# Time the test top on placement wires, with ideal clocks, since it has no clock tree
+# Time the test top on placement wires
 read_sdc $::env(VIEW_SDC)
 estimate_parasitics -placement
+
+# Clock the test top as a chip tree balanced to the block would
+# The test top has no tree, so its clocks stay ideal and carry the block's insertion as latency: its
+# registers and its ports' budgets then count from the time that the block's own registers see, as
+# the budgets assume. The latency is the middle of the model's least and greatest clock tree path.
+# The block's clock pins are propagated from the ports instead. Its model counts every arc from the
+# pin, and with an ideal clock the timer takes the clock tree path off the pin by itself for clk but
+# not for tck, whose model also has negative-unate paths to falling-edge registers.
+set insertion [open $::env(VIEW_INSERTION)]
+gets $insertion
+set clocked {}
+while {[gets $insertion line] > 0} {
+  lassign [split $line \t] pin rise_min rise_max fall_min fall_max
+  set clock [get_property [get_ports $pin] clocks]
+  if {$clock eq ""} {
+    fail "port $pin, which drives the clock pin $instance_name/$pin, carries no clock"
+    continue
+  }
+  set rise [expr {($rise_min + $rise_max) / 2}]
+  set fall [expr {($fall_min + $fall_max) / 2}]
+  set_clock_latency -rise $rise $clock
+  set_clock_latency -fall $fall $clock
+  set_propagated_clock [get_pins $instance_name/$pin]
+  lappend clocked $pin
+  puts [format "view readback: %s at the test top's registers %.3f ns rise, %.3f ns fall after %s/%s" \
+    [get_full_name $clock] $rise $fall $instance_name $pin]
+}
+close $insertion
+foreach pin [get_pins $instance_name/*] {
+  set name [get_property $pin name]
+  if {[llength [get_property $pin clocks]] && $name ni $clocked} {
+    fail "clock pin $name has no insertion in $::env(VIEW_INSERTION)"
+  }
+}
+
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3 > $::env(VIEW_REPORT)
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 >> $::env(VIEW_REPORT)
 
@@ -162,6 +197,20 @@ if {!$timed} {
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts [format "view readback: test top setup %.3f ns, hold %.3f ns on placement wires" $setup $hold]
+
+# Name the block's pins with the least hold slack
+# A path that neither starts nor ends at the block lies between the test top's own ports and
+# registers, which the views do not govern.
+set holds {}
+foreach pin [get_pins $instance_name/*] {
+  set slack [get_property $pin slack_min]
+  if {$slack ne "" && ![string match *INF* $slack]} {
+    lappend holds [list $slack [get_property $pin name]]
+  }
+}
+set holds [lsort -real -index 0 $holds]
+puts "view readback: least hold at the pins of $instance_name:\
+  [join [lmap hold [lrange $holds 0 4] {format "%s %.3f ns" [lindex $hold 1] [lindex $hold 0]}] {, }]"
 
 if {$failures} {
   puts "view readback: $failures failures"

@@ -125,7 +125,7 @@ $(VIEWS_TOP)/acq_top.lef $(VIEWS_TOP)/acq_top.v &: $(VIEWS_TOP_SOURCE)/final.odb
 # Read each level's views back as an integrator reads them
 VIEWS_READBACK := $(VIEWS_BUILD)/readback
 VIEWS_COMPARE := $(VIEWS_BUILD)/compare
-VIEW_TEST_REGISTERS := smp_tvalid smp_tlast smp_tready
+VIEW_TEST_REGISTERS := smp_tvalid smp_tlast smp_tready test_select_wir:tck test_wso:tck
 VIEW_CHECK_LANE := --level acq_lane --folder $(VIEWS_LANE) --modes $(VIEW_MODES) \
   $(foreach m,$(VIEW_LANE_MACROS),--child $(m) 1)
 VIEW_CHECK_TOP := --level acq_top --folder $(VIEWS_TOP) --modes $(VIEW_MODES) --child acq_lane 4 \
@@ -136,11 +136,13 @@ view_readback_env = VIEW_TECH_LEF=$(SYNTH_TECH_LEF) VIEW_CELL_LEF=$(SYNTH_CELL_L
   VIEW_LIBS="$(call view_libs,$(2),,$(abspath $(VIEWS_TOP)/acq_top_$(2).lib))" VIEW_WRAPPER=$(abspath $(3)) \
   VIEW_WRAPPER_TOP=views_test_acq_top VIEW_DESIGN=acq_top VIEW_INSTANCE=u_top VIEW_MARGIN=200 VIEW_SITE=CoreSite \
   VIEW_TRACKS=$(PLATFORM_DIR)/make_tracks.tcl VIEW_RC=$(PLATFORM_DIR)/setRC.tcl VIEW_PIN_HORIZONTAL=Metal3 \
-  VIEW_PIN_VERTICAL=Metal2 VIEW_SDC=$(abspath $(SDC_TOP)) VIEW_SHARED_NETS="clk rst_n" SIGNOFF_MODE=func
+  VIEW_PIN_VERTICAL=Metal2 VIEW_SDC=$(abspath $(SDC_TOP)) VIEW_SHARED_NETS="clk tck rst_n" SIGNOFF_MODE=func \
+  VIEW_INSERTION=$(abspath $(VIEWS_READBACK)/acq_top_insertion_$(2).tsv)
 
 views-check: views-files
 	$(VIEWS_PYTHON) scripts/check_views.py $(VIEW_CHECK_LANE)
 	$(VIEWS_PYTHON) scripts/check_views.py $(VIEW_CHECK_TOP)
+	$(PYTHON) scripts/view_insertion.py --lib $(foreach c,$(VIEW_CORNERS),$(VIEWS_LANE)/acq_lane_$(c).lib $(VIEWS_TOP)/acq_top_$(c).lib)
 
 # Place the top's abstract in a larger die with a few registers of its own, and time it
 $(VIEWS_READBACK)/acq_top_placed.v: $(VIEWS_TOP)/acq_top.v scripts/view_wrapper.py
@@ -148,11 +150,23 @@ $(VIEWS_READBACK)/acq_top_placed.v: $(VIEWS_TOP)/acq_top.v scripts/view_wrapper.
 	$(PYTHON) scripts/view_wrapper.py --netlist $< --module acq_top --instance u_top \
 	  --registered $(VIEW_TEST_REGISTERS) --output $@
 
-views-readback: views-files $(VIEWS_READBACK)/acq_top_placed.v flow/view_readback.tcl
-	$(call view-session,$(VIEWS_READBACK)/acq_top_placed.log,flow/view_readback.tcl,\
-	  $(call view_readback_env,$(VIEWS_TOP)/acq_top.lef,slow,$(VIEWS_READBACK)/acq_top_placed.v) \
-	  VIEW_REPORT=$(abspath $(VIEWS_READBACK)/acq_top_placed.rpt))
-	@grep '^view readback' $(VIEWS_READBACK)/acq_top_placed.log
+# Insertion of each clock pin of the top's model, at which the test top clocks its registers
+$(VIEWS_READBACK)/acq_top_insertion_%.tsv: $(VIEWS_TOP)/acq_top_%.lib scripts/view_insertion.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/view_insertion.py --lib $< --table $@
+
+# Place and time the test top at one corner
+define readback-session
+	$(call view-session,$(VIEWS_READBACK)/acq_top_placed_$(1).log,flow/view_readback.tcl,\
+	  $(call view_readback_env,$(VIEWS_TOP)/acq_top.lef,$(1),$(VIEWS_READBACK)/acq_top_placed.v) \
+	  VIEW_REPORT=$(abspath $(VIEWS_READBACK)/acq_top_placed_$(1).rpt))
+	@grep '^view readback' $(VIEWS_READBACK)/acq_top_placed_$(1).log
+endef
+
+views-readback: views-files $(VIEWS_READBACK)/acq_top_placed.v flow/view_readback.tcl \
+  $(VIEWS_READBACK)/acq_top_insertion_slow.tsv $(VIEWS_READBACK)/acq_top_insertion_fast.tsv
+	$(call readback-session,slow)
+	$(call readback-session,fast)
 
 # Port timing at each corner: flat, the top over the lane models, and the top's model alone
 $(VIEWS_COMPARE)/flat_%.tsv: $(VIEWS_LANE_FILES) $(VIEWS_TOP_FILES) flow/view_ports.tcl
@@ -189,15 +203,24 @@ views-compare: $(VIEW_PORT_TABLES)
 	$(PYTHON) scripts/compare_views.py --folder $(VIEWS_COMPARE) --tolerance $(VIEW_TOLERANCE) \
 	  --rst $(VIEWS_BUILD)/integration_timing.rst --table $(VIEWS_COMPARE)/arcs.tsv
 
-# Show that the read-back fails on bad views: an abstract without pins and a lane model whose
-# clock-to-output arcs are late by VIEW_FAULT_SHIFT
+# Show that the read-back fails on bad views: an abstract without pins, a lane model whose
+# clock-to-output arcs are late by VIEW_FAULT_SHIFT, a fast lane model whose hold arcs ask
+# VIEW_FAULT_SHIFT less than the layout, a top model without its clock insertion, and a test top
+# given the insertion of one clock pin alone
 VIEWS_FAULTS := $(VIEWS_BUILD)/faults
 VIEW_FAULT_SHIFT := 0.2
 
-views-faults: views-files $(VIEWS_READBACK)/acq_top_placed.v $(VIEWS_COMPARE)/flat_slow.tsv $(VIEWS_COMPARE)/top_slow.tsv
-	@mkdir -p $(VIEWS_FAULTS)
+views-faults: views-files $(VIEWS_READBACK)/acq_top_placed.v $(VIEWS_READBACK)/acq_top_insertion_slow.tsv \
+  $(VIEWS_COMPARE)/flat_slow.tsv $(VIEWS_COMPARE)/top_slow.tsv $(VIEWS_COMPARE)/flat_fast.tsv $(VIEWS_COMPARE)/top_fast.tsv
+	@mkdir -p $(VIEWS_FAULTS)/hold
 	$(PYTHON) scripts/view_faults.py --lef $(VIEWS_TOP)/acq_top.lef --lef-out $(VIEWS_FAULTS)/acq_top.lef \
-	  --lib $(VIEWS_LANE)/acq_lane_slow.lib --lib-out $(VIEWS_FAULTS)/acq_lane_slow.lib --shift $(VIEW_FAULT_SHIFT)
+	  --lib $(VIEWS_LANE)/acq_lane_slow.lib --lib-out $(VIEWS_FAULTS)/acq_lane_slow.lib --shift $(VIEW_FAULT_SHIFT) \
+	  --hold-lib $(VIEWS_LANE)/acq_lane_fast.lib --hold-lib-out $(VIEWS_FAULTS)/acq_lane_fast.lib \
+	  --hold-shift $(VIEW_FAULT_SHIFT) --tree-lib $(VIEWS_TOP)/acq_top_fast.lib --tree-lib-out $(VIEWS_FAULTS)/acq_top_fast.lib
+	@if $(PYTHON) scripts/view_insertion.py --lib $(VIEWS_FAULTS)/acq_top_fast.lib > $(VIEWS_FAULTS)/insertion.log 2>&1; then \
+	  echo "views faults: the insertion check passed a model without clock tree paths"; exit 1; fi
+	@grep '^MISS' $(VIEWS_FAULTS)/insertion.log
+	@echo "views faults: the insertion check failed on a model without clock tree paths, as it should"
 	@if $(VIEWS_PYTHON) scripts/check_views.py $(VIEW_CHECK_TOP) --lef $(VIEWS_FAULTS)/acq_top.lef --skip-gds \
 	  > $(VIEWS_FAULTS)/check.log 2>&1; then \
 	  echo "views faults: the check passed an abstract without pins"; exit 1; fi
@@ -209,6 +232,13 @@ views-faults: views-files $(VIEWS_READBACK)/acq_top_placed.v $(VIEWS_COMPARE)/fl
 	  echo "views faults: the test top read an abstract without pins"; exit 1; fi
 	@grep 'view readback: FAIL\|ERROR' $(VIEWS_FAULTS)/readback.log | head -n 5
 	@echo "views faults: the test top failed on an abstract without pins, as it should"
+	head -n 2 $(VIEWS_READBACK)/acq_top_insertion_slow.tsv > $(VIEWS_FAULTS)/acq_top_insertion_slow.tsv
+	@if env $(call view_readback_env,$(VIEWS_TOP)/acq_top.lef,slow,$(VIEWS_READBACK)/acq_top_placed.v) \
+	  VIEW_INSERTION=$(abspath $(VIEWS_FAULTS)/acq_top_insertion_slow.tsv) VIEW_REPORT=$(abspath $(VIEWS_FAULTS)/insertion.rpt) \
+	  $(call run-layout-script,flow/view_readback.tcl) > $(VIEWS_FAULTS)/readback_insertion.log 2>&1; then \
+	  echo "views faults: the test top ran with a clock pin left out of its insertion"; exit 1; fi
+	@grep 'view readback: FAIL' $(VIEWS_FAULTS)/readback_insertion.log
+	@echo "views faults: the test top failed on a clock pin without insertion, as it should"
 	$(call view-session,$(VIEWS_FAULTS)/lane_slow.log,flow/view_ports.tcl,\
 	  VIEW_LIBS="$(call view_libs,slow,$(VIEW_TOP_MACROS),$(abspath $(VIEWS_FAULTS)/acq_lane_slow.lib))" \
 	  VIEW_NETLISTS=$(abspath $(VIEWS_TOP)/acq_top.v) VIEW_DESIGN=acq_top VIEW_BLOCK=acq_lane VIEW_BLOCK_CLOCK=clk \
@@ -222,3 +252,16 @@ views-faults: views-files $(VIEWS_READBACK)/acq_top_placed.v $(VIEWS_COMPARE)/fl
 	@grep -q '^MISS  slow acq_lane clock-to-output' $(VIEWS_FAULTS)/compare.log \
 	  || { echo "views faults: the late lane model went unseen"; exit 1; }
 	@echo "views faults: the comparison failed on the late lane model, as it should"
+	$(call view-session,$(VIEWS_FAULTS)/hold/lane_fast.log,flow/view_ports.tcl,\
+	  VIEW_LIBS="$(call view_libs,fast,$(VIEW_TOP_MACROS),$(abspath $(VIEWS_FAULTS)/acq_lane_fast.lib))" \
+	  VIEW_NETLISTS=$(abspath $(VIEWS_TOP)/acq_top.v) VIEW_DESIGN=acq_top VIEW_BLOCK=acq_lane VIEW_BLOCK_CLOCK=clk \
+	  VIEW_SPEF=$(abspath $(VIEWS_TOP)/acq_top_fast.spef) VIEW_SDC=$(abspath $(VIEWS_TOP)/acq_top.func.sdc) \
+	  VIEW_OUT=$(abspath $(VIEWS_FAULTS)/hold/lane_fast.tsv))
+	cp $(VIEWS_COMPARE)/flat_fast.tsv $(VIEWS_COMPARE)/top_fast.tsv $(VIEWS_FAULTS)/hold/
+	@if $(PYTHON) scripts/compare_views.py --folder $(VIEWS_FAULTS)/hold --corners fast --tolerance $(VIEW_TOLERANCE) \
+	  --rst $(VIEWS_FAULTS)/hold/compare.rst --table $(VIEWS_FAULTS)/hold/arcs.tsv > $(VIEWS_FAULTS)/hold/compare.log 2>&1; then \
+	  echo "views faults: the comparison passed a lane model with small hold arcs"; exit 1; fi
+	@grep '^MISS\|^pass' $(VIEWS_FAULTS)/hold/compare.log
+	@grep -q '^MISS  fast acq_lane hold' $(VIEWS_FAULTS)/hold/compare.log \
+	  || { echo "views faults: the small hold arcs went unseen"; exit 1; }
+	@echo "views faults: the comparison failed on the lane model with small hold arcs, as it should"

@@ -9,6 +9,7 @@ from pathlib import Path
 
 CORNERS = ("slow", "typ", "fast")
 CLOCKS = ("clk", "tck")
+KINDS = ("setup", "hold", "clock-to-output", "min clock-to-output")
 
 
 def read_table(path):
@@ -22,12 +23,44 @@ def read_table(path):
 
 
 def value(row, field):
-    text = row[field]
-    return None if text == "NA" else float(text)
+    text = row.get(field)
+    return None if text in (None, "NA") else float(text)
+
+
+def lane_input(scope, port, row, other, kind):
+    """Setup or hold of a lane input, with flat timing's value shifted by the difference in slack inside"""
+    if kind == "setup":
+        slack, flat_slack = value(row, "inner_slack"), value(other, "inner_slack")
+        allowed, clock, period = value(row, "pin_allowed"), value(row, "clock_pin_early"), value(row, "period")
+        if None in (slack, flat_slack, allowed, clock, period):
+            return scope, port, kind, None, None, "untimed"
+        model_value = clock + period - allowed
+    else:
+        slack, flat_slack = value(row, "inner_hold_slack"), value(other, "inner_hold_slack")
+        allowed, clock = value(row, "pin_allowed_early"), value(row, "clock_pin_late")
+        if None in (slack, flat_slack, allowed, clock):
+            return scope, port, kind, None, None, "untimed"
+        model_value = allowed - clock
+    return scope, port, kind, model_value, model_value - (flat_slack - slack), ""
+
+
+def lane_output(scope, port, row, other, kind):
+    """Latest or earliest clock-to-output of a lane output, measured at the top's loads"""
+    late = kind == "clock-to-output"
+    outer, edge, pin = ("outer_arrival", "late", "pin_arrival") if late else \
+        ("outer_arrival_early", "early", "pin_arrival_early")
+    arrival, reference = value(row, outer), value(row, f"reference_{edge}")
+    flat_arrival, flat_reference = value(other, outer), value(other, f"reference_{edge}")
+    pin_arrival, clock = value(row, pin), value(row, f"clock_pin_{edge}")
+    if None in (arrival, reference, flat_arrival, flat_reference, pin_arrival, clock):
+        return scope, port, kind, None, None, "untimed"
+    model_value = pin_arrival - clock
+    difference = (arrival - reference) - (flat_arrival - flat_reference)
+    return scope, port, kind, model_value, model_value - difference, ""
 
 
 def lane_rows(model, flat):
-    """Lane ports in the top: setup by slack at the lane, clock-to-output at the top's loads"""
+    """Lane ports in the top: setup and hold by slack at the lane, clock-to-output at the top's loads"""
     for key, row in sorted(model.items()):
         scope, port = key
         if scope == "ports":
@@ -37,55 +70,42 @@ def lane_rows(model, flat):
             yield scope, port, row["direction"], None, None, "no flat row"
             continue
         if row["direction"] == "input":
-            slack, flat_slack = value(row, "inner_slack"), value(other, "inner_slack")
-            required, clock, period = value(row, "pin_allowed"), value(row, "clock_pin_early"), value(row, "period")
-            if None in (slack, flat_slack, required, clock, period):
-                yield scope, port, "setup", None, None, "untimed"
-                continue
-            setup = clock + period - required
-            yield scope, port, "setup", setup, setup - (flat_slack - slack), ""
+            yield lane_input(scope, port, row, other, "setup")
+            yield lane_input(scope, port, row, other, "hold")
         else:
-            arrival, reference = value(row, "outer_arrival"), value(row, "reference_late")
-            flat_arrival, flat_reference = value(other, "outer_arrival"), value(other, "reference_late")
-            pin_arrival, clock = value(row, "pin_arrival"), value(row, "clock_pin_late")
-            if None in (arrival, reference, flat_arrival, flat_reference, pin_arrival, clock):
-                yield scope, port, "clock-to-output", None, None, "untimed"
-                continue
-            model_value = pin_arrival - clock
-            difference = (arrival - reference) - (flat_arrival - flat_reference)
-            yield scope, port, "clock-to-output", model_value, model_value - difference, ""
+            yield lane_output(scope, port, row, other, "clock-to-output")
+            yield lane_output(scope, port, row, other, "min clock-to-output")
 
 
 def top_rows(model, flat):
-    """Top ports: setup by the time that the worst path allows, clock-to-output by arrival, both from the clock port
+    """Top ports: setup and hold by the times that the worst paths allow, clock-to-output by arrival, all from the clock port
 
     The model sits in a test top whose ports lead straight to its pins, so both sides are read at ports,
     ahead of the driving cell. A port's required time is the least over every check and exception that
     it reaches, which can come from a path other than the worst one, so the worst path's arrival plus
-    its slack is used instead.
+    its slack is used instead (less its slack for hold).
     """
     for key, other in sorted(flat.items()):
         scope, port = key
         if scope != "ports" or port in CLOCKS:
             continue
         row = model.get(key)
-        kind = "setup" if other["direction"] == "input" else "clock-to-output"
+        kinds = ("setup", "hold") if other["direction"] == "input" else ("clock-to-output", "min clock-to-output")
         if row is None:
-            yield "acq_top", port, kind, None, None, "no model row"
+            for kind in kinds:
+                yield "acq_top", port, kind, None, None, "no model row"
             continue
-        if kind == "setup":
-            period = value(other, "period")
-            allowed, flat_allowed = value(row, "pin_allowed"), value(other, "pin_allowed")
-            if None in (period, allowed, flat_allowed):
+        period = value(other, "period")
+        fields = {"setup": "pin_allowed", "hold": "pin_allowed_early", "clock-to-output": "pin_arrival",
+                  "min clock-to-output": "pin_arrival_early"}
+        for kind in kinds:
+            model_value, flat_value = value(row, fields[kind]), value(other, fields[kind])
+            if None in (model_value, flat_value) or (kind == "setup" and period is None):
                 yield "acq_top", port, kind, None, None, "untimed"
                 continue
-            yield "acq_top", port, kind, period - allowed, period - flat_allowed, ""
-        else:
-            arrival, flat_arrival = value(row, "pin_arrival"), value(other, "pin_arrival")
-            if None in (arrival, flat_arrival):
-                yield "acq_top", port, kind, None, None, "untimed"
-                continue
-            yield "acq_top", port, kind, arrival, flat_arrival, ""
+            if kind == "setup":
+                model_value, flat_value = period - model_value, period - flat_value
+            yield "acq_top", port, kind, model_value, flat_value, ""
 
 
 def main():
@@ -130,7 +150,7 @@ def main():
     summary = []
     for corner in args.corners:
         for level in ("acq_lane", "acq_top"):
-            for kind in ("setup", "clock-to-output"):
+            for kind in KINDS:
                 group = [r for r in results if r[0] == corner and r[1] == level and r[4] == kind]
                 timed = [r for r in group if r[5] is not None]
                 untimed = len(group) - len(timed)

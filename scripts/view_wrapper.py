@@ -45,8 +45,8 @@ def main():
     parser.add_argument("--instance", default="u_block")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--reset", default="rst_n")
-    parser.add_argument("--registered", nargs="*", default=[],
-                        help="single-bit ports that pass through a register of the test top")
+    parser.add_argument("--registered", nargs="*", default=[], metavar="PORT[:CLOCK]",
+                        help="single-bit ports that pass through a register of the test top, on --clock unless named")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -56,9 +56,16 @@ def main():
         print(f"view wrapper: no ports of {args.module} found in {args.netlist}")
         return 1
     names = {name: (direction, width) for direction, name, width in ports}
-    for name in args.registered:
+    registered = {}
+    for entry in args.registered:
+        name, _, clock = entry.partition(":")
+        registered[name] = clock or args.clock
+    for name, clock in registered.items():
         if name not in names or names[name][1] is not None or names[name][0] == "inout":
             print(f"view wrapper: {name} is no single-bit port of {args.module}")
+            return 1
+        if clock not in names or names[clock][0] != "input":
+            print(f"view wrapper: {clock} is no input of {args.module} to clock {name} by")
             return 1
     print(f"view wrapper: {len(ports)} ports of {args.module}, {len(args.registered)} through registers")
 
@@ -68,14 +75,14 @@ def main():
     connections = []
     cells = []
     for direction, name, width in ports:
-        if name not in args.registered:
+        if name not in registered:
             connections.append(f"    .{name}({name})")
             continue
         inner = f"{name}_registered"
         lines.append(f"  wire {inner};")
         connections.append(f"    .{name}({inner})")
         source, target = (name, inner) if direction == "input" else (inner, name)
-        cells.append(f"  {FLOP} {name}_register (.CLK({args.clock}), .RESET_B({args.reset}), "
+        cells.append(f"  {FLOP} {name}_register (.CLK({registered[name]}), .RESET_B({args.reset}), "
                      f".D({source}), .Q({target}));")
     lines.append(f"  {args.module} {args.instance} (")
     lines.append(",\n".join(connections))
