@@ -42,5 +42,5 @@ ci-early: ci-layout
 	$(SIGNOFF) run signoff/acq_lane.toml --early $(BUILD)/acq_lane/place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lane_early
 	$(SIGNOFF) run signoff/acq_top.toml --early $(BUILD)/acq_top/place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_early
 
-# Prove the routed netlists equal to the RTL
-ci-equivalence: ci-route equivalence-lane equivalence-top equivalence-faults
+# Prove the routed netlists equal to the RTL, and the product registers one by one
+ci-equivalence: ci-route equivalence-lane equivalence-top equivalence-faults equivalence-cones equivalence-cones-faults
