@@ -197,3 +197,7 @@ foreach lane $lanes {
 puts $stream "missing $missing"
 close $stream
 puts "flat timing: clock tree written to $::env(FLAT_OUT).clock"
+
+# Write every sink's arrival for the report by region
+set ::env(ARRIVALS_OUT) $::env(FLAT_OUT).arrivals
+source [file join [file dirname [info script]] clock_arrivals.tcl]

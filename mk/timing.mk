@@ -23,7 +23,7 @@ FLAT_FAULTS := $(FLAT_BUILD)/faults
 # The func session of each corner also writes the clock tree.
 flat-timing:
 	@mkdir -p $(FLAT_BUILD)
-	@rm -f $(FLAT_BUILD)/*.summary $(FLAT_BUILD)/*.clock
+	@rm -f $(FLAT_BUILD)/*.summary $(FLAT_BUILD)/*.clock $(FLAT_BUILD)/*.arrivals
 	@for corner in $(FLAT_CORNERS); do \
 	  for mode in $(FLAT_MODES); do \
 	    echo "flat timing: $$corner $$mode"; \

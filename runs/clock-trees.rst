@@ -1,0 +1,240 @@
+Clock trees by design
+=====================
+
+The release 1.0 top spread the clock arrival at its ``clk`` registers over
+0.568 ns at the slow corner in flat timing, against the tree builder's bound of
+0.25 ns, and its ``tck`` tree reached the wrapper registers 1.37 to 1.41 ns
+after the pin, 0.33 ns later than in the second release run. This record gives
+the cause of both and trials of a designed structure in place of the stock
+trees, which the release 1.1 flow does not yet take (see Result). Every trial
+starts from the placement of the release 1.0 run (commit 3e2996a, its
+``place.odb``), was built with ``FLOW_THREADS=2``, and was judged with
+``make clock-groups-stage`` at the clock tree, global route and final stages.
+The two routed trials were also judged with
+``signoff run signoff/acq_top.toml --only slack,clocks`` (each with its own
+``--out``), ``make flat-timing`` on that run's extraction with the release 1.0
+lane, and ``make clock-groups``.
+
+The report by group
+-------------------
+
+``make clock-groups`` groups the arrivals of the flat timing's func sessions
+by the region of the die, which ``scripts/clock_groups.py`` reads from the
+top's DEF. On the release 1.0 layout it gave, at the slow corner:
+
+::
+
+    Group                                  clock   count     min    mean     max  spread
+    top, south-west pocket                 clk      1318   3.471   3.501   3.534   0.063
+    top, west spine                        clk      2404   3.433   3.533   3.809   0.376
+    top, middle spine                      clk       907   3.439   3.501   3.761   0.322
+    top, east spine                        clk      1972   3.300   3.614   3.868   0.568
+    top, north-east pocket                 clk      1383   3.479   3.553   3.614   0.135
+    top, all regions                       clk      7984   3.300   3.547   3.868   0.568
+    SRAM clock pins, accumulation banks    clk        16   3.339   3.421   3.503   0.164
+    SRAM clock pins, capture banks         clk         8   3.319   3.321   3.324   0.004
+    lane clock pins                        clk         4   1.784   2.027   2.200   0.416
+    tck registers                          tck        79   1.370   1.385   1.407   0.038
+
+``make clock-groups-faults`` cut the late arrival off one line of the slow
+corner's arrivals and moved ``core_rst$_DFF_PP1_`` into a lane in a copy of the
+DEF. The grouping failed on both, as it must::
+
+    MISS  slow_1p08V_125C: line 5 unparsed: 'register clk rise g_bist_addr[12]$_DFF_P_/CLK 3.2903 late'
+    MISS  slow_1p08V_125C: core_rst$_DFF_PP1_ at (1000.0, 100.0) lies in no region
+    MISS  fast_1p32V_m40C: core_rst$_DFF_PP1_ at (1000.0, 100.0) lies in no region
+
+Cause of the clk skew
+---------------------
+
+The top's tree is balanced against the lanes' insertion (1.40 ns slow in their
+views), so each branch to a top register is padded until it arrives about
+1.5 ns after the lane pins. The release tree did that with chains of
+``sg13g2_buf_1`` and ``sg13g2_inv_1``: its branches were 27 to 34 cells deep,
+and the path to the earliest register held ten cells of drive 1. The tree
+builder balanced it on placement wires to 0.17 ns, within its bound of
+0.25 ns. The padding chains and the clock
+nets then changed unevenly with routing. The spread grew to 0.96 ns at global
+routing, and the routed repair, which evens the tree out to the same bound,
+brought it back only to 0.52 ns by its own count (from 0.64 ns), and to
+0.568 ns in flat timing.
+
+Both ends of the 0.568 ns lie in the east spine. The earliest registers are
+``u_band_mean.sum_hold[*]`` at about (2,470, 1,460) um, on a free branch 30
+cells deep (3.300 ns). The latest are
+``u_accumulate.g_branch[0].g_quarter[0].write_value[*]`` at about (2,720,
+1,700) um, in the accumulation banks' pin channel, behind the accumulation
+clock gate ``u_acc_gate`` on a branch 34 cells deep (3.868 ns). The gate's
+2,610 registers arrived 0.005 ns later than the free ones on average at the
+clock tree stage, and 0.108 ns later in flat timing (3.620 against 3.512 ns),
+so the gated branch accounts for part of the spread but not for most of it.
+The SRAM clock pins are not in the figure, since their lead is useful skew,
+and the lane pins' own spread (1.784 to 2.200 ns) moved the lanes' registers
+with them (3.248 to 3.825 ns) but not the top's.
+
+Cause of the tck insertion
+--------------------------
+
+The ``tck`` pin lies on the south edge at (330.1, 0) um. Placement put 78 of
+the 79 wrapper registers in the spine at x 745 to 954 um and y 1,429 to
+1,470 um, 1.45 mm north of the pin, and ``u_wrapper_port.test_wso``, the only
+register on the falling edge, beside the pin at (396, 291) um. The tree ran up
+the channel between the keep-out and the south-west lane in six stages about
+200 um apart, then about 500 um east along the spine, then fanned out in three
+levels: 13 or 14 cells from the pin, with 227, 229, 214, 224, 230, 237, 233
+and 376 um of wire on its first eight nets. The second release run had the
+same pin, the same register places and the same shape (wire 4,593 against
+4,774 um). Only the cells differ:
+
+============================  ===================================  ===================================
+Net                           second release run                   release 1.0
+============================  ===================================  ===================================
+``tck`` (pin to first cell)   85 um into ``sg13g2_inv_4``          227 um into ``sg13g2_inv_4``
+run east along the spine      ``sg13g2_inv_16``, ``sg13g2_inv_8``  ``sg13g2_inv_2``, then
+                              and ``sg13g2_inv_16`` on 220, 231    ``sg13g2_inv_2`` and
+                              and 225 um                           ``sg13g2_inv_1``, on 132 and 241 um
+last fan-out level            ten ``sg13g2_inv_8``                 ``sg13g2_inv_4`` to ``sg13g2_inv_16``
+tree at the clock tree stage  1.063 to 1.070 ns                    1.206 to 1.214 ns
+flat timing                   1.062 to 1.074 ns                    1.370 to 1.407 ns
+============================  ===================================  ===================================
+
+At the clock tree stage the tree was already 0.14 ns later, with the small
+inverters on the east run. Routing added 0.17 ns more, where the second
+release run's tree gained nothing: the routed repair, which evens trees for
+skew alone, made cells of the tree two to four times smaller (``sg13g2_inv_8``
+to ``sg13g2_inv_4`` at the first cell, ``sg13g2_inv_4`` to ``sg13g2_inv_1``
+at a fan-out cell) and kept a round that took the slew at the registers from
+40.6 to 62.7 ps. The spine of 162 rows did not move the
+pin or the registers.
+
+Structure tried
+---------------
+
+``clk`` keeps its trunk to the lane pins and its balance against the lanes. Its
+skew bound is 0.1 ns at the tree and at the routed repair, cells of drive 1
+are left out of the tree (``sg13g2_buf_2`` to ``sg13g2_buf_16`` and
+``sg13g2_inv_2`` to ``sg13g2_inv_16``), leaf clusters are at most 60 um
+across, and the nets between tree cells are routed on Metal3 to TopMetal1
+(``set_routing_layers -clock``, kept with the floorplan), while leaf nets and
+the nets into the lane pins keep Metal2. The SRAM step of the routed ECO stays
+as it was and is reported apart. For ``tck``, the 79 wrapper registers are
+moved after the ``clk`` tree into (335, 330) to (420, 420) um, between the
+keep-out and the south-west lane, and the tree is built again from
+``sg13g2_buf_16`` and ``sg13g2_buf_8`` with ``-clk_nets tck`` and kept with
+``set_dont_touch``. Legalizing that move shifted cells by 328 um in all, 15 um
+at most.
+
+The clock net layers came from the trials below. A proxy on the same placement
+(the tree and a global route in one session, slow corner only, with no timing
+repair) put the spread at global routing at 0.32 ns with the release settings,
+0.20 ns with the new bound, cells and clusters, and 0.13 ns with the clock net
+layers added. Those nets on Metal4 and up (0.29 ns) or Metal3 to Metal5 (0.27
+ns), and the clock net layers with the release cells (0.31 ns) or the release
+bound (0.26 ns), were worse. A tree without ``sg13g2_buf_2`` and
+``sg13g2_inv_2`` was also worse (0.33 ns).
+
+Trials
+------
+
+======================================  =========  =========  =========  =========
+Figure (ns)                             release    trial 1    trial 2    trial 3
+                                        1.0
+======================================  =========  =========  =========  =========
+clk spread, clock tree, slow            0.170      0.071      0.071      0.050
+clk spread, clock tree, fast            0.098      0.076      0.076      0.060
+clk spread, global route, slow          0.957      0.303      0.350      0.114
+clk spread, global route, fast          0.446      0.157      0.191      0.079
+clk spread, routed (flow), slow         0.477      0.406      not run    0.184
+clk spread, routed (flow), fast         0.208      0.182      not run    0.081
+clk spread, flat timing, slow           0.568      0.476      not run    0.232
+clk spread, flat timing, fast           0.229      0.187      not run    0.163
+tck insertion, clock tree, slow         1.209      0.619      0.619      0.588
+tck insertion, global route, slow       1.287      0.597      0.598      0.565
+tck insertion, flat timing, slow        1.385      0.584      not run    0.559
+tck insertion, flat timing, fast        0.571      0.249      not run    0.240
+setup WNS, clock tree, slow             +0.233     +0.077     +0.074     +0.215
+hold WNS, clock tree, fast              +0.047     +0.032     +0.032     +0.040
+setup WNS, global route, slow           -0.176     +0.008     -0.166     +0.237
+hold WNS, global route, fast            +0.028     +0.043     +0.043     +0.050
+setup, sign-off slack (worst mode)      +0.092     +0.143     not run    +0.038
+hold, sign-off slack (worst mode)       +0.088     +0.086     not run    +0.086
+clk tree cells                          1,569      2,218      2,218      2,109
+tck tree cells                          35         18         18         20
+======================================  =========  =========  =========  =========
+
+Trial 1 has the new bound, cells and clusters of ``clk`` and the new ``tck``
+structure. Trial 2 is trial 1 with a balance of the tree on global routes
+before timing repair, and trial 3 is trial 1 with the clock net layers.
+
+The spread is over the top's ``clk`` registers (7,984), SRAM clock pins and
+lane pins left out, and the ``tck`` insertion is the mean over its 79
+registers. Stage slack is the flow's own at each stage (``cts.*.rpt``,
+``grt.*.rpt``), and the release 1.0 column of the stage rows is read from that
+run's build, as are its groups. The balance of trial 2 changed no cell, since
+the router's tree repair leaves a tree that was built with skew on purpose
+alone until it is routed. Its global route still came out worse than trial
+1's, which shows how far two global routes of the same tree can differ, and
+the step was dropped.
+
+Global routing of trial 3 is more crowded than the release run's: 3,021
+tracks over the adjusted capacity on 2,706 gcell edges, all with free tracks
+(release: 1,502 on 1,474, with 21 short of tracks), and its tightest gcell at
+(475.2, 1,454.4) um at 144% of what detailed routing can fill (release: 119%,
+beside it). Detailed routing and the routed ECO still ended with no marker.
+
+Result
+------
+
+Trial 3 meets both aims in flat timing on its own sign-off extraction: the
+top's ``clk`` registers spread over 0.232 ns at the slow corner and 0.163 ns at
+the fast one, and ``tck`` reaches its registers 0.557 to 0.572 ns after the pin
+(0.237 to 0.252 ns fast). The lanes' registers and the top's now lie within
+3.262 to 3.598 ns at the slow corner, against 3.248 to 3.868 ns in the release
+run. Sign-off's slack and clocks checks passed. Its hold is +0.086 ns at the
+fast corner, and flat timing reads +0.048 ns there (+0.042 ns in shift).
+
+The slow corner of its ``make clock-groups`` report:
+
+::
+
+    Group                                  clock   count     min    mean     max  spread
+    top, south-west pocket                 clk      1318   3.440   3.471   3.515   0.075
+    top, west spine                        clk      2405   3.388   3.456   3.598   0.210
+    top, middle spine                      clk       907   3.398   3.423   3.528   0.131
+    top, east spine                        clk      1971   3.385   3.467   3.542   0.156
+    top, north-east pocket                 clk      1383   3.367   3.398   3.432   0.066
+    top, all regions                       clk      7984   3.367   3.447   3.598   0.232
+    SRAM clock pins, accumulation banks    clk        16   3.184   3.194   3.203   0.019
+    SRAM clock pins, capture banks         clk         8   3.152   3.163   3.175   0.023
+    lane clock pins                        clk         4   1.812   1.863   1.943   0.131
+    tck registers                          tck        79   0.557   0.559   0.572   0.014
+
+Setup came out at +0.038 ns at the slow corner, under the +0.05 ns that the
+flow aims to keep. The path is a clock gating check from
+``u_test_seq.bist_mode$_DFFE_PN0P_`` to ``g_lane_gate[1].u_gate.u_cell/SCE``.
+The gate's clock pin is reached at 1.48 ns and the register's at 3.63 ns, and
+two ``sg13g2_buf_2`` on the way drive 390 and 413 fF with slews of 1.24 and
+1.32 ns. With those two cells sized to ``sg13g2_buf_8`` on the same extraction
+(timed only, neither placed nor routed), that path had +1.737 ns and the worst
+setup of the top was +0.145 ns, so the margin is within reach of the routed
+repair. Trial 1 missed the skew aim (0.476 ns) with +0.143 ns of setup.
+
+The release 1.1 flow keeps the stock trees and the report by group alone. Its
+lanes now carry clock gates and reach their registers later, so the top's
+balance moved, and the structure was tried only on release 1.0's placement,
+with setup under the margin. The settings, the ``tck`` move and the tree script
+of these trials are not in the repository.
+
+What was not run
+----------------
+
+The trials were not taken to GDS, and sign-off's routing, antenna, electrical,
+crossings and drc checks were not run on them, nor ``make views``, the
+equivalence check or the netlist simulations. The placement was the release
+run's, so the move of the ``tck`` registers and the clock net layers were
+applied to it rather than built from the floorplan: the clock net layers were
+set on a copy of ``3_place.odb`` by ``flow/fastroute.tcl`` before the tree. The
+test die's hold at ``test_select_wir`` ("Sunward-ACQ integration", section
+Views against flat timing) was not timed again with the new ``tck`` insertion.
+Power was not reported, and the ``clk`` tree has 540 more cells than the
+release tree.
