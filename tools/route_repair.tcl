@@ -1,5 +1,14 @@
 # Routed timing repair
 
+# Read the constraints again on the routed tree
+# The port budgets count from the registers' mean clock arrival, which the constraints find
+# through a reference register when they are read. The stage's own copy keeps the register picked
+# at the clock tree, and on one top that register, behind a clock gate, drifted from the mean once
+# routed, so the port paths were judged from the wrong edge and took 2 ns of hold cells.
+set ::clock_tree_built 1
+source $::env(SDC_SOURCE)
+set_propagated_clock [all_clocks]
+
 # Even out the routed clock tree where a skew bound is set
 # Routing detours round the macros of the top's spine spread the registers' arrivals well past
 # what the tree was built to.
