@@ -133,6 +133,30 @@ if {[info exists ::env(ROUTED_LIMIT_MARGIN)]} {
     puts "route eco: $delays scan inputs delayed with $::env(SCAN_INPUT_DELAY_CELL)"
   }
 
+  # Bound the core reset's wires from its synchronizer where the level asks for it
+  # Scan shift takes the reset from rst_n through the synchronizer's bypass and bounds it at one
+  # period from the port. The flow times the functional mode, where the bypass is held off, and
+  # on one top the slew buffers strung from the bypass to a lane's reset register took 6.3 ns.
+  # The same wires bounded from the synchronizer's last register leave the port its period.
+  if {[info exists ::env(ROUTED_RESET_BOUND)]} {
+    set_max_delay [lindex $::env(ROUTED_RESET_BOUND) 1] -ignore_clock_latency \
+      -from [get_cells [lindex $::env(ROUTED_RESET_BOUND) 0]]
+  }
+
+  # Read the constraints again, since the SRAM clock step moved the tree
+  source $::env(SDC_SOURCE)
+  set_propagated_clock [all_clocks]
+
+  # Ask for more setup at the clock pins of the level's named clock gates
+  # The enables of the lanes' gates cross the spine on long nets, which the flow's extraction
+  # reads faster than sign-off's: on one top the routed repair read +0.17 ns and sign-off -0.40 ns
+  # at a lane gate.
+  if {[info exists ::env(ROUTED_GATE_SETUP_MARGIN)]} {
+    set gate_pins [get_pins [lindex $::env(ROUTED_GATE_SETUP_MARGIN) 0]]
+    set_clock_uncertainty -setup [expr {0.19 + [lindex $::env(ROUTED_GATE_SETUP_MARGIN) 1]}] $gate_pins
+    puts "route eco: [llength $gate_pins] clock gate pins asked for [lindex $::env(ROUTED_GATE_SETUP_MARGIN) 1] ns more setup"
+  }
+
   repair_design -cap_margin $::env(ROUTED_LIMIT_MARGIN) -slew_margin $::env(ROUTED_LIMIT_MARGIN)
 
   # Win back the setup and hold that the new buffers and moves cost

@@ -117,4 +117,8 @@ export ROUTED_LIMIT_MARGIN = 5
 export ROUTED_BLOCK_PIN_OHMS = 500
 export ROUTED_BLOCK_PIN_BUFFER = sg13g2_buf_4
 export ROUTED_ECO_SETUP_MARGIN = 0.1
+# Bound the core reset from its synchronizer's last register to every reset pin, for scan shift
+export ROUTED_RESET_BOUND = u_rst_sync.sync$$_DFF_PN0_ 4.5
+# Ask for 0.6 ns more setup at the lanes' clock gates after routing
+export ROUTED_GATE_SETUP_MARGIN = g_lane_gate*.u_gate.u_cell/CLK 0.6
 export SCAN_INPUT_DELAY_CELL = sg13g2_dlygate4sd1_1
