@@ -4,8 +4,9 @@ Sunward-ACQ design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second review of the plan added the cases
 R-1 to R-5. Each finding below holds for the plan as first written, and the
-specification carries its fix. S-1 and S-3 come from the top's sign-off runs
-and S-2 from its mutant check, rather than from a review. P-1 to P-3 are changes to
+specification carries its fix. S-1 and S-3 come from the top's sign-off runs,
+S-2 from its mutant check and S-4 from the mutant checks of the release 1.0
+run, rather than from a review. P-1 to P-3 are changes to
 the plan's limits and floorplan after the first full pass. Severity is one of: blocks sign-off, breaks
 function, costs margin.
 
@@ -177,6 +178,39 @@ function, costs margin.
        chains.
      - Sign-off gate-level runs of both levels; ``make netsim-reset
        netsim-starts netsim-faults`` (lane_reset and top_reset_cross benches)
+   * - S-4
+     - The mutant checks of the release 1.0 run left two control mutants in the
+       lane and three in the top. The lane's tag register between the forward
+       transform and the code multiply, loading on every cycle, shows only
+       when a symbol's ``in_first`` comes 137 to 141 cycles after the previous
+       one, and the top always leaves 155. The lane's smoothed-power memory
+       with ``quiet`` lost from its BIST read enable shows only on a BIST read
+       while ``quiet`` is high, which the lane bench never drives. In the top,
+       the dwell report slot loading its symbol count on every cycle shows
+       only when a dwell report waits behind a dump, and no case has one,
+       because the model does not time dumps under traffic. The dump
+       sequencer's request counter, cleared in IDLE without a start, shows at
+       no port. The sign-off's own analysis left it a survivor in the release
+       1.0 run, and in later runs set it aside without proof once and proved
+       it twice. The BIST controller's read enable, issued only with its
+       start, drops every BIST read and compare, which shows only on a faulty
+       memory.
+     - costs margin
+     - The interface gives the lane's closest symbol spacing, the memories
+       under ``quiet`` and the fate of a dwell that finishes during a dump. The
+       lane_close_symbols case steps the spacing from 137 to 144 cycles, the
+       lane's test-control bench reads under ``quiet``, and a top bench dumps
+       while one-symbol dwells keep finishing and then lengthens them. A proof
+       over the dump sequencer with free inputs, from a reset, shows that the
+       counter equals its mutated copy in every state but IDLE, where it is not
+       read. The BIST read enable stands, because the sign-off benches run
+       fault-free memory models and cannot reach into the design. The march
+       unit bench, which checks every BIST bus operation against a reference
+       sequence, fails on it with 3,186 errors.
+     - lane_close_symbols case; the lane's test-control and the top's dump
+       benches, which count only outside a release run; ``make
+       formal-mutants``, which also fails on a counter cleared in READ; ``make
+       test-access-march``; record "Mutant survivors of release 1.0"
    * - P-1
      - The plan gave the lane and the top an equal share of the static drop
        (0.8% each at peak). The lane used a fifth of its share (0.159%) while
@@ -210,3 +244,80 @@ function, costs margin.
        the region 59.5% after placement, within the target's tolerance.
      - Records "Closure of the top" and "Closure of the top, fourth round";
        ``make check-floorplan``
+
+Clock gates of release 1.1
+--------------------------
+
+Release 1.1 gates the clocks of the transforms' delay lines and twiddle
+pipelines in each lane, and of register groups at the top that load on few
+cycles (the report FIFO's store and write stage, the report packet and slots,
+the dump's held words, the band mean's pipeline, the sequencer's contexts and
+records, and the command parser's queue). Before it was built, the plan of that
+change was reviewed against the requirements by working cases through it,
+among them a cycle model of the gated delay line against the ungated one over
+2,100 random runs with symbol spacings from 60 to 600 cycles, in which no valid
+output differed. The findings are G-1 to G-6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - The plan's own figures save at most 56 mW (543.7 mW against the
+       540 mW target), and worked through they give 550 to 565 mW: each
+       delay-line register can skip at most 27 of 155 cycles, segments of 8
+       entries skip 20, and the plan's two 8-bit counters in each of the 14
+       stages of a lane (224 registers on every cycle) take back 1.5 to
+       1.9 mW a lane.
+     - costs margin
+     - Each stage counts the time since its symbol start in two epoch bits
+       beside its existing position count, with one bit for a whole symbol
+       period between starts (3 registers a stage). The twiddle pipelines are
+       gated as well, and the lane's tree aims at a slower leaf slew.
+     - Power figures of the record "Release 1.1 power"
+   * - G-2
+     - With the gates' test enable on the lane's test mode, which is set
+       through scan capture, and the lanes held in reset in every test
+       instruction, every gate is open in capture. A stuck-at fault in a
+       segment's enable logic then passes scan, and the segment never loads
+       in the field.
+     - costs margin
+     - The gates open for scan shift alone (the lane's scan enable), and the
+       reset term of the enable is ignored in test mode, so scan capture
+       clocks each segment through its own enable. The scan stitch puts the
+       gates' scan-enable pins into its enable buffer tree.
+     - ``make netsim-scan`` on the final netlists
+   * - G-3
+     - A segment's first register is clocked by another gate than the last
+       register of the segment before it, so the scan swap makes it a scan
+       flop: 30 more scan flops for each segment boundary.
+     - costs margin
+     - Accepted. The lane's utilization is stated after placement.
+     - ``make check-floorplan``; lane sign-off placement figures
+   * - G-4
+     - Gated subtrees are balanced by the tree builder against the rest of
+       the lane's tree only coarsely, and data paths cross between gated and
+       free registers on every segment boundary and at every line head.
+     - costs margin
+     - The lane keeps its 0.1 ns skew bound, and its setup repair after the
+       tree aims at 0.1 ns of margin.
+     - Lane sign-off clocks and slack at both corners, every mode
+   * - G-5
+     - The report FIFO's write stage loaded on every cycle in release 1.0;
+       gated by the write strobe it holds between writes.
+     - minor
+     - Accepted: the store loads that stage only one cycle after a write
+       strobe, so the store's contents and the report port are unchanged.
+     - Top bench, fifo_full and workload cases
+   * - G-6
+     - A mutant of a gate's enable that only opens the gate more (a compare
+       moved by one) changes no valid output and no port on a valid cycle.
+     - minor
+     - None in the design. Such a mutant survives unless its change shows
+       on an invalid cycle of an output.
+     - Sign-off mutant check; listed in the run record when drawn

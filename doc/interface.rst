@@ -73,6 +73,12 @@ specification, Band mean), so at the closest spacings a threshold can arrive
 after the next symbol's first bins. The lane_close_symbols case, which steps
 ``in_first`` from 137 to 144 cycles apart, therefore runs with notching off.
 
+A data output carries its value only on a cycle when its strobe is high
+(``out_valid`` for ``out_re``, ``out_im`` and ``out_tag``, ``sum_valid`` for
+``sum``, ``dump_valid`` for ``dump_data``). On other cycles it may hold any
+value, and the clock gates of the transforms' delay lines make it differ from
+release 1.0 there.
+
 While ``quiet`` is high no SRAM is accessed, BIST reads included. The read
 registers then keep the last word that a macro returned, so a BIST compare in
 the quiet window sees that word.
