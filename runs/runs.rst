@@ -35,6 +35,14 @@ closure-4, C limits    -        top    route      +0.087    0          +0.088   
 closure-4, D, last     3e2996a  top    route      +0.092    0          +0.088     0         0      10.617 mm2 die
 release-1.0            3e2996a  lane   sign-off   +0.086    0          +0.048     0         0      1.708 mm2 die
 release-1.0            3e2996a  top    sign-off   +0.092    0          +0.088     0         0      10.617 mm2 die
+power-1.1, cap. gates  -        top    route      -         -          -          0         330    10.617 mm2 die
+power-1.1, L4          -        lane   sign-off   +0.017    0          +0.036     0         0      1.708 mm2 die
+power-1.1, L4 margin   -        lane   sign-off   +0.154    0          +0.046     0         0      1.708 mm2 die
+power-1.1, L6          -        lane   sign-off   +0.200    0          +0.048     0         0      1.708 mm2 die
+power-1.1, T2          -        top    sign-off   -0.396    -3.055     +0.088     0         0      10.617 mm2 die
+power-1.1, LEF vias    -        top    route      -         -          -          0         736    10.617 mm2 die
+power-1.1, ECO margin  -        top    route      -         -          -          0         >0     10.617 mm2 die
+power-1.1, SDC again   -        top    sign-off   +0.114    0          +0.091     0         0      10.617 mm2 die
 =====================  =======  =====  =========  ========  =========  =========  ========  =====  ==========
 
 Slack of the route row is the flow's own, on nominal extraction, from the
@@ -46,4 +54,8 @@ capacity, all with free tracks. The sign-off rows' DRC is the kit's deck.
 Records: First synthesis and the branch count, First placement of both levels,
 Placement after the timing fixes, Sign-off of the lane, Sign-off of the top
 (which also holds the route variants after top-route-1), Sign-off of the top
-with 40 um straps, Antennas on the stricter deck, Closure of the top (trial layouts and the second round, judged with sign-off's routing, antenna, slack and electrical checks), Lane with the reset fix, Release run (``make signoff`` from a clean clone, and the layout of the commit after it), Closure of the top, third round (the closure-3 rows), Second release run, Closure of the top, fourth round (the closure-4 rows), and Release 1.0 run. Route rows of the top give sign-off's slack from those checks.
+with 40 um straps, Antennas on the stricter deck, Closure of the top (trial layouts and the second round, judged with sign-off's routing, antenna, slack and electrical checks), Lane with the reset fix, Release run (``make signoff`` from a clean clone, and the layout of the commit after it), Closure of the top, third round (the closure-3 rows), Second release run, Closure of the top, fourth round (the closure-4 rows), Release 1.0 run, and
+Release 1.1 power (the power-1.1 rows; its slack figures come from sign-off's
+slack check on each trial, and the route rows with markers are builds whose
+detailed routing did not close and that were not judged further). Route rows of
+the top give sign-off's slack from those checks.
