@@ -26,7 +26,7 @@ module acq_report_fifo #(
   localparam int PTR_W = $clog2(DEPTH);
   localparam int LEVEL_W = $clog2(DEPTH + 1);
 
-  logic [DEPTH-1:0][WIDTH-1:0] words;
+  logic [WIDTH-1:0]   store [DEPTH];
   logic               pending;
   logic [WIDTH-1:0]   pending_data;
   logic [DEPTH-1:0]   wr_select;
@@ -49,7 +49,7 @@ module acq_report_fifo #(
 
   assign fetch = (stored != '0) && (staged != 2'd2);
   assign pop = head_valid && rd_ready;
-  assign fetched = words[rd_ptr];
+  assign fetched = store[rd_ptr];
   assign staged_next = staged + 2'(fetch) - 2'(pop);
 
   // Track pointers and counts
@@ -109,10 +109,7 @@ module acq_report_fifo #(
     end
   end
 
-  // Each word is a register of its own, so the store is not read as a memory.
   for (genvar word = 0; word < DEPTH; word++) begin : g_word
-    logic [WIDTH-1:0] store;
-
     acq_clock_gate u_gate (
       .clk,
       .enable(word_write[word]),
@@ -122,11 +119,9 @@ module acq_report_fifo #(
 
     always_ff @(posedge word_clk[word]) begin
       if (word_write[word]) begin
-        store <= pending_data;
+        store[word] <= pending_data;
       end
     end
-
-    assign words[word] = store;
   end
 
   // Prepare both outcomes of a read, then let rd_ready choose
