@@ -41,6 +41,9 @@ R    record "Release 1.0 run", ``make signoff`` from a clean clone of       3e29
      timing, netlist simulations, drop and current density, clock trunk,
      TopMetal2, stricter antenna and floorplan checks), with ``make
      power-reports`` and ``make views`` on the same build
+V    record "Views with hold arcs", ``make views`` and ``make                3e2996a
+     views-faults`` on the build of R, with the test die clocked at the
+     top's insertion and hold arcs in the comparison with flat timing
 ===  =====================================================================  ===========
 
 The run's summary ended with 12 checks passing, 2 open and none failing. The
@@ -262,7 +265,12 @@ that is 3.55 ns after ``clk`` and 1.39 ns after ``tck`` at the slow corner,
 [R]. A chip register on these ports must
 therefore be clocked at about the top's insertion delay, so balance the chip's
 tree against the clock tree path that the top's Liberty views give at ``clk``
-and ``tck``.
+and ``tck``. Every corner's view gives it as min and max clock tree path arcs
+on both pins, and ``tck`` also has negative-unate arcs to the wrapper's
+falling-edge registers [V]. A timer that is given an ideal clock can take the
+insertion off the block's pin by itself, but the router's timer does so for
+``clk`` alone [V], so state the chip's insertion as latency on your own
+registers and propagate the clock into the block's pins.
 
 Resets
 ------
@@ -426,10 +434,10 @@ File in ``build/views/acq_top``    Content
 The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, and the
 lane's views are written alongside in ``build/views/acq_lane``. The fast
 models take the SRAMs' fast views, which are characterized at -55 C. ``make
-views`` then checks the files, places the top's abstract in a larger test die
-with three registers of its own and times it, and compares port timing at each
-corner in three ways: flat, the top over the lane models, and the top's model
-alone. The comparison writes ``build/views/integration_timing.rst``, and the
+views`` then checks the files and each clock pin's insertion, places the top's
+abstract in a larger test die with five registers of its own and times it at
+the slow and the fast corner, and compares port timing at each corner in three
+ways: flat, the top over the lane models, and the top's model alone. The comparison writes ``build/views/integration_timing.rst``, and the
 target fails while any arc lies beyond the tolerance. On this layout every arc
 lies within it [R] (see Views against flat timing).
 
@@ -445,29 +453,44 @@ Every lane arc of the models lies within -0.002 and +0.025 ns of flat timing,
 every clock-to-output arc of the top's model within +0.002 and +0.007 ns, and
 every setup arc of the top's model within -0.004 and -0.001 ns, at all three
 corners [R]. Each port's buffer stands at its pin, so a model pin carries the
-buffer's input and a short wire.
+buffer's input and a short wire. The hold arcs and the earliest clock-to-output
+arcs lie within -0.025 and +0.005 ns of flat timing at every corner [V].
 
 The comparison leaves out some arcs, so the views stand unchecked there.
 
 * It runs in func mode only, so shift and mbist are not compared.
-* It compares setup and clock-to-output, and no hold or minimum output arc.
 * ``rst_n`` and ``test_wrst_n`` carry a maximum delay alone, and the scan ports
-  are held constant in func, so 11 setup and 8 clock-to-output arcs of the top
-  are untimed.
+  are held constant in func, so 11 input and 8 output arcs of the top are
+  untimed.
 
-In the test die the abstract read back with 165 signal pins and six shapes on
-each rail, and the top timed at +0.494 ns setup and -0.485 ns hold on
-placement wires at the slow corner, with ideal clocks [R]. The hold miss lies
-at ``test_select_wir``, which the test die drives with no delay from an ideal
-``tck``: the top's model asks 0.516 ns of hold there, since the wrapper's
-registers are clocked about 1.45 ns after the ``tck`` pin at the slow corner.
-The budgets count from the top's registers, so a chip register that launches
-``test_select_wir`` at the top's ``tck`` insertion delay, as under Port
-budgets, meets it, and the top's sign-off checks hold that way. The test die
-does not, so drive the wrapper inputs from a ``tck`` balanced against the
-clock tree path of the top's model. The other wrapper inputs hold by +0.301 ns
-or more there, and the test die's own registers on ``smp_tlast`` and
-``smp_tvalid`` by +0.061 ns.
+Test die
+~~~~~~~~
+
+The test die places the top's abstract with registers of its own on
+``smp_tvalid``, ``smp_tlast`` and ``smp_tready`` (``clk``) and on
+``test_select_wir`` and ``test_wso`` (``tck``). Its clocks carry, as ideal
+latency, the middle of the insertion range that the top's view gives, so its
+registers and its ports' budgets count from where a chip tree balanced to the
+top would clock them. The top's clock pins are propagated from the die's ports.
+The abstract read back with 165 signal pins and six shapes on each rail [R].
+
+=====================================  =============  =============
+Figure on placement wires [V]          Slow           Fast
+=====================================  =============  =============
+``clk`` latency (rise)                 3.494 ns       1.465 ns
+``tck`` latency (rise)                 1.306 ns       0.546 ns
+setup, worst                           +0.223 ns      +1.943 ns
+hold, worst                            +0.061 ns      -0.004 ns
+hold at ``test_select_wir``            +1.014 ns      +0.403 ns
+least hold at a pin of the top         +0.716 ns      +0.317 ns
+=====================================  =============  =============
+
+The worst hold at the fast corner lies between the die's own ports and its
+registers (0 ns of input delay into a bare flop), and touches no pin of the
+top. ``test_select_wir`` asks 0.650 ns of hold at the slow corner and 0.293 ns
+at the fast corner, counted from the edge at the ``tck`` pin, where the other
+wrapper inputs ask 0.078 ns or less [V]. Launch it from a register clocked at
+the top's ``tck`` insertion, as under Port budgets.
 
 Open items
 ----------
@@ -493,11 +516,11 @@ timing margin                      met, setup +0.092 ns at the slow corner in fu
 drop and current                   met, drop VDD 0.93% and VSS 0.89% at peak, 1.161% and 1.116%
                                    at 1.25 x peak. Worst strap 43.9% of the LEF's DC limit
                                    against 50%, worst via 9.4% [R]
-views against flat timing          met, every compared arc within 0.025 ns; the comparison
-                                   leaves out the arcs listed under Views against flat timing
-test die hold at the wrapper       -0.485 ns at ``test_select_wir`` with an ideal ``tck`` in
-inputs                             the test die; met where the chip launches at the top's
-                                   insertion delay, as the budgets assume [R]
+views against flat timing          met, every compared setup, hold and clock-to-output arc
+                                   within 0.025 ns [R] [V]; the comparison leaves out the arcs
+                                   listed under Views against flat timing
+test die hold at the wrapper       met, +1.014 ns slow and +0.403 ns fast at ``test_select_wir``
+inputs                             with the die clocked at the top's insertion [V]
 keep-out in the abstract           obstructed on every layer [R]
 stricter antenna deck              passes, 0 markers on both levels [R]
 power with acquisition stopped     not measured

@@ -99,6 +99,22 @@ FIFO from 8.8 to 1.6 mW and the band mean from 3.8 to 0.7 mW. A lane's deeper
 tree (its clock gates) raised the top's tree, which is balanced to the lanes'
 insertion, by about 2 mW (T1 to T2).
 
+With the routed ECO of commit 886ec3a (constraints read again on the routed
+tree, the reset bound and the lane gates' setup margin) the top's own power on
+its trial was 106.91 mW and the lane's 106.49 mW, 532.9 mW for the block
+(11.1% under release 1.0), with sign-off setup +0.114 ns and hold +0.091 ns at
+the top and +0.200 ns and +0.048 ns in the lane.
+
+Sign-off's RTL check then failed on the top's RTL, because Yosys reads the
+report FIFO's store, with a gated clock a word, as a memory of 32 write clocks
+(``$mem_v2``). Each word made a register of its own passed that check and the
+top's mutant prover, but the top's layout moved: the routed ECO's limit repair
+rerouted 3,377 to 6,774 nets and left 40 to 570 markers in four builds (with
+the lane gates' margin at 0.6, 0.3 and none, and without the second reading of
+the constraints), and a store with no word gates routed clean but read
+-0.252 ns of setup at sign-off. The store is therefore kept as in the trial,
+and the RTL check's failure stays open.
+
 Gates on the capture banks' write buffer and bypass words and on the capture
 holding register were tried and taken out again: two top builds with them
 left 330 and 424 markers after the SRAM clock step's reroute, all in the
@@ -118,3 +134,33 @@ takes about 6.5 mW at the slow corner when it is accessed on every cycle, and
 register at its pins, so the line would be one or two words shorter to keep
 the latency, and the memory BIST and the scan plan would gain eight macros.
 This release keeps 16 SRAMs and does not build it.
+
+Checks of the gated design
+--------------------------
+
+``make ci`` ran to the end on a copy of the working tree with the routed
+trial of commit 886ec3a's flow (13 minutes, the layouts reused): the unit
+benches, the mutant proofs on Z3, the sign-off command's design, bench,
+coverage and mutant checks at both levels, the routing, antenna and slack
+checks of both routed levels, the TopMetal2 and trunk checks, the early checks
+and the equivalence checks, cones included. ``make netsim-scan netsim-reset
+netsim-bist netsim-starts`` passed on the same netlists. The mutant check drew
+these survivors (limits: 26 of 30 caught, and 14 of 20 in control logic):
+
+=====  ===========  ===================================================================
+Level  Score        Survivors
+=====  ===========  ===================================================================
+lane   90%, 90%     a stage's position bit, a segment gate's reset term (twice), a
+                    stage's epoch reset, a spacing compare constant
+top    90%, 80%     a stage's spacing reset, a wrapper synchronizer without reset, a
+                    lane's BIST enable copy, a twiddle pipeline's first-sample reset,
+                    a segment's early compare, the dump's start match, the BIST read
+                    enable
+=====  ===========  ===================================================================
+
+The gate-enable survivors change only what a lane's outputs carry on cycles
+without their strobe (review item G-6). With the report FIFO's words made
+registers of their own, the top's mutant prover could model the design again
+and the top read 90% and 85%, its survivors being the same stage and segment
+mutants, the capture bank's write data bit that the proof of review item S-2
+covers, one report FIFO data bit and the BIST read enable.

@@ -43,6 +43,9 @@ power-1.1, T2          -        top    sign-off   -0.396    -3.055     +0.088   
 power-1.1, LEF vias    -        top    route      -         -          -          0         736    10.617 mm2 die
 power-1.1, ECO margin  -        top    route      -         -          -          0         >0     10.617 mm2 die
 power-1.1, SDC again   -        top    sign-off   +0.114    0          +0.091     0         0      10.617 mm2 die
+power-1.1, FIFO regs   21ffca5  top    route      -         -          -          0         324    10.617 mm2 die
+power-1.1, FIFO V1-3   -        top    route      -         -          -          0         >40    10.617 mm2 die
+power-1.1, FIFO 1 clk  -        top    sign-off   -0.252    -          +0.026     0         0      10.617 mm2 die
 =====================  =======  =====  =========  ========  =========  =========  ========  =====  ==========
 
 Slack of the route row is the flow's own, on nominal extraction, from the
