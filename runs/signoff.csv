@@ -4,33 +4,33 @@ acq_lane,bench_latency_spread_cycles,0
 acq_lane,bench_peak_end_ns,27503
 acq_lane,bench_peak_start_ns,9978
 acq_lane,bench_sum_latency_cycles,271
-acq_lane,cell_area_um2,880312
+acq_lane,cell_area_um2,901111
 acq_lane,core_area_um2,1.67615e+06
 acq_lane,die_area_um2,1.70817e+06
 acq_lane,excepted_endpoints,0
 acq_lane,exceptions,2
-acq_lane,hold_slack_ns,0.047654
+acq_lane,hold_slack_ns,0.047858
 acq_lane,period_ns,6.41
-acq_lane,power_mw,118.917
-acq_lane,setup_slack_ns,0.086434
-acq_lane,synth_cells,42108
-acq_lane,timed_endpoints,38759
-acq_lane,wire_length_um,1.6054e+06
+acq_lane,power_mw,106.486
+acq_lane,setup_slack_ns,0.200425
+acq_lane,synth_cells,42714
+acq_lane,timed_endpoints,41318
+acq_lane,wire_length_um,1.7397e+06
 acq_top,bench_latency_cycles,398
 acq_top,bench_latency_spread_cycles,0
 acq_top,bench_peak_end_ns,60610
 acq_top,bench_peak_start_ns,17503
 acq_top,bench_symbol_cycles,155
-acq_top,cell_area_um2,1.09889e+06
+acq_top,cell_area_um2,1.10881e+06
 acq_top,core_area_um2,9.7124e+06
 acq_top,die_area_um2,1.06169e+07
 acq_top,excepted_endpoints,678
 acq_top,exceptions,9
-acq_top,hold_slack_ns,0.087893
+acq_top,hold_slack_ns,0.090624
 acq_top,max_delays_ns,6.41
 acq_top,period_ns,6.41
-acq_top,power_mw,599.667
-acq_top,setup_slack_ns,0.091617
-acq_top,synth_cells,59579
-acq_top,timed_endpoints,49914
-acq_top,wire_length_um,5.15685e+06
+acq_top,power_mw,532.858
+acq_top,setup_slack_ns,0.114211
+acq_top,synth_cells,60512
+acq_top,timed_endpoints,50253
+acq_top,wire_length_um,5.2369e+06
