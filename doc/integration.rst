@@ -25,6 +25,13 @@ every port's buffer stands at its pin.
 A whole ``make signoff`` has run on this design. The lane passes, and the top
 ends in SIGNOFF OPEN with the die area as its only open item (see Open items).
 
+The clock-gated design that follows it (release 1.1, not yet released) keeps
+the ports, the outline, the pins and the supply taps. Its peak power is 532.9
+mW in place of 599.7 mW, so each rail carries about 11% less current than
+below (record "Whole runs of the release 1.1 work"); its tap currents and
+views have not been measured or written yet. Plan the chip with the figures below until release 1.1 is
+declared.
+
 Figures and their runs
 ----------------------
 
