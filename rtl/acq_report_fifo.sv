@@ -27,6 +27,7 @@ module acq_report_fifo #(
   localparam int LEVEL_W = $clog2(DEPTH + 1);
 
   logic [WIDTH-1:0]   store [DEPTH];
+  logic [WIDTH-1:0]   store_words [DEPTH];
   logic               pending;
   logic [WIDTH-1:0]   pending_data;
   logic [DEPTH-1:0]   wr_select;
@@ -49,7 +50,12 @@ module acq_report_fifo #(
 
   assign fetch = (stored != '0) && (staged != 2'd2);
   assign pop = head_valid && rd_ready;
-  assign fetched = store[rd_ptr];
+  // Read the store through a copy of the whole array. An array that is only
+  // read by index is taken by Yosys as a memory, and with a gated clock a word
+  // that memory has 32 write clocks, which its memory mapping leaves unmapped.
+  // Copied whole, the store is 32 plain registers to every tool.
+  assign store_words = store;
+  assign fetched = store_words[rd_ptr];
   assign staged_next = staged + 2'(fetch) - 2'(pop);
 
   // Track pointers and counts
