@@ -12,7 +12,7 @@ need to place the top in a chip. The function behind the ports is in the
 Sunward-ACQ specification, and the ports, packets and registers are in the
 Sunward-ACQ interface.
 
-The design described here is release 1.0, commit 3e2996a. A register stage on
+The design described here is release 1.1, commit 9d839d6. A register stage on
 the memory BIST bus beside the four lanes and the accumulation banks adds one
 cycle on that bus and leaves the BIST drain as it was, while the capture banks
 take the bus directly from the controller. The top's supply grid has tap
@@ -25,32 +25,33 @@ every port's buffer stands at its pin.
 A whole ``make signoff`` has run on this design. The lane passes, and the top
 ends in SIGNOFF OPEN with the die area as its only open item (see Open items).
 
-The clock-gated design that follows it (release 1.1, not yet released) keeps
-the ports, the outline, the pins and the supply taps. Its peak power is 532.9
-mW in place of 599.7 mW, so each rail carries about 11% less current than
-below (record "Whole runs of the release 1.1 work"); its tap currents and
-views have not been measured or written yet. Plan the chip with the figures below until release 1.1 is
-declared.
+Release 1.1 keeps release 1.0's ports, outline, pins and supply taps, and the
+function and timing at every port (the same benches pass, with the same
+latency). It gates the clocks of register groups that load on few cycles, so
+its peak power is 532.9 mW in place of 599.7 mW, and each rail carries 11%
+less current (see Power). Its clock tree is later than release 1.0's at the
+top's registers (see Clocks), and the views change with it.
 
 Figures and their runs
 ----------------------
 
 Every figure that comes from a run carries a tag that names the run. Figures
-without a tag come from the layout settings or the RTL at commit 3e2996a, or
+without a tag come from the layout settings or the RTL at commit 9d839d6, or
 from the specification.
 
 ===  =====================================================================  ===========
 Tag  Run                                                                    Layout
 ===  =====================================================================  ===========
-R    record "Release 1.0 run", ``make signoff`` from a clean clone of       3e2996a
-     commit 3e2996a (both levels to GDS, the whole sign-off of each with
+R    record "Release 1.1 run", ``make signoff`` from a clean clone of       9d839d6
+     commit 9d839d6 (both levels to GDS, the whole sign-off of each with
      its benches and gate-level runs, and the project's checks: flat
      timing, netlist simulations, drop and current density, clock trunk,
      TopMetal2, stricter antenna and floorplan checks), with ``make
      power-reports`` and ``make views`` on the same build
 V    record "Views with hold arcs", ``make views`` and ``make                3e2996a
-     views-faults`` on the build of R, with the test die clocked at the
-     top's insertion and hold arcs in the comparison with flat timing
+     views-faults`` on the build of release 1.0, with the test die
+     clocked at the top's insertion and hold arcs in the comparison with
+     flat timing; its findings on the views' form hold for release 1.1
 ===  =====================================================================  ===========
 
 The run's summary ended with 12 checks passing, 2 open and none failing. The
@@ -73,7 +74,7 @@ signal routing    Metal2 to TopMetal1                            Metal1 for pin 
 supply            TopMetal2 over the whole die                   no signal on TopMetal2
 ================  =============================================  ==========================
 
-The layout of the release 1.0 run has this outline [R]. The keep-out
+The layout of the release 1.1 run has this outline [R]. The keep-out
 holds no instance, supply wire, pin or row of the top, and the top blocks it on
 every metal and via layer. Note that the abstract that ``make views`` writes
 obstructs every layer from Metal1 to TopMetal2 over the whole outline,
@@ -86,7 +87,8 @@ Pins
 Signal pins are 0.2 x 1.0 um shapes at the die edge, spread evenly in name
 order on the tracks of their layer (0.42 um on Metal3, 0.48 um on Metal2). The
 west and east pins lie at spine height, 20 um inside each end of the spine.
-The places below are those of the release 1.0 run's DEF [R].
+The places below are those of the release 1.1 run's DEF [R], the same as in
+release 1.0.
 
 =======================  ======  =========  ==========================================
 Ports                    Edge    Layer      Place
@@ -124,8 +126,8 @@ the slow corner).
 =====  ========================  ================================
 Rail   Rail current at peak      Rail current at 1.25 x peak
 =====  ========================  ================================
-VDD    555 mA (599.7 mW) [R]     694 mA (749.6 mW) [R]
-VSS    555 mA [R]                694 mA [R]
+VDD    493 mA (532.9 mW) [R]     617 mA (666.1 mW) [R]
+VSS    493 mA [R]                617 mA [R]
 =====  ========================  ================================
 
 The drop analysis divides the rail current among the six tap ends by the
@@ -134,21 +136,22 @@ power-reports`` (``build/power/taps.log``) from the branch currents that the
 sign-off drop analysis wrote. For each tap end, every wire and via segment with
 one node on the square held at the supply and the other node off it was added.
 Segments inside a square carry no current, and the six ends of each rail add
-up to 555.2 mA, the rail current [R]. Multiply by 1.25 for 1.25 times peak.
+up to 493.4 mA, the rail current [R] (555.2 mA in release 1.0). Multiply by
+1.25 for 1.25 times peak.
 
 =====  =================  ===========  ===========  ===========
 Rail   Tap centre, x      South end    North end    Tap
 =====  =================  ===========  ===========  ===========
-VDD    450 um             55.0 mA      135.4 mA     190.4 mA
-VDD    1,530 um           67.9 mA      125.7 mA     193.6 mA
-VDD    2,610 um           60.2 mA      111.1 mA     171.3 mA
-VSS    510 um             55.2 mA      129.1 mA     184.3 mA
-VSS    1,470 um           62.4 mA      121.0 mA     183.4 mA
-VSS    2,550 um           66.5 mA      121.1 mA     187.6 mA
+VDD    450 um             48.5 mA      119.4 mA     167.9 mA
+VDD    1,530 um           60.1 mA      111.8 mA     171.9 mA
+VDD    2,610 um           54.0 mA      99.6 mA      153.6 mA
+VSS    510 um             48.8 mA      113.8 mA     162.6 mA
+VSS    1,470 um           55.2 mA      107.3 mA     162.5 mA
+VSS    2,550 um           59.7 mA      108.6 mA     168.3 mA
 =====  =================  ===========  ===========  ===========
 
 The south ends take 33.0% of the VDD current and 33.2% of the VSS current, and
-the north ends the rest. The two rails are fed alike, and their drops are close
+the north ends the rest, as in release 1.0. The two rails are fed alike, and their drops are close
 (see Power).
 
 Between the taps, a TopMetal2 VDD bus lies over the VDD ring side along the
@@ -166,37 +169,37 @@ workload case is itself the sustained peak (full-scale input with a strong tone
 jammer, a symbol every 155 cycles, five dwells of eight), so power over the
 workload and power at peak are the same figure.
 
-======================================  =============
-Part                                    Power [R]
-======================================  =============
-four lanes (118.9 mW each, from the     475.7 mW
+======================================  =============  ==============
+Part                                    Power [R]      Release 1.0
+======================================  =============  ==============
+four lanes (106.5 mW each, from the     425.9 mW       475.7 mW
 lane's own sign-off)
-eight SRAMs of the top                  32.7 mW
-clock tree of the top                   17.2 mW
-registers of the top                    54.3 mW
-combinational logic of the top          19.8 mW
-total at peak                           599.7 mW
-total at 1.25 x peak                    749.6 mW
-energy over the window (43,107 ns)      25,850 nJ
-======================================  =============
+eight SRAMs of the top                  32.7 mW        32.7 mW
+clock tree of the top                   14.1 mW        17.2 mW
+registers of the top                    41.4 mW        54.3 mW
+combinational logic of the top          18.7 mW        19.8 mW
+total at peak                           532.9 mW       599.7 mW
+total at 1.25 x peak                    666.1 mW       749.6 mW
+energy over the window (43,107 ns)      22,970 nJ      25,850 nJ
+======================================  =============  ==============
 
 No run gives the power with acquisition stopped and the clock gates closed.
 
 =====  ======================================  ===========================================
 Rail   Static drop at peak [R]                 Static drop at 1.25 x peak [R]
 =====  ======================================  ===========================================
-VDD    0.93% (10.03 mV), at a filler's VDD     1.161% (12.54 mV)
-       pin at (406.1, 1,137.8) um
-VSS    0.89% (9.64 mV), at a cell's VSS pin    1.116% (12.05 mV)
-       at (316.4, 468.5) um
+VDD    0.86% (9.29 mV), at a register's VDD    1.075% (11.61 mV)
+       pin at (397.6, 948.3) um
+VSS    0.82% (8.83 mV), at a clock buffer's    1.022% (11.04 mV)
+       VSS pin at (231.7, 461.5) um
 =====  ======================================  ===========================================
 
 The top's share is 1.2% at peak and 1.5% at 1.25 times peak, so both rails
-pass. The lane's own drop is 0.116% at peak [R]. At 1.25 times peak the worst
-wire segment carries 43.9% of the LEF's DC limit (Metal1, VDD, at the VDD pin
-of a scan flop at (1,551.29, 1,432.62) um), no segment lies over the 50%
-target, and the worst via carries 9.4% (TopVia2, VSS, at (2,550.00, 750.53)
-um) [R].
+pass. The lane's own drop is 0.146% at peak [R]. At 1.25 times peak the worst
+wire segment carries 36.8% of the LEF's DC limit (Metal1, VDD, at the VDD pin
+of a filler at (341.62, 1,137.78) um, beside the keep-out), no segment lies
+over the 50% target, and the worst via carries 8.4% (TopVia2, VSS, at
+(2,550.00, 750.53) um) [R]. In release 1.0 they carried 43.9% and 9.4%.
 
 Clocks
 ------
@@ -215,8 +218,8 @@ Timing takes 5% on-chip variation (early 0.95, late 1.05).
 
 Inside the top, every net from ``clk`` through the tree's buffers and the lane
 clock gates to each lane's clock pin is routed at twice the minimum width and
-spacing (rule ``clock_trunk``). The trunk check found no miss, with 21 or 22
-nets on the rule per lane clock pin [R]. ``tck`` has a tree of its own.
+spacing (rule ``clock_trunk``). The trunk check found no miss, with 15 nets on
+the rule per lane clock pin [R]. ``tck`` has a tree of its own.
 
 The insertion delay from the pin to the registers, from the clock report that
 ``make flat-timing`` writes (``build/flat/clock_tree.txt``), is given below.
@@ -227,12 +230,12 @@ which gives the same means in func, shift and mbist.
 Corner                Top registers,        Lane registers,    Lane clock pins    Top registers,
                       ``clk``               ``clk``                               ``tck``
 ====================  ====================  =================  =================  =================
-slow, 1.08 V, 125 C   3.300 to 3.868 ns,    3.248 to 3.825 ns  1.784 to 2.200 ns  1.370 to 1.407 ns,
-                      mean 3.55 ns [R]      [R]                [R]                mean 1.39 ns [R]
-typical, 1.20 V,      mean 2.21 ns [R]      not reported       not reported       mean 0.86 ns [R]
+slow, 1.08 V, 125 C   3.467 to 3.915 ns,    3.471 to 3.697 ns  1.490 to 1.657 ns  1.421 to 1.429 ns,
+                      mean 3.66 ns [R]      [R]                [R]                mean 1.42 ns [R]
+typical, 1.20 V,      mean 2.26 ns [R]      not reported       not reported       mean 0.90 ns [R]
 25 C
-fast, 1.32 V, -40 C   1.359 to 1.588 ns,    1.382 to 1.614 ns  0.782 to 0.958 ns  0.565 to 0.580 ns,
-                      mean 1.46 ns [R]      [R]                [R]                mean 0.57 ns [R]
+fast, 1.32 V, -40 C   1.385 to 1.561 ns,    1.411 to 1.545 ns  0.563 to 0.676 ns  0.608 to 0.617 ns,
+                      mean 1.48 ns [R]      [R]                [R]                mean 0.61 ns [R]
 ====================  ====================  =================  =================  =================
 
 Port budgets
@@ -267,12 +270,14 @@ bounded to 6.41 ns with no hold check.
 
 Each budget counts from the clock at the top's registers, taken at the register
 whose arrival lies nearest the mean, and not from the clock pin. In every mode
-that is 3.55 ns after ``clk`` and 1.39 ns after ``tck`` at the slow corner,
-2.21 and 0.86 ns at the typical corner and 1.46 and 0.57 ns at the fast corner
-[R]. A chip register on these ports must
-therefore be clocked at about the top's insertion delay, so balance the chip's
-tree against the clock tree path that the top's Liberty views give at ``clk``
-and ``tck``. Every corner's view gives it as min and max clock tree path arcs
+that is 3.66 ns after ``clk`` and 1.42 ns after ``tck`` at the slow corner,
+2.26 and 0.90 ns at the typical corner and 1.48 and 0.61 ns at the fast corner
+[R] (3.55, 1.39, 2.21, 0.86, 1.46 and 0.57 ns in release 1.0). A chip register
+on these ports must therefore be clocked at about the top's insertion delay,
+so balance the chip's tree against the clock tree path that the top's Liberty
+views give at ``clk`` and ``tck``, and aim at the port registers' mean above:
+the views give the range over all the top's registers (3.170 to 3.831 ns for
+``clk`` at the slow corner [R]), whose middle lies 0.16 ns before that mean. Every corner's view gives it as min and max clock tree path arcs
 on both pins, and ``tck`` also has negative-unate arcs to the wrapper's
 falling-edge registers [V]. A timer that is given an ideal clock can take the
 insertion off the block's pin by itself, but the router's timer does so for
@@ -302,7 +307,7 @@ Reset              Domain     Minimum length   What it does
 Keep ``clk`` running while ``rst_n`` is low, because the lanes take their reset
 as a registered synchronous copy from the top. The bench expects
 ``smp_tready`` and ``cmd_tready`` high within 8 ``clk`` cycles after the
-release of ``rst_n``, and it passed in the release 1.0 run [R]. Release
+release of ``rst_n``, and it passed in the release 1.1 run [R]. Release
 ``test_wrst_n`` with ``tck`` stopped, since nothing synchronizes its release.
 
 Test access
@@ -351,14 +356,14 @@ all four and only lane 0 reaches ``test_scan_out[3:0]``. Lanes 1 to 3 are
 compared with lane 0 inside the top. The top's own chains run from
 ``test_scan_in[7:4]`` to ``test_scan_out[7:4]``. The scan outputs are 0 outside
 internal and external test. The lengths below are those that the netlist
-simulation shifted on the netlists of the release 1.0 run [R].
+simulation shifted on the netlists of the release 1.1 run [R].
 
 =============================  ===========================  ===============================
 Scan in                        Scan out                     Length (flops)
 =============================  ===========================  ===============================
-``test_scan_in[3:0]``, lanes   ``test_scan_out[3:0]``,      2,498, 2,467, 2,472, 2,479 [R]
+``test_scan_in[3:0]``, lanes   ``test_scan_out[3:0]``,      2,497, 2,492, 2,492, 2,493 [R]
                                lane 0
-``test_scan_in[7:4]``, top     ``test_scan_out[7:4]``       1,868, 1,867, 1,867, 1,868 [R]
+``test_scan_in[7:4]``, top     ``test_scan_out[7:4]``       1,868, 1,867, 1,868, 1,867 [R]
 =============================  ===========================  ===============================
 
 On these netlists the lane compare left every mismatch flag clear, and a
@@ -366,7 +371,7 @@ fault forced on lane 2's chain input during the load set lane 2's flags alone
 (``000011110000``) [R]. Each lane takes its own copy of the BIST bus, and these
 copies are kept off the top's chains, so the lanes capture alike.
 
-Shift at 25 MHz on ``clk``, so one load of the longest chain takes 2,498
+Shift at 25 MHz on ``clk``, so one load of the longest chain takes 2,497
 cycles (about 100 us) [R]. Capture paths are timed as functional paths at 156
 MHz. A scan test runs as follows.
 
@@ -456,12 +461,11 @@ clock report quoted under Clocks.
 Views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every lane arc of the models lies within -0.002 and +0.025 ns of flat timing,
-every clock-to-output arc of the top's model within +0.002 and +0.007 ns, and
-every setup arc of the top's model within -0.004 and -0.001 ns, at all three
-corners [R]. Each port's buffer stands at its pin, so a model pin carries the
-buffer's input and a short wire. The hold arcs and the earliest clock-to-output
-arcs lie within -0.025 and +0.005 ns of flat timing at every corner [V].
+Every lane arc of the models lies within -0.018 and +0.018 ns of flat timing,
+every clock-to-output arc of the top's model, the earliest included, within
+-0.004 and +0.008 ns, and every setup and hold arc of the top's model within
+-0.004 and +0.005 ns, at all three corners [R]. Each port's buffer stands at
+its pin, so a model pin carries the buffer's input and a short wire.
 
 The comparison leaves out some arcs, so the views stand unchecked there.
 
@@ -482,22 +486,32 @@ top would clock them. The top's clock pins are propagated from the die's ports.
 The abstract read back with 165 signal pins and six shapes on each rail [R].
 
 =====================================  =============  =============
-Figure on placement wires [V]          Slow           Fast
+Figure on placement wires [R]          Slow           Fast
 =====================================  =============  =============
-``clk`` latency (rise)                 3.494 ns       1.465 ns
-``tck`` latency (rise)                 1.306 ns       0.546 ns
-setup, worst                           +0.223 ns      +1.943 ns
+``clk`` latency (rise)                 3.501 ns       1.397 ns
+``tck`` latency (rise)                 1.378 ns       0.595 ns
+setup, worst                           -0.012 ns      +1.816 ns
 hold, worst                            +0.061 ns      -0.004 ns
-hold at ``test_select_wir``            +1.014 ns      +0.403 ns
-least hold at a pin of the top         +0.716 ns      +0.317 ns
+least hold at a pin of the top         +0.499 ns      +0.192 ns
 =====================================  =============  =============
 
 The worst hold at the fast corner lies between the die's own ports and its
 registers (0 ns of input delay into a bare flop), and touches no pin of the
-top. ``test_select_wir`` asks 0.650 ns of hold at the slow corner and 0.293 ns
-at the fast corner, counted from the edge at the ``tck`` pin, where the other
-wrapper inputs ask 0.078 ns or less [V]. Launch it from a register clocked at
-the top's ``tck`` insertion, as under Port budgets.
+top. The least hold at a pin of the top is at ``cmd_tdata[31]``, and
+``test_select_wir`` is not among the five least [R]; in release 1.0 it asked
+0.650 ns of hold at the slow corner, counted from the edge at the ``tck`` pin
+[V]. Launch it from a register clocked at the top's ``tck`` insertion, as under
+Port budgets.
+
+The worst setup at the slow corner, -0.012 ns, is the die's register on
+``rpt_tdata[1]`` (+0.223 ns at the worst in release 1.0 [V]). The top's own
+sign-off gives that output +0.501 ns against its 3.2 ns budget, counted from
+its reference register near the port registers' mean of 3.661 ns, where the
+die clocks its register at 3.501 ns, the middle of the view's range. The
+0.16 ns between the two references explains part of the difference, and the
+rest was not analysed [R]. The read-back reports this slack and does not judge
+it. Clock the chip's registers on ``rpt_*`` at the port registers' mean, not at
+the middle of the view's range.
 
 Open items
 ----------
@@ -514,20 +528,25 @@ top sign-off                       SIGNOFF OPEN [R], with the die-area goal its 
                                    start pass. Under ``signoff run --release`` the die-area
                                    goal fails the run, since nothing may stay open there [R]
 die area                           10.617 mm2 against the specification's 7 mm2
-top region utilization             met, 59.5% after placement against 62% within 3 points [R]
-timing margin                      met, setup +0.092 ns at the slow corner in func and mbist
-                                   (``rpt_tready`` into ``u_control.u_report.u_fifo.head[12]``)
-                                   and hold +0.088 ns at the fast corner. Flat timing gives
-                                   +0.087 ns setup at the slow corner and +0.048 ns hold at the
-                                   fast one [R]
-drop and current                   met, drop VDD 0.93% and VSS 0.89% at peak, 1.161% and 1.116%
-                                   at 1.25 x peak. Worst strap 43.9% of the LEF's DC limit
-                                   against 50%, worst via 9.4% [R]
+top region utilization             met, 59.7% after placement against 62% within 3 points [R]
+timing margin                      met, setup +0.114 ns at the slow corner in func and mbist
+                                   (``u_capture.read_phase[0]`` into a capture bank's
+                                   ``A_DIN[47]``) and hold +0.091 ns at the fast corner. Flat
+                                   timing gives +0.113 ns setup at the slow corner and
+                                   +0.048 ns hold at the fast one [R]
+drop and current                   met, drop VDD 0.86% and VSS 0.82% at peak, 1.075% and 1.022%
+                                   at 1.25 x peak. Worst strap 36.8% of the LEF's DC limit
+                                   against 50%, worst via 8.4% [R]
 views against flat timing          met, every compared setup, hold and clock-to-output arc
-                                   within 0.025 ns [R] [V]; the comparison leaves out the arcs
+                                   within 0.018 ns [R]; the comparison leaves out the arcs
                                    listed under Views against flat timing
-test die hold at the wrapper       met, +1.014 ns slow and +0.403 ns fast at ``test_select_wir``
-inputs                             with the die clocked at the top's insertion [V]
+test die hold at the wrapper       met, at least +0.499 ns slow and +0.192 ns fast at every pin
+inputs                             of the top, with the die clocked at the top's insertion [R]
+test die setup                     open: -0.012 ns at ``rpt_tdata[1]`` at the slow corner, with
+                                   the die's register clocked at the middle of the view's range
+                                   (see Test die) [R]
+clock tree structure               open: skew among the top's ``clk`` registers 0.449 ns at the
+                                   slow corner, and ``tck`` insertion 1.43 ns [R]
 keep-out in the abstract           obstructed on every layer [R]
 stricter antenna deck              passes, 0 markers on both levels [R]
 power with acquisition stopped     not measured

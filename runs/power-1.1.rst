@@ -112,8 +112,17 @@ top's mutant prover, but the top's layout moved: the routed ECO's limit repair
 rerouted 3,377 to 6,774 nets and left 40 to 570 markers in four builds (with
 the lane gates' margin at 0.6, 0.3 and none, and without the second reading of
 the constraints), and a store with no word gates routed clean but read
--0.252 ns of setup at sign-off. The store is therefore kept as in the trial,
-and the RTL check's failure stays open.
+-0.252 ns of setup at sign-off. The store is therefore kept as in the trial.
+
+Commit 9d839d6 then read the store through a copy of the whole array
+(``store_words = store``). Yosys takes an array that is read whole as plain
+registers, so the RTL check and the mutant check read it, while the flow's
+synthesis wrote a netlist byte for byte equal to the trial's, and the layout
+stayed as it was (record "Release 1.1 run"). A store declared as a packed
+array, tried first, gave the same netlist but for the names of its 1,056
+registers (``store[k]`` in place of ``store[w][b]``); that alone moved the
+top's placement, and the routed ECO left 107 router markers. The top's routing
+therefore closes on this placement, but with little to spare.
 
 Gates on the capture banks' write buffer and bypass words and on the capture
 holding register were tried and taken out again: two top builds with them
