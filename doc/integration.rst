@@ -268,16 +268,23 @@ Ports                                       Clock  Input delay    Output delay  
 ``rst_n`` and ``test_wrst_n`` have no budget. Their path from the pin is
 bounded to 6.41 ns with no hold check.
 
-Each budget counts from the clock at the top's registers, taken at the register
-whose arrival lies nearest the mean, and not from the clock pin. In every mode
-that is 3.66 ns after ``clk`` and 1.42 ns after ``tck`` at the slow corner,
-2.26 and 0.90 ns at the typical corner and 1.48 and 0.61 ns at the fast corner
-[R] (3.55, 1.39, 2.21, 0.86, 1.46 and 0.57 ns in release 1.0). A chip register
-on these ports must therefore be clocked at about the top's insertion delay,
-so balance the chip's tree against the clock tree path that the top's Liberty
-views give at ``clk`` and ``tck``, and aim at the port registers' mean above:
-the views give the range over all the top's registers (3.170 to 3.831 ns for
-``clk`` at the slow corner [R]), whose middle lies 0.16 ns before that mean. Every corner's view gives it as min and max clock tree path arcs
+Each budget counts from the clock at one of the top's own registers, its
+reference register, and not from the clock pin. The constraints take the
+register whose clock arrival lies nearest the mean over the top's registers;
+in the constraints of the views, resolved on the routed top, that is
+``u_capture.g_bank[0].u_bank.u_sram.rd_data[12]`` for ``clk``, which the top's
+views (netlist, SPEF and func SDC of ``make views``) clock 3.843 ns after
+``clk`` at the slow corner, 2.380 ns at the typical corner and 1.567 ns at the
+fast corner [R]. The routed tree clocks the top's port registers 3.66, 2.26
+and 1.48 ns after ``clk`` on average, and ``tck``'s 1.42, 0.90 and 0.61 ns
+(3.55, 1.39, 2.21, 0.86, 1.46 and 0.57 ns in release 1.0), so the ``clk``
+reference lies 0.09 to 0.18 ns after the port registers' mean [R]. A chip
+register on these ports must therefore be clocked at about the top's
+reference, so balance the chip's tree against the clock tree path that the
+top's Liberty views give at ``clk`` and ``tck``, and aim at the reference
+above: the views give the range over all the top's registers (3.170 to
+3.831 ns for ``clk`` at the slow corner [R]), whose middle lies 0.34 ns before
+the reference. Every corner's view gives that range as min and max clock tree path arcs
 on both pins, and ``tck`` also has negative-unate arcs to the wrapper's
 falling-edge registers [V]. A timer that is given an ideal clock can take the
 insertion off the block's pin by itself, but the router's timer does so for
@@ -506,12 +513,14 @@ Port budgets.
 The worst setup at the slow corner, -0.012 ns, is the die's register on
 ``rpt_tdata[1]`` (+0.223 ns at the worst in release 1.0 [V]). The top's own
 sign-off gives that output +0.501 ns against its 3.2 ns budget, counted from
-its reference register near the port registers' mean of 3.661 ns, where the
-die clocks its register at 3.501 ns, the middle of the view's range. The
-0.16 ns between the two references explains part of the difference, and the
-rest was not analysed [R]. The read-back reports this slack and does not judge
-it. Clock the chip's registers on ``rpt_*`` at the port registers' mean, not at
-the middle of the view's range.
+its reference register, which its views clock at 3.843 ns, where the die
+clocks its register at 3.501 ns, the middle of the view's range: 0.342 ns of
+the difference. The rest, 0.16 ns, lies in the output's arrival, 6.521 ns at
+the top's pin on the die through the Liberty model against 6.361 ns at the
+output buffer when the top's netlist is timed with its views' SPEF and SDC,
+and was not analysed [R]. The read-back reports this slack and does not judge
+it. Clock the chip's registers on ``rpt_*`` at the reference, not at the middle
+of the view's range.
 
 Open items
 ----------
@@ -543,8 +552,9 @@ views against flat timing          met, every compared setup, hold and clock-to-
 test die hold at the wrapper       met, at least +0.499 ns slow and +0.192 ns fast at every pin
 inputs                             of the top, with the die clocked at the top's insertion [R]
 test die setup                     open: -0.012 ns at ``rpt_tdata[1]`` at the slow corner, with
-                                   the die's register clocked at the middle of the view's range
-                                   (see Test die) [R]
+                                   the die's register clocked at the middle of the view's range,
+                                   0.342 ns before the top's reference; 0.16 ns of the gap is not
+                                   analysed (see Test die) [R]
 clock tree structure               open: skew among the top's ``clk`` registers 0.449 ns at the
                                    slow corner, and ``tck`` insertion 1.43 ns [R]
 keep-out in the abstract           obstructed on every layer [R]

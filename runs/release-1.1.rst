@@ -222,13 +222,21 @@ The worst hold at the fast corner lies between the die's own ports and its
 registers, as in the record "Views with hold arcs". The worst setup at the slow
 corner is new: the die's register on ``rpt_tdata[1]`` misses by 0.012 ns,
 where the top's own sign-off gives that output +0.501 ns against its budget of
-3.2 ns. The die counts the budget from the middle of the view's ``clk`` range
-(3.501 ns), and sign-off from the reference register of the top's constraints
-(``u_front.g_lane[2].g_rotate_product.product_im[4]``), near the port
-registers' mean of 3.661 ns. The 0.16 ns between those references explains
-part of the 0.51 ns; the rest was not analysed. The read-back reports the test
-die's slack and does not judge it. The integration guide therefore tells a
-chip to clock its registers on the top's ports at the port registers' mean.
+3.2 ns. To find the difference, OpenSTA read the views of this build (the
+top's netlist, its SPEF and func SDC at each corner, with the cells', SRAMs'
+and lane's Liberty of the corner) and reported the path to ``rpt_tdata[1]``
+with its clocks expanded. The top's budgets count from its reference register
+``u_capture.g_bank[0].u_bank.u_sram.rd_data[12]``, which that reading clocks
+3.843 ns after ``clk`` at the slow corner, 2.380 ns at the typical and
+1.567 ns at the fast corner, 0.09 to 0.18 ns after the port registers' mean
+(3.661, 2.256 and 1.481 ns, sign-off's port skew items). The die clocks its
+register at 3.501 ns, the middle of the view's range, which accounts for
+0.342 ns. The other 0.16 ns lie in the output's arrival: 6.521 ns at the top's
+pin on the die, through the Liberty model, against 6.361 ns at the output
+buffer in that reading of the netlist. That part was not analysed further.
+The read-back reports the test die's slack and does not judge it. The
+integration guide now names the reference register's arrival at each corner
+and tells a chip to clock its registers on the top's ports there.
 
 Mutant survivors
 ----------------
