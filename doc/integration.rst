@@ -26,8 +26,8 @@ A whole ``make signoff`` has run on this design. The lane passes, and the top
 ends in SIGNOFF OPEN with the die area as its only open item (see Open items).
 
 Release 1.1 keeps release 1.0's ports, outline, pins and supply taps, and the
-function and timing at every port (the same benches pass, with the same
-latency). It gates the clocks of register groups that load on few cycles, so
+function at every port cycle for cycle (the locked benches pass unchanged,
+with the same latency). It gates the clocks of register groups that load on few cycles, so
 its peak power is 532.9 mW in place of 599.7 mW, and each rail carries 11%
 less current (see Power). Its clock tree is later than release 1.0's at the
 top's registers (see Clocks), and the views change with it.
@@ -51,7 +51,8 @@ R    record "Release 1.1 run", ``make signoff`` from a clean clone of       9d83
 V    record "Views with hold arcs", ``make views`` and ``make                3e2996a
      views-faults`` on the build of release 1.0, with the test die
      clocked at the top's insertion and hold arcs in the comparison with
-     flat timing; its findings on the views' form hold for release 1.1
+     flat timing; release 1.1's views come from the same scripts, but
+     the figures tagged V were not measured again on them
 ===  =====================================================================  ===========
 
 The run's summary ended with 12 checks passing, 2 open and none failing. The
