@@ -511,17 +511,19 @@ top. The least hold at a pin of the top is at ``cmd_tdata[31]``, and
 [V]. Launch it from a register clocked at the top's ``tck`` insertion, as under
 Port budgets.
 
-The worst setup at the slow corner, -0.012 ns, is the die's register on
+The worst setup at the slow corner, -0.012 ns, is the die's port
 ``rpt_tdata[1]`` (+0.223 ns at the worst in release 1.0 [V]). The top's own
 sign-off gives that output +0.501 ns against its 3.2 ns budget, counted from
 its reference register, which its views clock at 3.843 ns, where the die
-clocks its register at 3.501 ns, the middle of the view's range: 0.342 ns of
+times its port from 3.501 ns, the middle of the view's range: 0.342 ns of
 the difference. The rest, 0.16 ns, lies in the output's arrival, 6.521 ns at
 the top's pin on the die through the Liberty model against 6.361 ns at the
-output buffer when the top's netlist is timed with its views' SPEF and SDC,
-and was not analysed [R]. The read-back reports this slack and does not judge
-it. Clock the chip's registers on ``rpt_*`` at the reference, not at the middle
-of the view's range.
+output buffer when the top's netlist is timed with its views' SPEF and SDC.
+Of that, 0.136 ns is the die's own 199 um of wire between the top's pin and
+the die's port (0.0346 pF), which the model's arc takes as load as the netlist
+would [R]. The read-back reports this slack and does not judge it. Clock the
+chip's registers on ``rpt_*`` at the reference, not at the middle of the
+view's range, and count the chip's wire from the top's pins in their budgets.
 
 Open items
 ----------
@@ -554,8 +556,8 @@ test die hold at the wrapper       met, at least +0.499 ns slow and +0.192 ns fa
 inputs                             of the top, with the die clocked at the top's insertion [R]
 test die setup                     open: -0.012 ns at ``rpt_tdata[1]`` at the slow corner, with
                                    the die's register clocked at the middle of the view's range,
-                                   0.342 ns before the top's reference; 0.16 ns of the gap is not
-                                   analysed (see Test die) [R]
+                                   0.342 ns before the top's reference; 0.136 ns of the other
+                                   0.16 ns is the die's own wire to its port (see Test die) [R]
 clock tree structure               open: skew among the top's ``clk`` registers 0.449 ns at the
                                    slow corner, and ``tck`` insertion 1.43 ns [R]
 keep-out in the abstract           obstructed on every layer [R]

@@ -132,8 +132,32 @@ TopVia2 (via6_7_10000_1320070_673_5_1960_1960) of VSS at (2550.00, 750.53) um,
 limit (9.4%, the same array).
 
 The lane's VSS drop rose from 0.138% to 0.183% while its power fell. Its
-worst point moved to a filler at the lane's east edge at (1260, 711) um, beside
-the gated delay-line segments; the cause was not analysed further.
+worst point moved from the rail at y = 166.32 um (1.191 mV at peak, release
+1.0) to the rail at y = 710.64 um (1.581 mV), both at the lane's east edge,
+where each VSS Metal1 rail runs on for about 100 um past the last VSS
+TopMetal1 strap (x = 1,165 to 1,175 um). The supply grid of the two layouts is
+the same, and the VSS current there fell: from 6.54 to 5.97 mA in the east
+80 um, and from 84.8 to 66.9 uA on the worst rail past the strap. No clock
+gate lies east of x = 1,150 um.
+
+The rise lies in the drop analysis's model of that one rail. The lane's VSS
+analysis was run again on copies of both layouts with 1 mW on one filler and
+no other current, and each pin's resistance to that point was read; summed
+with the real currents these give the 1.191 and 1.581 mV of sign-off. From
+(1259.5, 710.6) um the analysis sees 10.4 ohm to the supply in release 1.0 and
+24.8 ohm in release 1.1, where the east rails otherwise add about 0.11 ohm per
+um. Release 1.1's rail adds 17 ohm between x = 1,174 and 1,182 um, where a
+plain 0.44 um Metal1 rail would add about 2.5 ohm. That stretch holds small
+logic cells in release 1.1 (``sg13g2_a22oi_1``, ``sg13g2_inv_1``,
+``sg13g2_nand2_1`` and others), and fillers and flops in release 1.0. With the
+VSS pins of those eight cells taken out of the analysis, the probe's drop
+falls from 23.0 to 9.1 mV per mW (release 1.0: 9.6), and the lane's worst
+VSS drop with the real currents would be 1.02 mV, 0.118% at 1.25 times peak.
+A cell's pin in parallel with the rail cannot add resistance, so the rise
+comes from how the analysis joins those pins to the rail, not from the grid
+or the current. How the analysis does that was not established, and neither
+was whether it acts on VDD. The lane keeps its limits either way (0.146%
+against 0.4% at peak in sign-off).
 
 Current of each tap end at peak (``build/power/taps.log``); the south ends take
 33.0% of the VDD current and 33.2% of the VSS current:
@@ -220,7 +244,7 @@ least hold at a pin of the top         +0.499 ns      +0.192 ns
 
 The worst hold at the fast corner lies between the die's own ports and its
 registers, as in the record "Views with hold arcs". The worst setup at the slow
-corner is new: the die's register on ``rpt_tdata[1]`` misses by 0.012 ns,
+corner is new: the die's port ``rpt_tdata[1]`` misses by 0.012 ns,
 where the top's own sign-off gives that output +0.501 ns against its budget of
 3.2 ns. To find the difference, OpenSTA read the views of this build (the
 top's netlist, its SPEF and func SDC at each corner, with the cells', SRAMs'
@@ -229,11 +253,24 @@ with its clocks expanded. The top's budgets count from its reference register
 ``u_capture.g_bank[0].u_bank.u_sram.rd_data[12]``, which that reading clocks
 3.843 ns after ``clk`` at the slow corner, 2.380 ns at the typical and
 1.567 ns at the fast corner, 0.09 to 0.18 ns after the port registers' mean
-(3.661, 2.256 and 1.481 ns, sign-off's port skew items). The die clocks its
-register at 3.501 ns, the middle of the view's range, which accounts for
+(3.661, 2.256 and 1.481 ns, sign-off's port skew items). The die times its
+port against the budget from ``clk`` at 3.501 ns, the middle of the view's
+range, which accounts for
 0.342 ns. The other 0.16 ns lie in the output's arrival: 6.521 ns at the top's
 pin on the die, through the Liberty model, against 6.361 ns at the output
-buffer in that reading of the netlist. That part was not analysed further.
+buffer in that reading of the netlist. Nearly all of it is load that only the
+test die has. The die's port ``rpt_tdata[1]`` lies 199 um from the top's pin,
+so the model's arc (``clk`` to ``rpt_tdata[1]`` falling) is read at 0.0582 pF
+of effective load, 0.0346 pF of it the die's placement wire, where the top's
+own output buffer (``sg13g2_buf_1``) drives 0.0247 pF (its net and the
+constraint's 0.010 pF). That accounts for 0.136 ns. The model against the
+netlist at equal load gives 0.011 ns, the die's heavier ``clk`` net 0.008 ns
+at its driving cell and 0.007 ns of slew at the model's clock pin. With the
+same 0.0346 pF added at the port in both readings, the netlist's output moves
+from 6.361 to 6.493 ns and the model's from 6.368 to 6.508 ns. The test die
+was read again with the read-back script unchanged and gave the same
+-0.012 ns; a die with its port at the top's pin was not run, and by the
+model's table it would read about +0.13 ns.
 The read-back reports the test die's slack and does not judge it. The
 integration guide now names the reference register's arrival at each corner
 and tells a chip to clock its registers on the top's ports there.
