@@ -77,6 +77,11 @@ export CLOCK_TRUNK_PIN = clk
 export POST_CTS_REPAIR_DESIGN = 1
 export BLOCK_ANTENNAS = 1
 
+# Test clock registers in the pocket between the test pins and the keep-out, on strong buffers
+export TEST_CLOCK = tck
+export TEST_CLOCK_AREA = 335 330 420 420
+export TEST_CLOCK_BUFFERS = sg13g2_buf_16 sg13g2_buf_8
+
 # Global routing, with more of TopMetal1 kept free and margin on the antennas at the lane pins
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route_top.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route_top.tcl
