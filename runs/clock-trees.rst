@@ -219,16 +219,95 @@ two ``sg13g2_buf_2`` on the way drive 390 and 413 fF with slews of 1.24 and
 setup of the top was +0.145 ns, so the margin is within reach of the routed
 repair. Trial 1 missed the skew aim (0.476 ns) with +0.143 ns of setup.
 
-The release 1.1 flow keeps the stock trees and the report by group alone. Its
-lanes now carry clock gates and reach their registers later, so the top's
-balance moved, and the structure was tried only on release 1.0's placement,
-with setup under the margin. The settings, the ``tck`` move and the tree script
-of these trials are not in the repository.
+Release 1.1 as first declared (commit 9d839d6) kept the stock trees and the
+report by group alone, since the structure had been tried only on release
+1.0's placement, with setup under the margin. The ``clk`` settings and the
+clock net layers of these trials are not in the repository.
+
+Trials on release 1.1
+---------------------
+
+The structure was tried again on the release 1.1 netlist, whose lanes carry
+clock gates. Each trial is a whole build of the top from its floorplan
+(``make gds-top`` at 8 threads) with the release 1.1 lane, whose layout and
+views came out identical to the release's. The stages were judged with ``make
+clock-groups-stage``, the routed stage with its own log, and the trials that
+routed with ``signoff run signoff/acq_top.toml --only
+slack,clocks,electrical,routing,antenna`` (its own ``--out``, 8 jobs). Trial C
+was also timed flat (``make flat-timing`` on that run's extraction, then
+``make clock-groups``).
+
+=========================================  =========  =========  =========  =========  =========
+Figure (ns)                                release    trial A    trial B    trial C    trial D
+                                           1.1
+=========================================  =========  =========  =========  =========  =========
+clk spread, clock tree, slow               0.132      0.070      0.132      0.130      0.130
+clk spread, clock tree, fast               0.103      0.055      0.103      0.082      0.082
+clk spread, global route, slow             0.702      1.117      0.688      0.654      0.654
+clk spread, global route, fast             0.322      0.509      0.315      0.424      0.424
+clk skew after the routed repair, flow     0.275      not run    0.453      0.472      0.381
+clk spread, flat timing, slow              0.449      not run    not run    0.588      not run
+clk spread, flat timing, fast              0.175      not run    not run    0.309      not run
+tck insertion, clock tree, slow            1.243      0.728      0.606      0.606      0.606
+tck insertion, global route, slow          1.309      0.708      0.577      0.596      0.596
+tck insertion, flat timing, slow           1.424      not run    not run    0.571      not run
+tck insertion, flat timing, fast           0.614      not run    not run    0.246      not run
+setup, sign-off slack (worst mode)         +0.114     not run    -0.007     +0.119     not run
+hold, sign-off slack (worst mode)          +0.091     not run    +0.026     +0.090     not run
+setup and hold, flat timing                +0.113,    not run    not run    +0.052,    not run
+                                           +0.048                           +0.048
+markers after the routed ECO               0          38         0          0          1
+=========================================  =========  =========  =========  =========  =========
+
+The flow's skew is the routed repair's own count after its rounds of evening
+the tree out, and the tck insertion is the mean over the 79 registers.
+
+Trial A is the structure of trial 3 above. Its tree was balanced on placement
+wires to 0.070 ns, but global routing spread the registers over 1.117 ns and
+moved the lane clock pins from 1.72 ns to 2.20 to 2.91 ns. The trunk to the
+lanes had ``sg13g2_buf_2`` and ``sg13g2_inv_2`` stages on nets of 100 to
+250 um with the trunk's wide rule, now kept off Metal2, and one such stage
+took 0.67 ns at global routing. The clock tree had 2,548 nets against 1,875,
+and global routing 6% more wire. Routed, the flow read -1.42 ns of setup
+before its repair, and the routed ECO left 38 markers, so the build stopped at
+extraction.
+
+Trial B keeps the release tree of ``clk``, moves the 79 wrapper registers into
+the pocket between the test pins and the keep-out once that tree is built, and
+builds the ``tck`` tree again from ``sg13g2_buf_16`` and ``sg13g2_buf_8``,
+kept as built. Legalizing the move displaced cells that the ``clk`` tree
+already reached, and sign-off failed on setup (-0.007 ns into
+``u_capture.g_bank[2].u_bank.u_sram.rd_data[54]``), on port skew (0.529 ns
+against 0.5 ns, ``u_control.u_report.u_fifo.head[2]``), on clock slew at the
+typical corner (176.8 ps against 150 ps) and on the slew at one scan enable
+buffer (2.865 ns against 2.507 ns).
+
+Trial C moves the wrapper registers at placement, before either tree is built,
+and builds the ``tck`` tree again as trial B does. Sign-off's five checks
+passed, and ``tck`` reaches its registers 0.562 to 0.576 ns after its pin.
+The ``clk`` registers spread over 0.588 ns in flat timing, more than in the
+release, because the routed repair's one round of evening the tree out left a
+router marker and was taken back, so the tree kept the spread that routing had
+given it. Flat timing keeps the margins, with +0.052 ns of setup on the core
+reset's recovery at ``lane_rst[3]``. Trial D is trial C with the routed tree
+evened out to 0.15 ns in up to four rounds: the round was kept, but the routed
+ECO ended with one marker. The same with the release bound of 0.25 ns in four
+rounds came out identical to trial C, since a round that is taken back is not
+made again.
+
+The flow takes trial C's ``tck`` structure from commit 3f6ad15
+(``flow/test_clock_place.tcl`` and ``flow/test_clock_tree.tcl``), which meets
+the aim of 1 ns of ``tck`` insertion. The ``clk`` tree stays the stock tree,
+and its spread stays open: on this placement the trunk's small stages and
+the spine's detours, not the tree's bound, set the spread that routing gives,
+and the routed repair's rounds are taken back whenever their reroute leaves a
+marker. A trunk designed by hand (placed buffers of drive 8 or more along the
+spine) was not tried.
 
 What was not run
 ----------------
 
-The trials were not taken to GDS, and sign-off's routing, antenna, electrical,
+The trials on release 1.0's placement were not taken to GDS, and sign-off's routing, antenna, electrical,
 crossings and drc checks were not run on them, nor ``make views``, the
 equivalence check or the netlist simulations. The placement was the release
 run's, so the move of the ``tck`` registers and the clock net layers were
@@ -238,3 +317,8 @@ test die's hold at ``test_select_wir`` ("Sunward-ACQ integration", section
 Views against flat timing) was not timed again with the new ``tck`` insertion.
 Power was not reported, and the ``clk`` tree has 540 more cells than the
 release tree.
+
+Of the trials on release 1.1, trials A, B and D were judged no further than
+the table shows. Trial C was not run through sign-off's other checks or the
+project's checks as a trial; its commit is the one that the record "Release
+1.1 run" builds and signs off.

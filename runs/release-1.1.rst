@@ -2,17 +2,18 @@ Release 1.1 run
 ===============
 
 ``make signoff SIGNOFF_ARGS=--record`` ran once from a clean clone of commit
-9d839d6, with the flow at 8 threads. It built both levels from RTL to GDS, ran
+3f6ad15, with the flow at 8 threads. It built both levels from RTL to GDS, ran
 the lane's and then the top's whole sign-off, and then the project's checks.
-Both whole runs wrote their figures to ``runs/signoff.csv``, which came out
-identical to the file committed from the record "Whole runs of the release 1.1
-work". Commit 9d839d6 only changes how the report FIFO's store is
-read in the RTL, and the top's synthesized netlist came out byte for byte as
-before, so both final DEFs of this build are identical to those of the record
-"Whole runs of the release 1.1 work" (commit 6de8399). ``signoff run
+Both whole runs wrote their figures to ``runs/signoff.csv``. Commit 3f6ad15
+gives the top's test clock its own structure (record "Clock trees by design",
+trial C): the wrapper registers are placed beside the ``tck`` pin and their
+tree is built from strong buffers. The RTL, the synthesized netlists and the
+lane's layout are those of commit 9d839d6, where release 1.1 was first
+declared, and the top's final DEF is that of trial C. ``signoff run
 --release`` then ran on each level of the same build, and ``make views``,
-``make power-reports``, ``make placement-pictures`` and ``make
-power-breakdown`` ran in the same clone.
+``make power-reports``, ``make placement-pictures``, ``make power-breakdown``
+and ``make clock-groups`` ran in the same clone. The figures of the first
+declaration that moved are listed under First declaration.
 
 =====================  ===============  =====================================================
 Step                   Result           Figures and misses
@@ -25,35 +26,35 @@ acq_lane               SIGNOFF PASS     setup +0.200 ns, hold +0.048 ns, drop 0.
 acq_top                SIGNOFF OPEN     28 checks pass, ``rtl``, DRC and LVS among them; only
                                         ``goals`` is open (die area 10.617 mm2 against
                                         7 mm2); mutants 93.3% and 80% (control)
-flat-timing            pass             setup +0.113 ns (func and mbist, slow), hold +0.048 ns
-                                        (fast), shift +1.280 ns
+flat-timing            pass             setup +0.052 ns (func and mbist, slow), hold +0.048 ns
+                                        (fast), shift +1.223 ns
 netsim-scan            pass             lane and top chains; top capture with the lanes
                                         compared; the fault in lane 2 flagged alone
 netsim-reset           pass             four-state reset and reset crossing benches
 netsim-starts          pass             the reset benches from five random starts and all ones
 netsim-bist            pass             5,241 cycles; lane, top and last-read faults flagged
-check-ir               pass             top VDD 1.075% and VSS 1.022% at 1.25 x peak
-check-em               pass             worst strap 36.8% of the limit, worst via 8.4%
+check-ir               pass             top VDD 1.080% and VSS 1.030% at 1.25 x peak
+check-em               pass             worst strap 36.3% of the limit, worst via 8.4%
 check-tm2              pass             0 pairs under 5 um among 28 wide TopMetal2 lines
-check-trunk            pass             15 nets from ``clk`` to each lane's clock pin
-antenna-strict         pass             0 markers on both GDS (lane 460 s, top 1,749 s)
-check-floorplan        open             the die area alone, listed; the top region 59.7%
+check-trunk            pass             16 nets from ``clk`` to each lane's clock pin
+antenna-strict         pass             0 markers on both GDS (lane 582 s, top 1,967 s)
+check-floorplan        open             the die area alone, listed; the top region 59.8%
 =====================  ===============  =====================================================
 
 The summary ended ``signoff summary: 12 PASS, 2 OPEN, 0 FAIL``, and the log
 of ``make signoff`` holds no make error. The two open items are the top's
 die-area goal and the floorplan check's die-area row; the floorplan check
-passed its other 68 items, the top region's utilization among them (59.7%
-after placement, 59.5% in release 1.0). The whole run took 84 minutes.
+passed its other 68 items, the top region's utilization among them (59.8%
+after placement, 59.5% in release 1.0). The whole run took 105 minutes.
 
-The top's whole run in figures: setup +0.114 ns at the slow corner (func and
-mbist, ``u_capture.read_phase[0]`` to a capture bank's ``A_DIN[47]``), hold
-+0.091 ns at the fast corner, 532.9 mW at peak (the four lanes at 106.49 mW
-each from the lane's run, and 106.9 mW of the top's own), static drop 0.860%
-on VDD and 0.818% on VSS at peak, clock skew 0.448 ns, port register skew
-0.193 ns (``clk``, func, slow; limit 0.5 ns), clock slew 74 ps at the typical
-corner, 0 router markers, 0 DRC violations. The RTL comparison proved every
-compare point but 923 of 27,168 (the accumulation's squares), which rest on
+The top's whole run in figures: setup +0.119 ns at the slow corner (func and
+mbist, ``rpt_tready`` to ``u_control.u_report.u_fifo.head_valid``), hold
++0.090 ns at the fast corner, 535.5 mW at peak (the four lanes at 106.49 mW
+each from the lane's run, and 109.5 mW of the top's own), static drop 0.864%
+on VDD and 0.824% on VSS at peak, clock skew 0.588 ns, port register skew
+0.410 ns (``clk``, func, slow; limit 0.5 ns), clock slew 126 ps at the typical
+corner (limit 150 ps), 0 router markers, 0 DRC violations. The RTL comparison proved every
+compare point but 920 of 27,168 (the accumulation's squares), which rest on
 20,000 random cycles; in the lane 493 of 30,719 (the inverse transform's
 twiddle products). ``make equivalence-cones`` proves those registers' next
 states (record "Register cones of release 1.0").
@@ -68,16 +69,19 @@ broken down by ``make power-breakdown`` on this run, against the record
 ========================  ==================  ==================
 Kind (mW)                 Lane, 1.1 (1.0)     Top's own, 1.1 (1.0)
 ========================  ==================  ==================
-clock tree                14.113 (14.665)     14.147 (17.202)
-registers                 72.988 (84.542)     41.391 (54.284)
-SRAMs                     6.813 (6.811)       32.650 (32.650)
-logic                     12.520 (12.850)     18.658 (19.796)
-leakage                   0.051 (0.049)       0.067 (0.066)
-total                     106.486 (118.917)   106.913 (123.998)
+clock tree                14.113 (14.665)     15.605 (17.202)
+registers                 72.988 (84.542)     41.622 (54.284)
+SRAMs                     6.813 (6.811)       32.649 (32.650)
+logic                     12.520 (12.850)     19.566 (19.796)
+leakage                   0.051 (0.049)       0.069 (0.066)
+total                     106.486 (118.917)   109.510 (123.998)
 ========================  ==================  ==================
 
-The block takes 4 x 106.486 + 106.913 = 532.86 mW (599.7 mW in release 1.0,
-11.1% less; the target is at most 540 mW).
+The block takes 4 x 106.486 + 109.510 = 535.45 mW (599.7 mW in release 1.0,
+10.7% less; the target is at most 540 mW). At the first declaration the top's
+own took 106.913 mW and the block 532.86 mW: the test clock's structure and
+the ``clk`` tree that routing left cost 1.46 mW of clock tree and 0.91 mW of
+logic at the top.
 
 =============================  ==================
 Lane unit (mW)                 1.1 (1.0)
@@ -93,16 +97,16 @@ rest                           0.250
 =============================  ==================
 Top unit (mW)                  1.1 (1.0)
 =============================  ==================
-capture banks                  30.545 (29.760)
-front stage                    14.339 (14.270)
-band mean                      0.577 (3.824)
-recombination                  20.059 (22.213)
-accumulation                   26.174 (26.637)
-peak search                    4.352 (4.307)
-control                        6.929 (12.137)
-control, report FIFO           1.727 (8.805)
-test access                    1.994 (1.859)
-rest and lane clock pins       0.218
+capture banks                  31.401 (29.760)
+front stage                    14.745 (14.270)
+band mean                      0.742 (3.824)
+recombination                  20.481 (22.213)
+accumulation                   26.358 (26.637)
+peak search                    4.373 (4.307)
+control                        7.388 (12.137)
+control, report FIFO           1.757 (8.805)
+test access                    2.044 (1.859)
+rest and lane clock pins       0.221
 =============================  ==================
 
 Drop and current at 1.25 times peak
@@ -115,8 +119,8 @@ Level     Rail  Drop               Limit            Worst pin (um)
 ========  ====  =================  ===============  ==================================
 acq_lane  VDD   1.02 mV (0.094%)   5.40 mV (0.5%)   ``FILLER_320_2077`` (1004, 1221)
 acq_lane  VSS   1.98 mV (0.183%)   5.40 mV (0.5%)   ``FILLER_185_2610`` (1260, 711)
-acq_top   VDD   11.61 mV (1.075%)  16.20 mV (1.5%)  ``FILLER_228_722`` (408, 949)
-acq_top   VSS   11.04 mV (1.022%)  16.20 mV (1.5%)  ``clkbuf_leaf_132_clk`` (232, 462)
+acq_top   VDD   11.67 mV (1.080%)  16.20 mV (1.5%)  ``FILLER_150_728`` (410, 654)
+acq_top   VSS   11.12 mV (1.030%)  16.20 mV (1.5%)  ``FILLER_173_483`` (293, 741)
 ========  ====  =================  ===============  ==================================
 
 acq_lane: worst strap or rail Metal1 of VSS at (1185.12, 816.48) um, 0.44 um
@@ -124,11 +128,12 @@ wide (pin VSS of ``sg13g2_dfrbpq_1``), 0.121 mA, 27.4% of the LEF limit (33.0%
 in release 1.0). Worst via Via1 of VSS at (1050.00, 423.36) um, 24 cuts,
 19.1 uA in the busiest cut, 4.8% of the LEF limit (5.2%).
 
-acq_top: worst strap or rail Metal1 of VDD at (341.62, 1137.78) um, 0.44 um
-wide (pin VDD of ``sg13g2_fill_8``, beside the keep-out), 0.162 mA, 36.8% of
-the LEF limit (43.9% in release 1.0, then at (1551.29, 1432.62) um). Worst via
+acq_top: worst strap or rail Metal1 of VDD at (338.51, 1047.06) um, 0.44 um
+wide (pin VDD of ``sg13g2_sdfrbpq_1``, among the wrapper registers beside the
+keep-out), 0.160 mA, 36.3% of the LEF limit (36.8% at the first declaration,
+43.9% in release 1.0). Worst via
 TopVia2 (via6_7_10000_1320070_673_5_1960_1960) of VSS at (2550.00, 750.53) um,
-3,365 cuts, 53.129 mA in all and 0.839 mA in the busiest cut, 8.4% of the LEF
+3,365 cuts, 53.247 mA in all and 0.841 mA in the busiest cut, 8.4% of the LEF
 limit (9.4%, the same array).
 
 The lane's VSS drop rose from 0.138% to 0.183% while its power fell. Its
@@ -165,16 +170,16 @@ Current of each tap end at peak (``build/power/taps.log``); the south ends take
 =====  ==============  ===========  ===========  ===========
 Rail   Tap centre, x   South end    North end    Tap
 =====  ==============  ===========  ===========  ===========
-VDD    450 um          48.5 mA      119.4 mA     167.9 mA
-VDD    1,530 um        60.1 mA      111.8 mA     171.9 mA
-VDD    2,610 um        54.0 mA      99.6 mA      153.6 mA
-VSS    510 um          48.8 mA      113.8 mA     162.6 mA
-VSS    1,470 um        55.2 mA      107.3 mA     162.5 mA
-VSS    2,550 um        59.7 mA      108.6 mA     168.3 mA
+VDD    450 um          48.8 mA      120.1 mA     168.9 mA
+VDD    1,530 um        60.4 mA      112.2 mA     172.6 mA
+VDD    2,610 um        54.2 mA      100.2 mA     154.4 mA
+VSS    510 um          49.0 mA      114.5 mA     163.5 mA
+VSS    1,470 um        55.5 mA      107.7 mA     163.2 mA
+VSS    2,550 um        59.9 mA      109.1 mA     169.0 mA
 =====  ==============  ===========  ===========  ===========
 
-The six ends of each rail add up to 493.4 mA at peak (555.2 mA in release
-1.0).
+The six ends of each rail add up to 495.8 mA at peak (493.4 mA at the first
+declaration, 555.2 mA in release 1.0).
 
 .. image:: acq_top_VDD_drop.png
    :width: 320
@@ -196,21 +201,25 @@ From the flat timing of this run (``build/flat/clock_tree.txt``), in ns:
 =======================================  ==============  ==============
 Figure                                   slow            fast
 =======================================  ==============  ==============
-insertion to the lane clock pins         1.49 to 1.66    0.56 to 0.68
-top's ``clk`` registers                  3.467 to 3.915  1.385 to 1.561
-skew among the top's ``clk`` registers   0.449           0.175
+insertion to the lane clock pins         1.29 to 1.49    0.60 to 0.73
+top's ``clk`` registers                  3.075 to 3.664  1.345 to 1.654
+skew among the top's ``clk`` registers   0.589           0.309
 skew inside each lane                    0.158           0.086
 skew across each lane's boundary         0.129           0.050
-top's ``tck`` registers                  1.421 to 1.429  0.608 to 0.617
+top's ``tck`` registers                  0.562 to 0.576  0.238 to 0.250
 =======================================  ==============  ==============
 
-The top's port registers are clocked 3.661 ns after ``clk`` on average at the
-slow corner (3.55 ns in release 1.0), 2.256 ns at the typical and 1.481 ns at
-the fast corner; ``tck``'s 1.424, 0.897 and 0.612 ns (sign-off's port skew
-items). The skew among the top's ``clk`` registers is 0.449 ns against the
-0.3 ns that finding 3 of the release 1.0 review aims at, and ``tck`` reaches
-its registers within 1.43 ns against 1 ns: the designed tree of the record
-"Clock trees by design" is not in the flow.
+The top's port registers are clocked 3.253 ns after ``clk`` on average at the
+slow corner (3.55 ns in release 1.0), 2.067 ns at the typical and 1.413 ns at
+the fast corner, and ``tck``'s 0.571, 0.360 and 0.242 ns (sign-off's port skew
+items). ``tck`` now reaches its registers within 0.58 ns, which meets the 1 ns
+that finding 3 of the release 1.0 review aims at. The skew among the top's
+``clk`` registers is 0.589 ns against the 0.3 ns aimed at, more than the
+first declaration's 0.449 ns, because the routed repair's round of evening
+out the tree left a router marker on this placement and was taken back (record
+"Clock trees by design", trial C). ``make clock-groups`` on this run puts the
+widest spread in the west spine (3.177 to 3.664 ns) and the narrowest in the
+north-east pocket (3.075 to 3.304 ns).
 
 Views
 -----
@@ -222,58 +231,63 @@ beyond the tolerance of 0.05 ns at any corner:
 
 ::
 
-    pass  slow acq_lane setup: 564 arcs, 24 untimed, difference -0.001 to +0.018 ns (mean +0.001), worst at g_lane[2].u_lane/bist_men, 0 beyond 0.050 ns
-    pass  slow acq_lane hold: 564 arcs, 24 untimed, difference -0.018 to +0.001 ns (mean -0.001), worst at g_lane[2].u_lane/bist_men, 0 beyond 0.050 ns
-    pass  slow acq_top clock-to-output: 38 arcs, 8 untimed, difference +0.002 to +0.008 ns (mean +0.006), worst at rpt_tdata[10], 0 beyond 0.050 ns
-    pass  fast acq_top hold: 106 arcs, 11 untimed, difference -0.002 to +0.003 ns (mean +0.003), worst at cmd_tdata[14], 0 beyond 0.050 ns
+    pass  slow acq_lane setup: 564 arcs, 24 untimed, difference -0.001 to +0.018 ns (mean +0.000), worst at g_lane[2].u_lane/bist_men, 0 beyond 0.050 ns
+    pass  slow acq_lane hold: 564 arcs, 24 untimed, difference -0.018 to +0.002 ns (mean -0.000), worst at g_lane[2].u_lane/bist_men, 0 beyond 0.050 ns
+    pass  slow acq_top clock-to-output: 38 arcs, 8 untimed, difference +0.007 to +0.011 ns (mean +0.008), worst at test_wso, 0 beyond 0.050 ns
+    pass  fast acq_top hold: 106 arcs, 11 untimed, difference +0.004 to +0.008 ns (mean +0.005), worst at test_capture_wr, 0 beyond 0.050 ns
     views compare: 0 misses
 
-The top's Liberty gives ``clk`` a clock tree path of 3.170 to 3.831 ns (rise)
-at the slow corner and ``tck`` 1.375 to 1.380 ns. The test die clocks its
+The top's Liberty gives ``clk`` a clock tree path of 2.766 to 3.556 ns (rise)
+at the slow corner and ``tck`` 0.434 to 0.448 ns. The test die clocks its
 registers at the middle of that range, as ideal latency:
 
 =====================================  =============  =============
 Figure on placement wires              Slow           Fast
 =====================================  =============  =============
-``clk`` latency (rise)                 3.501 ns       1.397 ns
-``tck`` latency (rise)                 1.378 ns       0.595 ns
-setup, worst                           -0.012 ns      +1.816 ns
+``clk`` latency (rise)                 3.161 ns       1.415 ns
+``tck`` latency (rise)                 0.441 ns       0.203 ns
+setup, worst                           +0.012 ns      +1.794 ns
 hold, worst                            +0.061 ns      -0.004 ns
-least hold at a pin of the top         +0.499 ns      +0.192 ns
+least hold at a pin of the top         +0.679 ns      +0.299 ns
 =====================================  =============  =============
 
 The worst hold at the fast corner lies between the die's own ports and its
 registers, as in the record "Views with hold arcs". The worst setup at the slow
-corner is new: the die's port ``rpt_tdata[1]`` misses by 0.012 ns,
-where the top's own sign-off gives that output +0.501 ns against its budget of
-3.2 ns. To find the difference, OpenSTA read the views of this build (the
-top's netlist, its SPEF and func SDC at each corner, with the cells', SRAMs'
-and lane's Liberty of the corner) and reported the path to ``rpt_tdata[1]``
-with its clocks expanded. The top's budgets count from its reference register
-``u_capture.g_bank[0].u_bank.u_sram.rd_data[12]``, which that reading clocks
-3.843 ns after ``clk`` at the slow corner, 2.380 ns at the typical and
-1.567 ns at the fast corner, 0.09 to 0.18 ns after the port registers' mean
-(3.661, 2.256 and 1.481 ns, sign-off's port skew items). The die times its
-port against the budget from ``clk`` at 3.501 ns, the middle of the view's
-range, which accounts for
-0.342 ns. The other 0.16 ns lie in the output's arrival: 6.521 ns at the top's
-pin on the die, through the Liberty model, against 6.361 ns at the output
-buffer in that reading of the netlist. Nearly all of it is load that only the
-test die has. The die's port ``rpt_tdata[1]`` lies 199 um from the top's pin,
-so the model's arc (``clk`` to ``rpt_tdata[1]`` falling) is read at 0.0582 pF
-of effective load, 0.0346 pF of it the die's placement wire, where the top's
-own output buffer (``sg13g2_buf_1``) drives 0.0247 pF (its net and the
-constraint's 0.010 pF). That accounts for 0.136 ns. The model against the
-netlist at equal load gives 0.011 ns, the die's heavier ``clk`` net 0.008 ns
-at its driving cell and 0.007 ns of slew at the model's clock pin. With the
-same 0.0346 pF added at the port in both readings, the netlist's output moves
-from 6.361 to 6.493 ns and the model's from 6.368 to 6.508 ns. The test die
-was read again with the read-back script unchanged and gave the same
--0.012 ns; a die with its port at the top's pin was not run, and by the
-model's table it would read about +0.13 ns.
+corner is the die's port ``rpt_tdata[31]``, +0.012 ns. The top's budgets count
+from its reference register, which the constraints of this build's views take
+as ``u_peak_search.g_branch[0].quad_value[0]``. OpenSTA, reading the views of
+this build (the top's netlist, its SPEF and func SDC at each corner, with the
+cells', SRAMs' and lane's Liberty of the corner), clocks it 3.415 ns after
+``clk`` at the slow corner (late), 2.174 ns at the typical and 1.483 ns at the
+fast corner, 0.07 to 0.16 ns after the port registers' mean. The die times its
+ports from 3.161 ns, 0.254 ns before the reference, and loads them with its
+own wire.
+
+At the first declaration the die read -0.012 ns at ``rpt_tdata[1]``, where
+the top's own sign-off gave that output +0.501 ns against its budget of
+3.2 ns, and that gap was traced on the first declaration's views. Its
+reference register then was ``u_capture.g_bank[0].u_bank.u_sram.rd_data[12]``,
+clocked 3.843 ns after ``clk`` (slow), 0.342 ns after the die's clock. The
+other 0.16 ns lay in the output's arrival: 6.521 ns at the top's pin on the
+die, through the Liberty model, against 6.361 ns at the output buffer in the
+netlist reading. Nearly all of it is load that only the test die has. The
+die's port ``rpt_tdata[1]`` lies 199 um from the top's pin, so the model's arc
+(``clk`` to ``rpt_tdata[1]`` falling) is read at 0.0582 pF of effective load,
+0.0346 pF of it the die's placement wire, where the top's own output buffer
+(``sg13g2_buf_1``) drives 0.0247 pF (its net and the constraint's 0.010 pF).
+That accounts for 0.136 ns. The model against the netlist at equal load gives
+0.011 ns, the die's heavier ``clk`` net 0.008 ns at its driving cell and
+0.007 ns of slew at the model's clock pin. With the same 0.0346 pF added at
+the port in both readings, the netlist's output moves from 6.361 to 6.493 ns
+and the model's from 6.368 to 6.508 ns. That die was read again with the
+read-back script unchanged and gave the same -0.012 ns; a die with its port at
+the top's pin was not run, and by the model's table it would read about
++0.13 ns. The path to ``rpt_tdata[31]`` of this build was not traced in the
+same way.
+
 The read-back reports the test die's slack and does not judge it. The
-integration guide now names the reference register's arrival at each corner
-and tells a chip to clock its registers on the top's ports there.
+integration guide names the reference register's arrival at each corner and
+tells a chip to clock its registers on the top's ports there.
 
 Mutant survivors
 ----------------
@@ -321,6 +335,41 @@ mutant that the record "Whole runs of the release 1.1 work" left as a
 survivor was not drawn in this run. The design's own benches alone catch 93.3%
 of the top's mutants and 80% of its control mutants, and 90% and 85% in the
 lane.
+
+First declaration
+-----------------
+
+Release 1.1 was first declared at commit 9d839d6, with the stock ``tck`` tree,
+and ``make signoff SIGNOFF_ARGS=--record`` ran from a clean clone of that
+commit with the same results for the lane. The top's figures that moved:
+
+=========================================  ===================  ===================
+Figure                                     9d839d6              3f6ad15
+=========================================  ===================  ===================
+setup, sign-off, slow                      +0.114 ns            +0.119 ns
+hold, sign-off, fast                       +0.091 ns            +0.090 ns
+setup and hold, flat timing                +0.113, +0.048 ns    +0.052, +0.048 ns
+setup, flat timing, shift                  +1.280 ns            +1.223 ns
+``tck`` registers, slow                    1.421 to 1.429 ns    0.562 to 0.576 ns
+``tck`` registers, fast                    0.608 to 0.617 ns    0.238 to 0.250 ns
+skew among the top's ``clk`` registers     0.449 ns             0.589 ns
+port register skew, ``clk``, slow          0.193 ns             0.410 ns
+clock slew, typical corner                 74 ps                126 ps
+top's own power at peak                    106.9 mW             109.5 mW
+block power at peak                        532.9 mW             535.5 mW
+drop at peak, VDD and VSS                  0.860%, 0.818%       0.864%, 0.824%
+drop at 1.25 x peak, VDD and VSS           1.075%, 1.022%       1.080%, 1.030%
+worst strap and via at 1.25 x peak         36.8%, 8.4%          36.3%, 8.4%
+nets from ``clk`` to a lane clock pin      15                   16
+test die setup, slow                       -0.012 ns            +0.012 ns
+test die least hold at a top pin, slow     +0.499 ns            +0.679 ns
+=========================================  ===================  ===================
+
+The flat timing's worst setup at the slow corner is now the core reset's
+recovery at ``lane_rst[3]``, from ``u_rst_sync.sync`` through a string of slew
+buffers across the spine, 0.002 ns above the project's margin of +0.05 ns.
+Every figure stays within its limit, and the margins hold at both levels and
+in flat timing.
 
 Release bars
 ------------

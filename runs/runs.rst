@@ -49,8 +49,14 @@ power-1.1, FIFO 1 clk  -        top    sign-off   -0.252    -          +0.026   
 whole-1.1              6de8399  lane   sign-off   +0.200    0          +0.048     0         0      1.708 mm2 die
 whole-1.1              6de8399  top    sign-off   +0.114    0          +0.091     0         0      10.617 mm2 die
 power-1.1, FIFO pack   -        top    route      -         -          -          0         107    10.617 mm2 die
-release-1.1            9d839d6  lane   sign-off   +0.200    0          +0.048     0         0      1.708 mm2 die
-release-1.1            9d839d6  top    sign-off   +0.114    0          +0.091     0         0      10.617 mm2 die
+release-1.1, first     9d839d6  lane   sign-off   +0.200    0          +0.048     0         0      1.708 mm2 die
+release-1.1, first     9d839d6  top    sign-off   +0.114    0          +0.091     0         0      10.617 mm2 die
+clock-1.1, A           -        top    route      -         -          -          0         38     10.617 mm2 die
+clock-1.1, B           -        top    sign-off   -0.007    -0.009     +0.026     0         0      10.617 mm2 die
+clock-1.1, C           3f6ad15  top    sign-off   +0.119    0          +0.090     0         0      10.617 mm2 die
+clock-1.1, D           -        top    route      -         -          -          0         1      10.617 mm2 die
+release-1.1            3f6ad15  lane   sign-off   +0.200    0          +0.048     0         0      1.708 mm2 die
+release-1.1            3f6ad15  top    sign-off   +0.119    0          +0.090     0         0      10.617 mm2 die
 =====================  =======  =====  =========  ========  =========  =========  ========  =====  ==========
 
 Slack of the route row is the flow's own, on nominal extraction, from the
@@ -63,7 +69,7 @@ Records: First synthesis and the branch count, First placement of both levels,
 Placement after the timing fixes, Sign-off of the lane, Sign-off of the top
 (which also holds the route variants after top-route-1), Sign-off of the top
 with 40 um straps, Antennas on the stricter deck, Closure of the top (trial layouts and the second round, judged with sign-off's routing, antenna, slack and electrical checks), Lane with the reset fix, Release run (``make signoff`` from a clean clone, and the layout of the commit after it), Closure of the top, third round (the closure-3 rows), Second release run, Closure of the top, fourth round (the closure-4 rows), Release 1.0 run, and
-Whole runs of the release 1.1 work (the whole-1.1 rows), Release 1.1 run (the release-1.1 rows), Release 1.1 power (the power-1.1 rows; its slack figures come from sign-off's
+Whole runs of the release 1.1 work (the whole-1.1 rows), Release 1.1 run (the release-1.1 rows; the rows marked first are its first declaration), Clock trees by design (the clock-1.1 rows), Release 1.1 power (the power-1.1 rows; its slack figures come from sign-off's
 slack check on each trial, and the route rows with markers are builds whose
 detailed routing did not close and that were not judged further). Route rows of
 the top give sign-off's slack from those checks.

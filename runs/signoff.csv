@@ -21,16 +21,16 @@ acq_top,bench_latency_spread_cycles,0
 acq_top,bench_peak_end_ns,60610
 acq_top,bench_peak_start_ns,17503
 acq_top,bench_symbol_cycles,155
-acq_top,cell_area_um2,1.10881e+06
+acq_top,cell_area_um2,1.12095e+06
 acq_top,core_area_um2,9.7124e+06
 acq_top,die_area_um2,1.06169e+07
 acq_top,excepted_endpoints,678
 acq_top,exceptions,9
-acq_top,hold_slack_ns,0.090624
+acq_top,hold_slack_ns,0.089982
 acq_top,max_delays_ns,6.41
 acq_top,period_ns,6.41
-acq_top,power_mw,532.858
-acq_top,setup_slack_ns,0.114211
+acq_top,power_mw,535.454
+acq_top,setup_slack_ns,0.118828
 acq_top,synth_cells,60512
 acq_top,timed_endpoints,50253
-acq_top,wire_length_um,5.2369e+06
+acq_top,wire_length_um,5.54354e+06
