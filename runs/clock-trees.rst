@@ -6,8 +6,9 @@ The release 1.0 top spread the clock arrival at its ``clk`` registers over
 0.25 ns, and its ``tck`` tree reached the wrapper registers 1.37 to 1.41 ns
 after the pin, 0.33 ns later than in the second release run. This record gives
 the cause of both and trials of a designed structure in place of the stock
-trees, which the release 1.1 flow does not yet take (see Result). Every trial
-starts from the placement of the release 1.0 run (commit 3e2996a, its
+trees. The flow takes the ``tck`` part from commit 3f6ad15, and ``clk`` keeps
+the stock tree (see Trials on release 1.1). Every trial in the sections before
+that one starts from the placement of the release 1.0 run (commit 3e2996a, its
 ``place.odb``), was built with ``FLOW_THREADS=2``, and was judged with
 ``make clock-groups-stage`` at the clock tree, global route and final stages.
 The two routed trials were also judged with

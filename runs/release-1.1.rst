@@ -393,5 +393,7 @@ beside it; ``signoff lock`` passed on the main checkout at the same commit.
 The top therefore cannot pass the release bars while its die is 10.617 mm2,
 as in release 1.0.
 
-``make ci`` also ran to the end in the same clone (20 minutes, with the
-layouts of this build) and passed.
+``.ci/run`` (``make ci``) also ran in a fresh clone of commit fdf8a97 with an
+empty home folder, building both levels from RTL, and passed in 36 minutes,
+13 of them in the top's detailed routing. Commit fdf8a97 changes only records
+and documents after 3f6ad15.
