@@ -549,8 +549,8 @@ top region utilization             met, 59.8% after placement against 62% within
 timing margin                      met, setup +0.119 ns at the slow corner in func and mbist
                                    (``rpt_tready`` into ``u_control.u_report.u_fifo.head_valid``)
                                    and hold +0.090 ns at the fast corner. Flat timing gives
-                                   +0.052 ns setup at the slow corner (the core reset's recovery
-                                   at ``lane_rst[3]``) and +0.048 ns hold at the fast one [R]
+                                   +0.052 ns setup at the slow corner on the same path, and
+                                   +0.048 ns hold at the fast one [R]
 drop and current                   met, drop VDD 0.86% and VSS 0.82% at peak, 1.080% and 1.030%
                                    at 1.25 x peak. Worst strap 36.3% of the LEF's DC limit
                                    against 50%, worst via 8.4% [R]

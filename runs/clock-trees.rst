@@ -289,8 +289,9 @@ passed, and ``tck`` reaches its registers 0.562 to 0.576 ns after its pin.
 The ``clk`` registers spread over 0.588 ns in flat timing, more than in the
 release, because the routed repair's one round of evening the tree out left a
 router marker and was taken back, so the tree kept the spread that routing had
-given it. Flat timing keeps the margins, with +0.052 ns of setup on the core
-reset's recovery at ``lane_rst[3]``. Trial D is trial C with the routed tree
+given it. Flat timing keeps the margins, with +0.052 ns of setup on
+``rpt_tready`` into the report FIFO's ``head_valid`` (first given here as the
+core reset's recovery at ``lane_rst[3]``, which has +1.822 ns). Trial D is trial C with the routed tree
 evened out to 0.15 ns in up to four rounds: the round was kept, but the routed
 ECO ended with one marker. The same with the release bound of 0.25 ns in four
 rounds came out identical to trial C, since a round that is taken back is not

@@ -371,6 +371,14 @@ buffers across the spine, 0.002 ns above the project's margin of +0.05 ns.
 Every figure stays within its limit, and the margins hold at both levels and
 in flat timing.
 
+Correction: the sentence above misreads the flat timing report, which lists
+the asynchronous path group ahead of the clock's. Read again on the same run,
+the worst setup at the slow corner (+0.052 ns in func and mbist) is
+``rpt_tready`` into ``u_control.u_report.u_fifo.head_valid``, the path that
+sign-off also finds worst (+0.119 ns there). The core reset's recovery at
+``lane_rst[3]`` has +1.822 ns, and every recovery check inside the lanes has
+at least +3.080 ns.
+
 Release bars
 ------------
 
