@@ -9,6 +9,7 @@ LANE_UNITS := $(CELL_MODELS) rtl/acq_twiddle_pkg.sv rtl/acq_clock_gate.sv rtl/ac
               rtl/acq_wbc_in.sv rtl/acq_wbc_out.sv rtl/acq_excision.sv rtl/acq_code_mult.sv \
               rtl/acq_lane.sv
 LANE_BENCHES := acq_excision_tb acq_code_mult_tb acq_lane_unit_tb
+LANE_GATE_SCHEDULE := tests/gates/acq_gate_schedule.sv
 
 .PHONY: unit-lane unit-lane-branches2 lane-vectors
 
@@ -22,10 +23,21 @@ define lane_run
 
 endef
 
+# Run the clock gate schedule bench on a package, passing only on BENCH PASS
+define lane_gate_run
+	@mkdir -p $(LANE_BUILD)
+	@echo "unit-lane: acq_lane_gate_tb$(2)"
+	@set -o pipefail; $(LANE_SIM) $(SRAM_MODELS) $(1) $(LANE_UNITS) $(LANE_GATE_SCHEDULE) \
+	  $(LANE_DIR)/acq_lane_gate_tb.sv --top acq_lane_gate_tb 2>&1 | tee $(LANE_BUILD)/acq_lane_gate_tb$(2).log
+	@tail -n 1 $(LANE_BUILD)/acq_lane_gate_tb$(2).log | grep -qx "BENCH PASS"
+
+endef
+
 unit-lane:
 	$(foreach bench,$(LANE_BENCHES),$(call lane_run,$(bench),rtl/acq_pkg.sv,$(LANE_VECTORS),))
 	$(LANE_SIM) $(SRAM_MODELS) rtl/acq_pkg.sv $(LANE_UNITS) $(LANE_DIR)/acq_lane_test_tb.sv \
 	  --top acq_lane_test_tb
+	$(call lane_gate_run,rtl/acq_pkg.sv,)
 
 # Build the lane with two branches from a copy of the package
 unit-lane-branches2:
@@ -37,6 +49,7 @@ unit-lane-branches2:
 	$(foreach bench,$(LANE_BENCHES),$(call lane_run,$(bench),$(LANE_BUILD)/branches2/acq_pkg.sv,$(LANE_BUILD)/branches2,_branches2))
 	$(LANE_SIM) $(SRAM_MODELS) $(LANE_BUILD)/branches2/acq_pkg.sv $(LANE_UNITS) $(LANE_DIR)/acq_lane_test_tb.sv \
 	  --top acq_lane_test_tb
+	$(call lane_gate_run,$(LANE_BUILD)/branches2/acq_pkg.sv,_branches2)
 
 lane-vectors:
 	python3 $(LANE_DIR)/gen_vectors.py --out $(LANE_VECTORS)

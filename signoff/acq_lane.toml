@@ -56,6 +56,13 @@ top = "acq_lane_test_tb"
 files = ["tests/unit/lane/acq_lane_test_tb.sv"]
 plusargs = ["+run=test_controls"]
 
+# Every clock gate against the specification's schedule, through probes on the gate cells, and
+# the reset's flush of the datapath at the ports
+[[extra_bench]]
+top = "acq_lane_gate_tb"
+files = ["tests/gates/acq_gate_schedule.sv", "tests/unit/lane/acq_lane_gate_tb.sv"]
+plusargs = ["+run=gate_schedule"]
+
 # Judge power over the workload's sustained peak, which the bench marks, at the slow corner of the targets
 [power]
 from_ns = "peak_start_ns"
