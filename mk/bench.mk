@@ -19,13 +19,21 @@ define bench_run
 	@tail -n 1 $(BENCH_BUILD)/$(3).log | grep -qx "BENCH PASS"
 endef
 
-.PHONY: bench bench-top bench-lane bench-lane-cases bench-lane-cases-check
+.PHONY: bench bench-top bench-lane bench-top-gates bench-lane-cases bench-lane-cases-check
 
 bench-top:
 	$(call bench_run,acq_top_tb,top,$(CASE))
 
 bench-lane:
 	$(call bench_run,acq_lane_tb,lane,$(CASE))
+
+# Check the four lanes' clock gates inside the top, passing only on BENCH PASS
+bench-top-gates:
+	@mkdir -p $(BENCH_BUILD)
+	@echo "bench top gates"
+	@set -o pipefail; $(BENCH_SIM) $(BENCH_MODELS) $(BENCH_RTL) tests/gates/acq_gate_schedule.sv \
+	  tests/top/acq_top_gate_tb.sv --top acq_top_gate_tb 2>&1 | tee $(BENCH_BUILD)/top_gates.log
+	@tail -n 1 $(BENCH_BUILD)/top_gates.log | grep -qx "BENCH PASS"
 
 bench:
 	@failed=""; \

@@ -15,7 +15,8 @@ ci-model: model-check
 	git diff --exit-code -- tests/unit/lane/vectors
 
 # Run the unit benches
-ci-units: unit-fft unit-lane unit-lane-branches2 unit-top-datapath unit-control unit-test-access
+ci-units: unit-fft unit-lane unit-lane-branches2 bench-top-gates unit-top-datapath unit-control \
+          unit-test-access
 
 # Prove the mutants that the benches cannot reach
 ci-formal: formal-mutants

@@ -49,6 +49,12 @@ top = "acq_top_dump_tb"
 files = ["tests/top/acq_top_dump_tb.sv"]
 plusargs = ["+run=dump_under_dwells"]
 
+# The four lanes' clock gates against the schedule and against each other
+[[extra_bench]]
+top = "acq_top_gate_tb"
+files = ["tests/gates/acq_gate_schedule.sv", "tests/top/acq_top_gate_tb.sv"]
+plusargs = ["+run=gate_schedule"]
+
 # Status bits into tck, and the instruction and compare enable into clk
 [[crossing]]
 scheme = "synchroniser"
