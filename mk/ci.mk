@@ -15,7 +15,7 @@ ci-model: model-check
 	git diff --exit-code -- tests/unit/lane/vectors
 
 # Run the unit benches
-ci-units: unit-fft unit-lane unit-lane-branches2 bench-top-gates unit-top-datapath unit-control \
+ci-units: unit-fft unit-lane unit-lane-branches2 unit-lane-gates-faults bench-top-gates unit-top-datapath unit-control \
           unit-test-access
 
 # Prove the mutants that the benches cannot reach
