@@ -318,6 +318,11 @@ output differed. The findings are G-1 to G-6.
      - A mutant of a gate's enable that only opens the gate more (a compare
        moved by one) changes no valid output and no port on a valid cycle.
      - minor
-     - None in the design. Such a mutant survives unless its change shows
-       on an invalid cycle of an output.
-     - Sign-off mutant check; listed in the run record when drawn
+     - None in the design. Such a mutant shows at no port on a valid cycle,
+       so the gate benches watch the gates themselves: the gate cells stay
+       instances in the flat netlist that the mutant check simulates.
+     - The gate benches of both levels (extra sign-off benches), which check
+       every lane gate's edges against the specification's schedule through
+       probes on the gate cells, the top's lanes also against each other, and
+       the lane's reset flush at its ports; ``make unit-lane`` and ``make
+       unit-lane-gates-faults``; record "Gate-enable mutants"
