@@ -43,25 +43,36 @@ bin is in them; the held code write, threshold and sum when they load; every
 gate that the table opens in reset is open in reset outside test mode, and the
 scan enable opens every gate.
 
-The lane's bench (``acq_lane_gate_tb``) loads code words of 2048, which the code
-multiply passes unchanged, sends symbols 155, 200, 141, 300 and 155 cycles
+The lane's bench (``acq_lane_gate_tb``) loads code words of 2048, which the
+code multiply passes unchanged, sends symbols 155, 200, 141, 300 and 155 cycles
 apart, resets the lane with a symbol in both transforms, holds it in test mode
 in reset with a short scan shift, and checks every gate at every edge (188,987
 edges). In a reset of 400 cycles it also checks at the ports that each output
 is the input of 282 cycles before, shifted into the transform: in reset every
-stage passes its input through, so the lane is a delay line of its latency
-only if every gated register is clocked. The top's bench (``acq_top_gate_tb``)
-runs symbols 155, 200 and 300 cycles apart, resets the top with a symbol in the
+stage passes its input through, so the lane is a delay line of its latency only
+if every gated register is clocked. The top's bench (``acq_top_gate_tb``) runs
+symbols 155, 200 and 300 cycles apart, resets the top with a symbol in the
 lanes, starts again, and checks the four lanes' gates at every lane clock edge
-against the model (437,760 edges) and against lane 0's gate of the same name
-(343,053 edges). The lanes' inputs are not ports of the top, so the bench
-places each symbol's first lane input 9 cycles after beat 96, by the latency
-table, and takes the lane reset from ``smp_tready``, which leaves the same
-register stage inverted. Both benches pass on the RTL in Verilator and in the
-project's simulator. A first version drove the lane's inputs with nonblocking
-assignments at the rising edge; Verilator then let the lane's reset copies
-see ``lane_rst`` fall at that edge, one edge before the specification's
-release, so both benches change their inputs on the falling edge.
+against the model (436,860 edges) and against lane 0's gate of the same name
+(342,207 edges), after the first eight edges of the first reset. The lanes'
+inputs are not ports of the top, so the bench places each symbol's first lane
+input 9 cycles after beat 96, by the latency table, and takes the lane reset
+from ``smp_tready``, which leaves the same register stage inverted.
+
+Both benches pass on the RTL in Verilator and in the project's simulator. A
+first version drove the lane's inputs with nonblocking assignments at the
+rising edge; Verilator then let the lane's reset copies see ``lane_rst`` fall
+at that edge, one edge before the specification's release, so both benches
+change their inputs on the falling edge. From a random start the top's first
+edges still carry random lane controls, since ``rst_n``, low from time 0, sets
+the reset synchronizer only at the first edge; the top's bench first compared
+lanes there and failed on 4 of the 5 random starts of the flat model tried, so
+its checks start eight edges into the reset. In Verilator the top's bench then
+passed 12 random starts of the flat model, and the lane's 8 of the flat model
+and 8 of its RTL. The top's RTL from a random start stops at its first edge on
+one of the design's own assertions in 6 of 12 starts, as the design's bench
+does (3 of 6 tried); sign-off runs the RTL from zeros and the flat model from
+ones.
 
 Each mutant was run once in the mutated flat netlist of the mutant check with
 the new bench, and each ended in BENCH FAIL; ``make unit-lane-gates-faults``
@@ -87,11 +98,11 @@ Mutant  Level  Change                                                          B
                reset                                                                     the reset, 4,518 edges against the schedule
 101     top    lane 1, forward stage 2, segment 1: ``in_position < FIRST``     survived  caught: 64 edges of the early window passed
                held low
-110     top    lane 2, forward twiddle 5: the gate's reset term held low       survived  caught: 54 edges stopped in reset
+110     top    lane 2, forward twiddle 5: the gate's reset term held low       survived  caught: 49 edges stopped in reset
 ======  =====  ==============================================================  ========  ===================================================
 
-At the top every one of the four also differs from lane 0 on as many edges or
-one more. The scores and the check's wall time on this machine, with 4 jobs:
+At the top each of the four also differs from lane 0 on the same edges. The
+scores and the check's wall time on this machine, with 4 jobs:
 
 ================  ===========  ==============  ==========================
 Level and draw    Before       After           Design bench alone, after
@@ -101,12 +112,12 @@ lane, control     85%          100%            85%
 lane, time        251 s        173 s
 top, all          93.3%        96.7%           93.3%
 top, control      80%          95%             80%
-top, time         618 s        546 s
+top, time         618 s        520 s
 ================  ===========  ==============  ==========================
 
 The runs are shorter after the change because an undecided survivor costs its
 proof's time-out. In the mutant check one run of the lane's gate bench takes
-0.2 s and one of the top's 0.9 to 1.4 s; in the project's simulator the top's
+0.2 s and one of the top's 0.9 to 1.2 s; in the project's simulator the top's
 takes about 21 s. With every bench the lane's coverage is now 100% of lines
 and branches (98.82% and 96.60% in the release 1.1 run), and the top's is
 unchanged at 97.72% and 96.20%.

@@ -15,6 +15,7 @@ module acq_top_gate_tb;
   import acq_pkg::*;
 
   localparam int RESET_CYCLES = 20;
+  localparam int SETTLE_EDGES = 8;
   localparam int LANE_START = 9;
   localparam int WATCHDOG_CYCLES = 12000;
   localparam int PRINTS = 8;
@@ -123,6 +124,9 @@ module acq_top_gate_tb;
   end
 
   // Check each lane's gates a quarter period after each edge
+  // Checks start SETTLE_EDGES edges into the first reset: from a random start, rst_n low from
+  // time 0 sets the reset synchronizer only at the first edge, and the lanes' held controls
+  // take a few edges more.
   always @(posedge clk) begin
     realtime edge_time;
     string   probe;
@@ -140,7 +144,7 @@ module acq_top_gate_tb;
       model[m].clock(pin_rst, pin_start, 1'b0, 1'b0, 1'b0, 1'b0);
       if (m == 0)
         lane_edges++;
-      if (!was_ready || finished)
+      if (!was_ready || finished || cycle < SETTLE_EDGES)
         continue;
 
       // Against the schedule; the threshold and code write gates load on top controls the bench does not see
@@ -163,7 +167,7 @@ module acq_top_gate_tb;
     end
 
     // Against lane 0, gate by gate
-    if (!finished && clocked[0] && model[0].ready()) begin
+    if (!finished && cycle >= SETTLE_EDGES && clocked[0] && model[0].ready()) begin
       foreach (model[0].expected[name]) begin
         bit first_passed;
         probe = lane_gate(0, name);
