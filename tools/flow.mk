@@ -39,3 +39,6 @@ endef
 # Run a script in the layout tool, or in the viewer for pictures
 run-layout-script = $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) $(1)
 run-viewer-script = QT_QPA_PLATFORM=offscreen $(OPENROAD_VIEWER) -exit -no_init -no_splash $(1)
+
+# Print the global router's overflow and tightest-area lines of a global routing log
+layout-overflow-lines = grep -E 'GRT-90(10|11)' $(1)
