@@ -61,6 +61,7 @@ foreach name [lrange $lanes 2 3] x $south_x {
 # of 40 um overflowed at global routing; 80 um strips routed clean but left the top's region at
 # 57.7% against its 62% target, and strips of 65 um at the accumulation banks and 67.5 um at the
 # capture stack route clean too, with the spine at 162 rows (specification, Top outline).
+# CAPTURE_SOUTH_STRIP, where set, gives the south strip in um in place of the middle of the spine.
 set strip 65.0
 set pin_channel $::env(CAPTURE_PIN_CHANNEL)
 set back_gap 20.0
@@ -68,8 +69,11 @@ lassign [master_size [lindex $capture_banks 0]] capture_width capture_height
 set stack [expr {4 * $capture_height + 2 * $pin_channel + $back_gap}]
 set capture_x [on_grid [expr {$core_left + $::env(ROW_SHIFT) + 60.0}] 0.48]
 set y [expr {$spine_bottom + ($::env(SPINE_HEIGHT) - $stack) / 2.0}]
-if {$y < $spine_bottom + $strip} {
-  error "capture banks do not fit the spine"
+if {[info exists ::env(CAPTURE_SOUTH_STRIP)]} {
+  set y [expr {$spine_bottom + $::env(CAPTURE_SOUTH_STRIP)}]
+}
+if {$y < $spine_bottom + 40.0 || $y + $stack > $spine_top - 40.0} {
+  error "capture banks leave a strip under 40 um in the spine"
 }
 foreach name $capture_banks orientation {MX R0 MX R0} gap [list $pin_channel $back_gap $pin_channel 0] {
   place_macro -macro_name $name -location [list $capture_x [on_grid $y 0.01]] -orientation $orientation -exact

@@ -86,7 +86,7 @@ foreach bterm [$block getBTerms] {
 puts [format "port buffers: %d moved to their pins, the farthest from %.1f um" $moved [expr {$farthest / double($dbu)}]]
 
 # Place the test clock's registers by its pin where the level asks for it
-if {[info exists ::env(TEST_CLOCK)]} {
+if {[info exists ::env(TEST_CLOCK)] && [info exists ::env(TEST_CLOCK_AREA)] && $::env(TEST_CLOCK_AREA) ne ""} {
   source $::env(FLOW_DIR)/test_clock_place.tcl
 }
 detailed_placement

@@ -22,8 +22,8 @@ foreach cell [all_registers -cells -clock $::env(TEST_CLOCK)] {
   if {$y + $row_height > $area_y1} {
     error "test clock registers: [get_full_name $cell] does not fit in $::env(TEST_CLOCK_AREA)"
   }
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   set x [expr {$x + $width}]
   incr moved
 }

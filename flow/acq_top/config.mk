@@ -78,6 +78,7 @@ export POST_CTS_REPAIR_DESIGN = 1
 export BLOCK_ANTENNAS = 1
 
 # Test clock registers in the pocket between the test pins and the keep-out, on strong buffers
+# An empty TEST_CLOCK_AREA leaves the registers where placement puts them and keeps the tree.
 export TEST_CLOCK = tck
 export TEST_CLOCK_AREA = 335 330 420 420
 export TEST_CLOCK_BUFFERS = sg13g2_buf_16 sg13g2_buf_8
