@@ -1,0 +1,301 @@
+Congestion of the top
+=====================
+
+The top's spine holds the capture stack (four SRAMs of 784.48 x 64.36 um from
+x = 480 um, with pin channels of 100 um), and Metal1 to Metal4 are blocked
+over the banks. East-west wiring below Metal5 south of the stack therefore
+runs in a strip of 67.46 um, and north-south wiring across the stack runs on
+TopMetal1 alone. This record measures where global routing of the release 1.1
+build (commit 3f6ad15) overflows, which nets fill the crowded edges and what
+the supply grid takes there, and tries fixes at global routing. The build's
+databases and reports were read, never written. Global routing was run again
+on copies at 4 threads with ``make congestion-route``, and every route was
+measured with ``make congestion-report``. No trial was taken past global
+routing.
+
+Reading of the release build
+----------------------------
+
+Global routing of the clock tree stage, run again with the level's hooks and
+settings, gave the release build's figures exactly, with the same guides and
+the same database, and so did a rebuild from the synthesized netlist through
+floorplan, placement and clock trees. The first full route ends 2,397 tracks
+over the adjusted capacity on 2,070 gcell edges. Its tightest window, (460.8,
+1,454.4) to (489.6, 1,483.2) um, is at 134% of what detailed routing can fill,
+and 2.0% of the die is above 100%. After the repairs of the step the router
+counts 3,351 tracks on 2,648 edges, and the report reads 3,395 tracks on 2,687
+edges in the saved database, after the antenna repair. No edge carries more
+wires than its layer's nominal tracks. The figures of 1,502 tracks on 1,474
+edges and 119% are release 1.0's (record "Clock trees by design", trial 3, and
+record "Closure of the top, fourth round", trial B), not this build's.
+
+The report splits the overflow by region and layer (tracks over the adjusted
+capacity, release 1.1 build):
+
+==========================  =====  ======  ======  ======  ======  =========
+Region                      Total  Metal2  Metal3  Metal4  Metal5  TopMetal1
+==========================  =====  ======  ======  ======  ======  =========
+over the capture banks      1,493       3       2       1      44      1,443
+stack south strip             578      15     207      10     266         80
+spine west of the stack       459      45     155     101     158          0
+capture pin channels          436      31      99      31     190         85
+spine east of the stack       131      20      12      69      13         17
+pockets                       196      20       0     176       0          0
+others                        102       8       2       8       4         80
+==========================  =====  ======  ======  ======  ======  =========
+
+The window with the most overflow is the router's tightest window, at the
+stack's south-west corner, where the south strip, the spine west of the stack
+and the west pocket's only exit meet::
+
+    Window of 4 x 4 gcells with the most overflow: (460.8, 1454.4) (489.6, 1483.2) um, spine west of the stack, 94 tracks over
+    Wires over adjusted capacity: Metal2 131/147, Metal3 266/228, Metal4 180/208, Metal5 226/196, TopMetal1 16/16
+    Nominal tracks that supply shapes cover: Metal2 0, Metal3 0, Metal4 0, Metal5 36, TopMetal1 0
+
+The detailed router's report of its fifth round holds 288 markers, and every
+one lies within one gcell of a gcell over capacity: 129 over the capture banks
+(105 on TopMetal1, at x 450 to 800 um over bank 0's south edge), 85 in the
+spine west of the stack and 74 in the south strip. TopMetal1 also held 61 of
+the 86 markers of the eighth round. The routed ECO's own reports are empty.
+
+Nets on the crowded edges
+-------------------------
+
+Each net takes the class of its source through repeaters: the lanes' buses by
+the ``acq_lane`` pin they reach, the capture banks' SRAM pins, the banks' own
+registers (read data, bypass), clocks, the BIST broadcast, scan, and other
+nets by the top-level instance of their source. Share of the wires on edges
+over capacity:
+
+==============================  ============  ============  ============  ==============
+Class                           South strip   West of the   Over the      Tightest
+                                              stack         banks         window
+==============================  ============  ============  ============  ==============
+``u_wrapper_port`` (tck)        20.6%         14.4%         8.6%          12.6%
+capture bank registers          2.4%          23.1%         5.3%          20.6%
+capture bank ``A_DIN``          6.2%          10.6%         16.2%         12.1%
+lane ``code_wr_data``           10.4%         4.7%          4.2%          9.8%
+BIST broadcast                  8.3%          6.0%          9.9%          9.4%
+lane ``in_re``, ``in_im``       14.5%         12.7%         0.2%          7.7%
+lane ``test_mode``              0.8%          1.5%          11.1%         under 3%
+wires on those edges            4,548         3,062         1,886         819
+==============================  ============  ============  ============  ==============
+
+The 79 ``tck`` registers of the wrapper port sit in the pocket between the
+test pins and the keep-out since commit 3f6ad15, about 1.1 mm south-west of
+the test logic that they load and read in the south strip. Their 220 nets
+(repeaters included) take 1,665 wire places on edges over capacity, and run
+from the pocket through its exit and east along the south strip.
+
+Supply grid and adjustments
+---------------------------
+
+Summed over the gcells of each region, as tracks of the global router
+(nominal, covered by supply shapes with the layer's spacing, left after
+obstructions and adjustments, and used):
+
+=======================  =========  =======  ======  ========  ======  ====
+Region                   Layer      Nominal  Supply  Adjusted  Wires   Use
+=======================  =========  =======  ======  ========  ======  ====
+stack south strip        Metal3      16,786    1.2%    13,560  12,343   91%
+stack south strip        Metal5      16,786    4.2%    13,059  11,901   91%
+stack south strip        Metal2      14,715   12.7%     7,327   1,754   24%
+stack south strip        Metal4      17,019   12.7%    10,519   2,495   24%
+stack north strip        Metal3      16,895    1.2%    13,262   5,421   41%
+stack north strip        Metal5      16,895    3.4%    12,910   6,533   51%
+over the capture banks   Metal5      67,144   59.2%    15,436   6,079   39%
+over the capture banks   TopMetal1    7,848   22.4%     1,548   2,596  168%
+=======================  =========  =======  ======  ========  ======  ====
+
+The TopMetal1 straps (10 um wide, one every 60 um, the rails alternating) take
+22% of TopMetal1. Their stacks of vias to the Metal1 rails block Metal2 and
+Metal4 across each strap's width (12.7% of both in the south strip), and 162
+Metal4 edges, where supply shapes cover all but one or two tracks, carry one
+or two wires more than the shapes leave. Over the banks the Metal5 straps (3
+um on 12 um for each rail) take 59% of Metal5, and the three Metal5 VSS bands
+at x 385 to 515 um (Sunward-ACQ specification, section Power grid) take 36 of
+the tightest window's 276 Metal5 tracks. TopMetal1 has two global routing
+tracks in a 7.2 um gcell (its 1.64 um wires stand on 3.28 um), so an
+adjustment takes it in whole tracks, and with the layer's 30%, the stack's 50%
+and the straps 0.39 tracks a gcell are left over the banks.
+
+Cause
+-----
+
+The south-west corner is crowded by the ``tck`` registers' nets. With the
+first declaration's flow on the same netlist, which leaves 78 of the 79
+registers where placement puts them (x 830 to 1,064 um in the south strip),
+the south strip carries 144 tracks over and the spine west of the stack 184,
+against 578 and 459, and the window with the most overflow moves to the
+stack's south-east corner with 33 tracks over. The same holds with this
+build's ``tck`` tree and the registers left in place, where the wrapper's nets
+lie on no edge over capacity. Registers at the pocket's north end gain
+nothing, because their nets still cross the corner to reach the south strip.
+The corner is also where the capture read data comes out of the lower pin
+channel to the read multiplexer and the front radix-4 in the pocket, and where
+lane 2's and lane 3's input buses enter the south strip, so it had no room for
+the extra east-west wiring.
+
+TopMetal1 over the banks overflows by over 1,000 tracks in every trial on the
+release placement but the one with the lower stack adjustment (946), since
+north-south wiring over the stack has that layer alone and less than half a
+track a gcell is left to it. Write data (``A_DIN``) is the largest class
+there. In the placement every bank's write data multiplexer stands in the
+spine west of the stack at the height of the lower pin channel (about x = 310
+um, y = 1,530 um), and 15 of the buffers in front of bank 0's pins stand in
+the south strip. Of the 234 ``A_DIN`` wires on TopMetal1 edges over capacity
+over the banks, 193 serve bank 0 and cross it from the south strip (counted
+apart from the report, on the same routes and the nets' pins). They lie where
+the detailed router left its TopMetal1 markers.
+
+Trials
+------
+
+Each trial is a route of a copy at 4 threads. Those marked "netlist" were
+rebuilt from the release's synthesized netlist, the others from its clock tree
+stage. The first route is the router's count, with its tightest window of
+4 x 4 gcells as a share of what detailed routing can fill. The end of the step
+is the report's count on the saved database, and the last four columns are
+the report's overflow in tracks (over the banks, the south strip, the spine
+west of the stack, and the window with the most).
+
+================================================  ==============  =====  ==============  =====  =====  =====  ======
+Trial                                             First route     Tight  End of step     Banks  South  West   Window
+================================================  ==============  =====  ==============  =====  =====  =====  ======
+release 1.1 build                                 2,397 on 2,070  134%   3,395 on 2,687  1,493    578    459      94
+cells moved far east (1)                          2,433 on 2,093  135%   3,275 on 2,635  1,382    588    446      94
+cells moved far east (2)                          2,470 on 2,112  136%   3,341 on 2,660  1,423    645    451      98
+first declaration's flow, netlist                 2,237 on 2,181  123%   2,509 on 2,341  1,246    144    184      33
+tck registers left in place, netlist              1,848 on 1,810  123%   2,097 on 1,930  1,082    130    147      33
+tck registers at the pocket's north end, netlist  2,520 on 2,154  137%   3,328 on 2,651  1,272    656    459      83
+tck registers held through placement, netlist     4,752 on 4,173  126%   4,691 on 4,185    766     90    119      63
+Metal5 VSS bands removed                          2,493 on 2,218  129%   3,233 on 2,667  1,453    496    370      61
+bands removed, tck registers left in place        2,013 on 1,964  123%   2,195 on 2,021  1,050    108    173      36
+capture banks' Metal5 straps on 24 um a rail      2,556 on 2,283  133%   3,433 on 2,798  1,299    655    525      93
+stack adjustment 0.3 on TopMetal1                 2,684 on 2,445  138%   3,007 on 2,571    977    604    496      87
+south strip of 80 um, netlist                     2,652 on 2,171  139%   3,556 on 2,856  1,435    442    514      99
+south strip of 90 um, netlist                     7,219 on 5,418  146%   7,531 on 5,885  2,536    689    333      90
+================================================  ==============  =====  ==============  =====  =====  =====  ======
+
+The two trials that move 20 cells by four sites in the north-east pocket show
+how far the router's figures move on their own: about 3% on the first route,
+4% at the end of the step and 70 tracks in a region. The trial that holds the
+registers in the pocket through global placement changed the whole placement,
+and its worst window moved to the east edge.
+
+Fixes
+-----
+
+In order of their measured or expected effect:
+
+1. Leave the ``tck`` registers where placement puts them and keep their tree
+   from strong buffers (``TEST_CLOCK_AREA`` empty). Measured at global
+   routing: 549 tracks fewer on the first route (1,848) and 1,298 fewer at
+   the end of the step (2,097), the south strip and the spine west of the
+   stack down by 448 and 312, the banks by 411, and the tightest window 123%
+   at the stack's south-east corner. The cost is ``tck`` insertion: the mean
+   late arrival at the registers rises from 0.64 to 1.02 ns at the slow corner
+   on placement wires (1.01 ns on global routes), against the 1 ns aimed at,
+   so the tree's run up the pocket needs to be faster (a wide rule or upper
+   layers), which was not tried.
+2. Keep bank 0's write data buffers in the lower pin channel, in front of its
+   pins, with a placement region for the bank's write path, so that its
+   ``A_DIN`` trees stop crossing the bank from the south strip. Expected: up
+   to about 190 of the 1,443 TopMetal1 tracks over the banks, on bank 0's
+   west half, where the fifth round left 105 TopMetal1 markers. Not tried.
+3. The Metal5 VSS bands are worth 82 tracks in the south strip and 89 west of
+   the stack on the release layout, and nothing once fix 1 is in. Keep them,
+   since without them a Metal1 rail pin carried more than half the LEF limit
+   (Sunward-ACQ specification, section Power grid).
+
+Tried or weighed and not recommended:
+
+* Strap pitch. The capture banks' Metal5 straps on 24 um a rail would take
+  the worst Metal5 current from 6.2% to about 12% of the LEF limit, against
+  the 50% allowed at 1.25 x peak, but gained nothing: Metal5 over the banks is
+  used to 39%, and the south strip and the spine west of the stack came out
+  77 and 66 tracks worse. TopMetal1 straps in the spine carry the spine rails'
+  current, and a wider pitch would load those rails, which the current check
+  does not allow without a drop analysis.
+* Stack position. Moving the stack north to widen the south strip to 80 um
+  relieved the strip (442 tracks) but made the spine west of the stack and
+  the pin channels worse (514 and 544 against 459 and 436) and the first
+  route 255 tracks worse, and 90 um (a 44.9 um north strip) more than doubled
+  the overflow. The stack stays in the middle of the spine.
+* Layer adjustments. A stack adjustment of 0.3 takes TopMetal1 over the banks
+  from 1,443 to 946 tracks over, but raises the first route by 287 tracks and
+  only hands global routing tracks that the detailed router could not use at
+  bank 0's edge. Keep 0.5.
+* Bus layer plan. In the south strip Metal3 and Metal5 are both at 91% of
+  their adjusted capacity while Metal2 and Metal4 are at 24%, and the traffic
+  there runs east-west, so a plan can only trade one full horizontal layer for
+  the other.
+
+Commands
+--------
+
+To repeat a trial, you run the same command with ``CONGESTION_FROM`` set to
+the folder that holds the build's ``acq_top`` and ``acq_lane`` (``REL`` below
+for the release 1.1 build) and ``BUILD`` set to a folder of your own
+(``BUILD`` below)::
+
+    make congestion-route CONGESTION_FROM=REL
+    make congestion-route CONGESTION_FROM=REL CONGESTION_TRIAL=base-synth CONGESTION_START=synth
+    make congestion-report CONGESTION_FROM=REL
+    make congestion-faults CONGESTION_FROM=REL
+    NUDGE='2700 2200 2950 2600 20 4' make congestion-route CONGESTION_FROM=REL CONGESTION_TRIAL=nudge-1 \
+      CONGESTION_TRIAL_TCL=flow/congestion_nudge.tcl
+    NUDGE='2700 2600 2950 3000 20 -4' make congestion-route CONGESTION_FROM=REL CONGESTION_TRIAL=nudge-2 \
+      CONGESTION_TRIAL_TCL=flow/congestion_nudge.tcl
+    make congestion-route CONGESTION_FROM=REL CONGESTION_TRIAL=wrapper-placed CONGESTION_START=synth \
+      CONGESTION_SETTINGS=TEST_CLOCK_AREA=
+    make congestion-route CONGESTION_FROM=REL CONGESTION_TRIAL=wrapper-north CONGESTION_START=synth \
+      CONGESTION_CONFIG=north.mk                        # export TEST_CLOCK_AREA = 320 1320 405 1410
+    make congestion-route CONGESTION_FROM=REL CONGESTION_TRIAL=wrapper-first CONGESTION_START=synth \
+      CONGESTION_SETTINGS=PRE_GLOBAL_PLACE_TCL=$PWD/flow/congestion_wrapper_first.tcl
+    make congestion-route CONGESTION_FROM=REL CONGESTION_TRIAL=bands-off CONGESTION_TRIAL_TCL=flow/congestion_bands_off.tcl
+    make congestion-route CONGESTION_FROM=BUILD/congestion/wrapper-placed CONGESTION_TRIAL=wrapper-placed-bands-off \
+      CONGESTION_TRIAL_TCL=flow/congestion_bands_off.tcl
+    make congestion-route CONGESTION_FROM=REL CONGESTION_TRIAL=sram-pitch CONGESTION_TRIAL_TCL=flow/congestion_sram_pitch.tcl
+    make congestion-route CONGESTION_FROM=REL CONGESTION_TRIAL=stack-adjustment CONGESTION_SETTINGS=STACK_LAYER_ADJUSTMENT=0.3
+    make congestion-route CONGESTION_FROM=REL CONGESTION_TRIAL=stack-north-80 CONGESTION_START=synth \
+      CONGESTION_SETTINGS=CAPTURE_SOUTH_STRIP=80
+    make congestion-route CONGESTION_FROM=REL CONGESTION_TRIAL=stack-north-90 CONGESTION_START=synth \
+      CONGESTION_SETTINGS=CAPTURE_SOUTH_STRIP=90
+    make congestion-report CONGESTION_ODB=BUILD/congestion/TRIAL/acq_top/grt.odb CONGESTION_MARKERS= \
+      CONGESTION_REPORT=BUILD/congestion/TRIAL/report
+
+The first declaration's flow ran from a worktree at commit 9d839d6 with this
+branch's ``mk/congestion.mk`` and ``flow/congestion_nets.tcl`` copied in. The
+``tck`` arrivals came from ``flow/clock_stage.tcl`` on each trial's clock tree
+stage (placement wires) and global route, at the slow corner. ``make
+congestion-faults`` stopped the report on the clock tree stage with "has no
+gcell grid, so it was not globally routed", as it must. The router's own lines
+of the rerun are on the tools' page (Tools, section Global routing lines).
+
+What was not checked
+--------------------
+
+* No trial was routed in detail, so none has a marker count. Overflow at
+  global routing stands in for markers, and the release build shows only that
+  its markers lay beside the crowded gcells.
+* Fix 1 was judged at global routing only. Its ``tck`` insertion is an
+  estimate on placement wires and global routes, and its setup and hold,
+  flat timing and sign-off were not run. Its global routing repair ended
+  0.27 ns short of its setup margin at a capture bank's read register (the
+  release build 0.035 ns, the first declaration's flow 0.27 ns), which was
+  not followed up.
+* The drop and current of the trials without the bands or with the wider
+  Metal5 pitch were not analysed. The 12% for the pitch is a scaling of the
+  release figure.
+* Fix 2 was not tried, and its effect is an upper bound from the wires that
+  serve bank 0 over it.
+* The trials that rebuild placement are one sample each. The cell moves bound
+  the router's own sensitivity, not placement's, and the stack and held
+  register trials mix their setting with a new placement.
+* The supply share counts a track as taken where a supply shape covers it
+  anywhere in the gcell, which is not how the router derates its edges.
+* Flattened cells carry no hierarchy, so 39,205 nets fall into "other logic"
+  unless a repeater tree leads to a named source or sink.
+* Release 1.0's figures are quoted from its records and were not measured
+  again.
