@@ -44,6 +44,10 @@ pockets                       196      20       0     176       0          0
 others                        102       8       2       8       4         80
 ==========================  =====  ======  ======  ======  ======  =========
 
+By layer, the edges over their adjusted capacity are 109 on Metal2 (142
+tracks), 314 on Metal3 (477), 367 on Metal4 (396), 475 on Metal5 (675) and
+1,422 on TopMetal1 (1,705).
+
 The window with the most overflow is the router's tightest window, at the
 stack's south-west corner, where the south strip, the spine west of the stack
 and the west pocket's only exit meet::
