@@ -9,12 +9,14 @@ set ::clock_tree_built 1
 source $::env(SDC_SOURCE)
 set_propagated_clock [all_clocks]
 
-# Even out the routed clock tree where a skew bound is set
+# Even out the routed clock tree where a skew bound is set, and its slew where a level aims at one
 # Routing detours round the macros of the top's spine spread the registers' arrivals well past
-# what the tree was built to.
+# what the tree was built to, and a leaf net sent round two capture banks read 152 ps of clock
+# slew at the typical corner against sign-off's 150 ps.
 set rc_rules [list -ext_model_file $::env(RCX_RULES)]
 if {[info exists ::env(CTS_MAX_SKEW)]} {
-  repair_clock_tree -max_skew $::env(CTS_MAX_SKEW) -extract_args $rc_rules
+  set slew_aim [expr {[info exists ::env(ROUTED_CLOCK_SLEW)] ? [list -max_slew $::env(ROUTED_CLOCK_SLEW)] : {}}]
+  repair_clock_tree -max_skew $::env(CTS_MAX_SKEW) {*}$slew_aim -extract_args $rc_rules
 }
 
 # Repair setup, hold and limits on extracted wires, with the router's own rounds
