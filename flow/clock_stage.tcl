@@ -4,7 +4,7 @@ foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(DESIGN_ODB)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source [file join [file dirname [info script]] layer_rc.tcl]
 
 # Take wires from the stage
 switch -glob $::env(PARASITICS) {

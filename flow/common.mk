@@ -20,6 +20,9 @@ export TYP_LIB_FILES = $(CELL_VIEWS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(SRAM_VIEWS)/lef/$(m).lef) $(BLOCK_LEF_VIEWS)
 export ADDITIONAL_GDS = $(foreach m,$(MACROS),$(SRAM_VIEWS)/gds/$(m).gds)
 
+# Wire and via resistance of every stage, with the cut layers at the technology LEF's figure
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # Floorplan
 export LOAD_ADDITIONAL_FILES = 0
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl

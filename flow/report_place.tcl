@@ -5,7 +5,7 @@ foreach lib $::env(LIBS) {
 }
 read_db $::env(DESIGN_ODB)
 read_sdc $::env(SDC_SOURCE)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source [file join [file dirname [info script]] layer_rc.tcl]
 
 # Judge with 5% on-chip variation and the clock uncertainties of the limits
 set_timing_derate -early 0.95

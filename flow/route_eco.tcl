@@ -58,6 +58,29 @@ proc read_corner_parasitics {} {
   }
 }
 
+# Reroute the nets round each marker, widening the window each round
+# A marker that the router's own clean-up gave up on usually clears once its neighbours move.
+proc clear_markers {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set round 0
+  foreach window {5 15 40} {
+    if {[marker_count] == 0} {
+      break
+    }
+    incr round
+    set nets [marker_nets [expr {$window * $dbu}]]
+    puts "route eco: round $round, [marker_count] markers, rerouting [llength $nets] nets within $window um"
+    global_route -start_incremental
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 0
+  }
+}
+
 # Clock the spine SRAMs ahead of their read registers where the level asks for it
 if {[info exists ::env(SRAM_CLOCK_LEAD)]} {
   if {[info exists ::env(ROUTED_CAP_SCALES)]} {
@@ -147,6 +170,46 @@ if {[info exists ::env(ROUTED_LIMIT_MARGIN)]} {
   source $::env(SDC_SOURCE)
   set_propagated_clock [all_clocks]
 
+  # Give the register clock pins at the end of an overlong clock wire a buffer of their own
+  # A leaf net whose registers lie in two channels of the capture stack is routed round two
+  # banks, and the pins at its far end read 152 ps of slew at the typical corner against
+  # sign-off's 150 ps. A buffer among those pins takes the wire's slew on its own input.
+  if {[info exists ::env(ROUTED_CLOCK_SLEW)]} {
+    set split 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set late {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction == input"] {
+        if {![get_property $pin is_register_clock] || [get_property [get_cells -of_objects $pin] is_memory]} {
+          continue
+        }
+        if {[get_property $pin slew_max_rise] <= $::env(ROUTED_CLOCK_SLEW) && [get_property $pin slew_max_fall] <= $::env(ROUTED_CLOCK_SLEW)} {
+          continue
+        }
+        lappend late $pin
+        lassign [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      if {![llength $late]} {
+        continue
+      }
+      set dbu [$block getDefUnits]
+      set x [expr {$sum_x / [llength $late] / $dbu}]
+      set y [expr {$sum_y / [llength $late] / $dbu}]
+      puts [format "route eco: %s over %.3f ns of clock slew at %d pins, buffered at (%.1f, %.1f)" \
+        [$net getName] $::env(ROUTED_CLOCK_SLEW) [llength $late] $x $y]
+      insert_buffer -buffer_cell $::env(ROUTED_CLOCK_BUFFER) -load_pins $late -location [list $x $y] \
+        -buffer_name clock_slew_buffer_$split -net_name clock_slew_net_$split
+      incr split
+    }
+    puts "route eco: $split clock nets buffered for slew"
+  }
+
   # Ask for more setup at the clock pins of the level's named clock gates
   # The enables of the lanes' gates cross the spine on long nets, which the flow's extraction
   # reads faster than sign-off's: on one top the routed repair read +0.17 ns and sign-off -0.40 ns
@@ -163,6 +226,10 @@ if {[info exists ::env(ROUTED_LIMIT_MARGIN)]} {
   repair_timing -setup_margin $::env(ROUTED_ECO_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN)
   detailed_placement
   set rerouted [reroute_changed $places $::env(REPORTS_DIR)/5_route_drc_limits.rpt]
+
+  # Clear the markers of the reroute before the wires are extracted again
+  # Extraction refuses a layout with shorts, and on one top the reroute of 5,181 nets left 96.
+  clear_markers
   puts "route eco: limits repaired with a margin of $::env(ROUTED_LIMIT_MARGIN)%, $rerouted nets rerouted"
 
   # Repair the limits once more on the wires as they are now routed
@@ -174,76 +241,15 @@ if {[info exists ::env(ROUTED_LIMIT_MARGIN)]} {
   read_corner_parasitics
   global_route -start_incremental
 
-  # Buffer at its pins each net into a block whose wire has more resistance than the level allows
-  # Sign-off's delay calculation reads the slew at the end of a resistive wire well above the
-  # flow's: on a 744 ohm net into two capture banks, 0.70 ns against 0.35 ns, over the SRAM's
-  # limit of 0.595 ns, and the repair above does not see it. A buffer beside the pins cuts the wire.
-  if {[info exists ::env(ROUTED_BLOCK_PIN_OHMS)]} {
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set buffered 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      set pins {}
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isBlock]} {
-          continue
-        }
-        lassign [$iterm getAvgXY] found x y
-        lappend pins [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
-      if {![llength $pins]} {
-        continue
-      }
-      set ohms 0.0
-      foreach segment [$net getRSegs] {
-        set ohms [expr {$ohms + [$segment getResistance]}]
-      }
-      if {$ohms <= $::env(ROUTED_BLOCK_PIN_OHMS)} {
-        continue
-      }
-      set x [expr {$sum_x / [llength $pins] / $dbu}]
-      set y [expr {$sum_y / [llength $pins] / $dbu}]
-      puts [format "route eco: %s has %.0f ohm into %d block pins, buffered at (%.1f, %.1f)" \
-        [$net getName] $ohms [llength $pins] $x $y]
-      insert_buffer -buffer_cell $::env(ROUTED_BLOCK_PIN_BUFFER) -load_pins $pins -location [list $x $y] \
-        -buffer_name block_pin_buffer_$buffered -net_name block_pin_net_$buffered
-      incr buffered
-    }
-    puts "route eco: $buffered nets into blocks buffered at their pins"
-  }
-
   repair_design -cap_margin $::env(ROUTED_LIMIT_MARGIN) -slew_margin $::env(ROUTED_LIMIT_MARGIN)
   detailed_placement
   set rerouted [reroute_changed $places $::env(REPORTS_DIR)/5_route_drc_limits_2.rpt]
+  clear_markers
   puts "route eco: limits repaired again on the routed wires, $rerouted nets rerouted"
 }
 
-# Reroute the nets round each marker, widening the window each round
-# A marker that the router's own clean-up gave up on usually clears once its neighbours move.
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set round 0
-foreach window {5 15 40} {
-  if {[marker_count] == 0} {
-    break
-  }
-  incr round
-  set nets [marker_nets [expr {$window * $dbu}]]
-  puts "route eco: round $round, [marker_count] markers, rerouting [llength $nets] nets within $window um"
-  global_route -start_incremental
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 0
-}
+# Clear what markers are left
+clear_markers
 
 # Bridge or protect the nets that the antenna check still flags, and route them again
 set violations [check_antennas]

@@ -135,7 +135,7 @@ VIEW_CHECK_TOP := --level acq_top --folder $(VIEWS_TOP) --modes $(VIEW_MODES) --
 view_readback_env = VIEW_TECH_LEF=$(SYNTH_TECH_LEF) VIEW_CELL_LEF=$(SYNTH_CELL_LEF) VIEW_LEF=$(abspath $(1)) \
   VIEW_LIBS="$(call view_libs,$(2),,$(abspath $(VIEWS_TOP)/acq_top_$(2).lib))" VIEW_WRAPPER=$(abspath $(3)) \
   VIEW_WRAPPER_TOP=views_test_acq_top VIEW_DESIGN=acq_top VIEW_INSTANCE=u_top VIEW_MARGIN=200 VIEW_SITE=CoreSite \
-  VIEW_TRACKS=$(PLATFORM_DIR)/make_tracks.tcl VIEW_RC=$(PLATFORM_DIR)/setRC.tcl VIEW_PIN_HORIZONTAL=Metal3 \
+  VIEW_TRACKS=$(PLATFORM_DIR)/make_tracks.tcl VIEW_RC=$(abspath flow/layer_rc.tcl) VIEW_PIN_HORIZONTAL=Metal3 \
   VIEW_PIN_VERTICAL=Metal2 VIEW_SDC=$(abspath $(SDC_TOP)) VIEW_SHARED_NETS="clk tck rst_n" SIGNOFF_MODE=func \
   VIEW_INSERTION=$(abspath $(VIEWS_READBACK)/acq_top_insertion_$(2).tsv)
 

@@ -116,12 +116,14 @@ export SRAM_CLOCK_BUFFER = sg13g2_buf_8
 export SRAM_CLOCK_BUFFER_DELAY = 0.15
 export SRAM_CLOCK_MAX_LEAD = 0.5
 
+# Aim at this clock slew at the slow corner on the routed tree, about 120 ps at the typical corner,
+# and buffer the clock pins still over it
+export ROUTED_CLOCK_SLEW = 0.15
+export ROUTED_CLOCK_BUFFER = sg13g2_buf_8
+
 # Repair the routed top on its extracted wires scaled as sign-off scales them
 export ROUTED_CAP_SCALES = slow 1.12 fast 0.88
 export ROUTED_LIMIT_MARGIN = 5
-# A net into a block with more wire resistance than this gets a buffer at its pins after routing
-export ROUTED_BLOCK_PIN_OHMS = 500
-export ROUTED_BLOCK_PIN_BUFFER = sg13g2_buf_4
 export ROUTED_ECO_SETUP_MARGIN = 0.1
 # Bound the core reset from its synchronizer's last register to every reset pin, for scan shift
 export ROUTED_RESET_BOUND = u_rst_sync.sync$$_DFF_PN0_ 4.5
