@@ -66,6 +66,44 @@ set stream [open $::env(FLAT_OUT).summary w]
 puts $stream $summary
 close $stream
 
+# Report the core reset's distribution by stage
+# Each row gives the worst late and early check of one stage: the synchronizer into the reset
+# pins of the top's registers, each lane's reset register into the lane, and the registered
+# core reset into the synchronous resets of the top's logic.
+proc reset_rows {label from pins_only} {
+  set rows {}
+  foreach delay {max min} {
+    set worst ""
+    foreach path [find_timing_paths -from $from -path_delay $delay -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {$pins_only && [get_property $pin lib_pin_name] ni {RESET_B SET_B}} {
+        continue
+      }
+      if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+        set worst $path
+      }
+    }
+    if {$worst eq ""} {
+      error "flat timing: no $delay path from $label"
+    }
+    lappend rows [format "%s %s %s %s %.3f %s" $::env(FLAT_CORNER) $::env(SIGNOFF_MODE) $label \
+      [expr {$pins_only ? ($delay eq "max" ? "recovery" : "removal") : ($delay eq "max" ? "setup" : "hold")}] \
+      [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
+  }
+  return $rows
+}
+set rows [reset_rows synchronizer [get_pins u_rst_sync.sync*/Q] 1]
+for {set lane 0} {$lane < 4} {incr lane} {
+  lappend rows {*}[reset_rows lane_rst\[$lane\] [get_pins [format {lane_rst[%d]*/Q} $lane]] 1]
+}
+lappend rows {*}[reset_rows core_rst [get_pins core_rst*/Q] 0]
+set stream [open $::env(FLAT_OUT).reset w]
+foreach row $rows {
+  puts "flat timing: reset $row"
+  puts $stream $row
+}
+close $stream
+
 # Report the clock tree once a corner
 # The tree is the same in every mode, so only func writes the report. Each arrival is
 # taken midway between early and late, which leaves the derates out of the skew.
