@@ -1,9 +1,5 @@
 # Detailed placement hook
 
-# Read the cut layers at the technology LEF's figure again
-# The detailed placement step sources the platform's own RC script before this hook.
-source $::env(FLOW_DIR)/layer_rc.tcl
-
 # Repair setup on the legal placement and legalize again
 # Hold is left for after the clock tree, whose skew decides it. The repair still pads a few SRAM inputs.
 estimate_parasitics -placement

@@ -1,9 +1,5 @@
 # Top-level detailed placement hook
 
-# Read the cut layers at the technology LEF's figure again
-# The detailed placement step sources the platform's own RC script before this hook.
-source $::env(FLOW_DIR)/layer_rc.tcl
-
 # Buffer every output port that port buffering left out
 # Port buffering skips outputs that the constraints hold constant, such as three of the scan
 # outputs in the functional mode, and leaves their gates to drive the pins directly.
@@ -92,11 +88,6 @@ puts [format "port buffers: %d moved to their pins, the farthest from %.1f um" $
 # Place the test clock's registers by its pin where the level asks for it
 if {[info exists ::env(TEST_CLOCK)] && [info exists ::env(TEST_CLOCK_AREA)] && $::env(TEST_CLOCK_AREA) ne ""} {
   source $::env(FLOW_DIR)/test_clock_place.tcl
-}
-
-# Place the lane reset registers by their lanes
-if {[info exists ::env(LANE_RESET_PIN)]} {
-  source $::env(FLOW_DIR)/reset_place.tcl
 }
 detailed_placement
 check_placement

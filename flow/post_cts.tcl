@@ -7,11 +7,6 @@ set ::clock_tree_built 1
 source $::env(SDC_SOURCE)
 set_propagated_clock [all_clocks]
 
-# Split the clock nets that cross an SRAM row where the level asks for it
-if {[info exists ::env(CLOCK_BAND_BUFFER)]} {
-  source $::env(FLOW_DIR)/clock_bands.tcl
-}
-
 # Give the test clock a tree of its own where the level asks for it
 if {[info exists ::env(TEST_CLOCK)]} {
   source $::env(FLOW_DIR)/test_clock_tree.tcl

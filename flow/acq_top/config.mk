@@ -74,19 +74,8 @@ export PORT_BUFFER_REACH = 20
 export CTS_MAX_SKEW = 0.25
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) -apply_ndr none
 export CLOCK_TRUNK_PIN = clk
-
-# Clock structure laid before the tree: root by the pin, the lane branch, the trunk along the
-# spine and one tap a region, all of this cell
-export CLOCK_TRUNK_CELL = sg13g2_buf_16
-export CLOCK_LANE_GATES = g_lane_gate*
-export CLOCK_ROOT_SETBACK = 30
-export CLOCK_LANE_OFFSET = 20
 export POST_CTS_REPAIR_DESIGN = 1
 export BLOCK_ANTENNAS = 1
-
-# Lane reset registers beside the lanes' reset pins, this far outside the lane's edge
-export LANE_RESET_PIN = lane_rst
-export LANE_RESET_GAP = 2
 
 # Test clock registers in the pocket between the test pins and the keep-out, on strong buffers
 # An empty TEST_CLOCK_AREA leaves the registers where placement puts them and keeps the tree.
