@@ -12,8 +12,3 @@ if {[info exists ::env(CTS_MAX_SKEW)] && [info exists ::env(CTS_ARGS)]} {
 if {[info exists ::env(CTS_LEAF_SLEW_SCALE)] && [info exists ::env(CTS_ARGS)]} {
   append ::env(CTS_ARGS) " -load_ratio [expr {0.6 * $::env(CTS_LEAF_SLEW_SCALE)}]"
 }
-
-# Lay the top's clock structure before the tree is built, where the level asks for it
-if {[info exists ::env(CLOCK_TRUNK_CELL)]} {
-  source $::env(FLOW_DIR)/clock_structure.tcl
-}
