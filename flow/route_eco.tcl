@@ -237,11 +237,27 @@ if {[info exists ::env(ROUTED_LIMIT_MARGIN)]} {
   # SRAM pin can come out longer than it planned: on one top, a capture bank's BIST address read
   # 0.70 ns of slew at sign-off against the SRAM's limit of 0.595 ns, behind a buffer that drove
   # 0.33 pF of wire. Timing is not repaired again here, since the buffers sit on nets over a limit.
+  # Lift the case analysis for this repair, since the functional mode holds the scan and test nets
+  # constant and repair skips them, while sign-off holds them to the limits in scan shift: one gate
+  # on a test net read 608.7 fF against 600 fF there. The constraints are read again after it.
   set places [instance_places]
   read_corner_parasitics
   global_route -start_incremental
-
+  set constants $::env(RESULTS_DIR)/5_route_eco_constants.sdc
+  write_sdc $constants
+  set stream [open $constants]
+  set lifted 0
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^set_case_analysis\s+\S+\s+(.*)$} $line -> objects]} {
+      unset_case_analysis {*}[subst $objects]
+      incr lifted
+    }
+  }
+  close $stream
+  puts "route eco: case analysis lifted on $lifted objects for the limits"
   repair_design -cap_margin $::env(ROUTED_LIMIT_MARGIN) -slew_margin $::env(ROUTED_LIMIT_MARGIN)
+  source $::env(SDC_SOURCE)
+  set_propagated_clock [all_clocks]
   detailed_placement
   set rerouted [reroute_changed $places $::env(REPORTS_DIR)/5_route_drc_limits_2.rpt]
   clear_markers
