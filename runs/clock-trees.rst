@@ -324,3 +324,108 @@ Of the trials on release 1.1, trials A, B and D were judged no further than
 the table shows. Trial C was not run through sign-off's other checks or the
 project's checks as a trial; its commit is the one that the record "Release
 1.1 run" builds and signs off.
+
+Trials on release 1.2
+---------------------
+
+The trials below start from the placement of a build whose every stage reads
+the cut layers at the technology LEF's resistance (record "Release 1.2 run"),
+with the stock ``clk`` tree. Each rebuilt the top's clock tree and global
+routing at 4 threads from that placement and was judged with ``make
+clock-groups-stage`` at both stages (slow corner, the top's 7,984 ``clk``
+registers, SRAM and lane pins left out). Two were also routed, at 6 threads.
+
+Cause
+~~~~~
+
+The spread that routing adds comes from tree nets that cross an SRAM row in
+the spine. The tree builder puts cells in the channels between the capture
+banks and between the accumulation banks, and joins cells of two channels as
+if wire could cross the row between them anywhere. The SRAMs block Metal1 to
+Metal4, Metal5 over them carries the SRAM straps, and only TopMetal1 runs
+north-south, with half of it kept free over the capture stack. Global routing
+therefore takes such nets round the stack. On the stock tree 73 clock nets
+cross a row (29 of them leaf nets), and the worst grew as follows, from the
+placement estimate to global routing:
+
+==========================  ===========  ================  =================  ==============================
+Net                         Pins' span   Global route      Load (pF),         Joins
+                            (um)         length (um)       placement, route
+==========================  ===========  ================  =================  ==============================
+``clknet_13_2__f_clk``      210          1,958             0.037, 0.223       capture channels 2 and 3
+``clknet_leaf_64_clk``      238          1,829             0.068, 0.220       capture channels 1 and 2
+``clknet_leaf_3_clk``       351          1,692             0.055, 0.206       accumulation channels 1 and 2
+``clknet_11_2_0_clk``       243          1,138             0.055, 0.253       capture channels 1 and 2
+==========================  ===========  ================  =================  ==============================
+
+The route length is the sum of the global routing guides, which counts each
+gcell's box once, and the pins' span is the half perimeter. The
+``clknet_leaf_64_clk`` net is also the one that sign-off's clock slew check
+failed on this build (152.2 ps against 150 ps at the typical corner, at
+``u_capture.g_bank[2].u_bank.buffer_addr[4]``).
+
+Trials
+~~~~~~
+
+==============================================  ==========  ==========  ==========
+Trial                                           spread,     spread,     mean,
+                                                clock tree  global      clock tree
+                                                (ns)        route (ns)  (ns)
+==============================================  ==========  ==========  ==========
+stock tree                                      0.158       0.674       2.944
+tree nets between tree cells on Metal3 to       0.158       1.147       2.944
+TopMetal1, with a length bound
+the length bound alone                          0.158       0.674       2.944
+a global routing pass for the clock nets        0.158       0.674       2.944
+first (set_routing_layers -clock)
+tree of cells of drive 8 and 16 only            0.101       0.555       3.451
+tree of cells of drive 4 to 16                  0.125       0.707       3.672
+drive 8 and 16, clock pass on Metal3 to         0.101       0.571       3.451
+TopMetal1
+leaf clusters at most 60 um across              0.139       0.732       4.133
+half of TopMetal1 no longer kept free over      0.158       0.480       2.944
+the capture stack
+a buffer beyond each SRAM row on every tree     0.597       1.738       3.118
+net that crosses one
+placed structure, kept as built: root by the    0.668       not run     3.509
+pin, lane branch, delay line, trunk, one tap
+a region
+the same without the delay line, with the tree  0.137       0.889       4.095
+builder balancing below the taps
+the same with one tap a channel between SRAM    0.151       0.444       4.265
+rows, each fed from the side of the stack
+==============================================  ==========  ==========  ==========
+
+Only the structure with a tap in each channel cut the spread at global routing
+well below the stock tree's, because no tree net below its taps had to cross a
+row. The tree builder then balanced the whole tree against the lanes'
+insertion delay by padding: it put a chain of fifteen ``sg13g2_buf_16`` in
+front of the root and chains of small cells behind it, so the registers lie
+4.3 ns from the pin (2.9 ns on the stock tree) behind up to 36 cells, and the
+lane pins 2.5 ns (1.4 ns). The length bound and the clock routing pass left
+the spread exactly as it was. The row buffers made it worse, because the wire into
+each new buffer still crosses the row on the same detour and the legalized
+buffers moved the channels' cells.
+
+The channel structure was routed (placement with the lane reset registers
+beside the lanes), and the routed ECO ended with 0 markers, but sign-off's
+slack check failed by 0.015 ns at the slow corner
+(``u_band_mean.multiple[5]`` to ``u_band_mean.part_high[10]``, behind a
+``sg13g2_xnor2_1`` driving 177 fF), with 4.2 ns of clock insertion at the
+launching register. The flow keeps the stock tree, and the structure script of
+that trial is in commit 6696e31 (``flow/clock_structure.tcl``).
+
+Sign-off's slack, clocks, electrical, routing and antenna checks ran on the
+routed channel structure (its own ``--out``, 4 jobs). Beside the slack miss,
+its clocks check passed with 63.9 ps of clock slew at the typical corner, but
+sign-off's clock skew over all registers was 0.855 ns and its latency 4.83 ns,
+against 0.683 ns and 3.30 ns on the release 1.2 build.
+
+Of the trials on release 1.2, only the channel structure was routed, and only
+the checks named above ran on it. The other trials were judged at the clock
+tree and global routing stages alone, at 4 threads, on the placement of one
+build, so their spread at global routing carries the noise of one placement.
+The length bound came from the layout tool's own net routing setting and the
+clock routing pass from OpenROAD's clock layer range, and neither moved the
+spread at global routing. The release 1.2 flow keeps the stock tree, and its
+figures are in the record "Release 1.2 run".
