@@ -12,7 +12,7 @@ need to place the top in a chip. The function behind the ports is in the
 Sunward-ACQ specification, and the ports, packets and registers are in the
 Sunward-ACQ interface.
 
-The design described here is release 1.1, commit 3f6ad15. A register stage on
+The design described here is release 1.2, commit 209420e. A register stage on
 the memory BIST bus beside the four lanes and the accumulation banks adds one
 cycle on that bus and leaves the BIST drain as it was, while the capture banks
 take the bus directly from the controller. The top's supply grid has tap
@@ -25,27 +25,28 @@ every port's buffer stands at its pin.
 A whole ``make signoff`` has run on this design. The lane passes, and the top
 ends in SIGNOFF OPEN with the die area as its only open item (see Open items).
 
-Release 1.1 keeps release 1.0's ports, outline, pins and supply taps, and the
-function at every port cycle for cycle (the locked benches pass unchanged,
-with the same latency). It gates the clocks of register groups that load on few cycles, so
-its peak power is 535.5 mW in place of 599.7 mW, and each rail carries 11%
-less current (see Power). Its ``tck`` registers lie beside the ``tck`` pin on a
-tree of strong buffers, which clocks them 0.57 ns after the pin at the slow
-corner in place of 1.42 ns, and its ``clk`` tree reaches the top's registers
-earlier than release 1.0's (see Clocks). The views change with both.
+Release 1.2 keeps release 1.1's RTL, ports, outline, pins and supply taps, and
+the function at every port cycle for cycle (the locked benches pass unchanged,
+with the same latency). Its layout was built again with every stage of the flow
+reading the vias as sign-off does, so its figures moved a little: 532.7 mW at
+peak in place of 535.5 mW, the ``clk`` tree 0.05 ns later at the top's port
+registers, the ``tck`` tree 0.12 ns earlier, and a new reference register for
+the port budgets (see Clocks). Release 1.1's ``tck`` registers lie beside the
+``tck`` pin on a tree of strong buffers, and its clock gates on register groups
+that load on few cycles took the peak power from release 1.0's 599.7 mW.
 
 Figures and their runs
 ----------------------
 
 Every figure that comes from a run carries a tag that names the run. Figures
-without a tag come from the layout settings or the RTL at commit 3f6ad15, or
+without a tag come from the layout settings or the RTL at commit 209420e, or
 from the specification.
 
 ===  =====================================================================  ===========
 Tag  Run                                                                    Layout
 ===  =====================================================================  ===========
-R    record "Release 1.1 run", ``make signoff`` from a clean clone of       3f6ad15
-     commit 3f6ad15 (both levels to GDS, the whole sign-off of each with
+R    record "Release 1.2 run", ``make signoff`` from a clean clone of       209420e
+     commit 209420e (both levels to GDS, the whole sign-off of each with
      its benches and gate-level runs, and the project's checks: flat
      timing, netlist simulations, drop and current density, clock trunk,
      TopMetal2, stricter antenna and floorplan checks), with ``make
@@ -53,7 +54,7 @@ R    record "Release 1.1 run", ``make signoff`` from a clean clone of       3f6a
 V    record "Views with hold arcs", ``make views`` and ``make                3e2996a
      views-faults`` on the build of release 1.0, with the test die
      clocked at the top's insertion and hold arcs in the comparison with
-     flat timing; release 1.1's views come from the same scripts, but
+     flat timing; release 1.2's views come from the same scripts, but
      the figures tagged V were not measured again on them
 ===  =====================================================================  ===========
 
@@ -77,7 +78,7 @@ signal routing    Metal2 to TopMetal1                            Metal1 for pin 
 supply            TopMetal2 over the whole die                   no signal on TopMetal2
 ================  =============================================  ==========================
 
-The layout of the release 1.1 run has this outline [R]. The keep-out
+The layout of the release 1.2 run has this outline [R]. The keep-out
 holds no instance, supply wire, pin or row of the top, and the top blocks it on
 every metal and via layer. Note that the abstract that ``make views`` writes
 obstructs every layer from Metal1 to TopMetal2 over the whole outline,
@@ -90,8 +91,8 @@ Pins
 Signal pins are 0.2 x 1.0 um shapes at the die edge, spread evenly in name
 order on the tracks of their layer (0.42 um on Metal3, 0.48 um on Metal2). The
 west and east pins lie at spine height, 20 um inside each end of the spine.
-The places below are those of the release 1.1 run's DEF [R], the same as in
-release 1.0.
+The places below are those of the release 1.2 run's DEF [R], the same as in
+releases 1.0 and 1.1.
 
 =======================  ======  =========  ==========================================
 Ports                    Edge    Layer      Place
@@ -129,8 +130,8 @@ the slow corner).
 =====  ========================  ================================
 Rail   Rail current at peak      Rail current at 1.25 x peak
 =====  ========================  ================================
-VDD    496 mA (535.5 mW) [R]     620 mA (669.3 mW) [R]
-VSS    496 mA [R]                620 mA [R]
+VDD    493 mA (532.7 mW) [R]     617 mA (665.9 mW) [R]
+VSS    493 mA [R]                617 mA [R]
 =====  ========================  ================================
 
 The drop analysis divides the rail current among the six tap ends by the
@@ -139,22 +140,22 @@ power-reports`` (``build/power/taps.log``) from the branch currents that the
 sign-off drop analysis wrote. For each tap end, every wire and via segment with
 one node on the square held at the supply and the other node off it was added.
 Segments inside a square carry no current, and the six ends of each rail add
-up to 495.8 mA, the rail current [R] (555.2 mA in release 1.0). Multiply by
+up to 493.3 mA, the rail current [R] (495.8 mA in release 1.1). Multiply by
 1.25 for 1.25 times peak.
 
 =====  =================  ===========  ===========  ===========
 Rail   Tap centre, x      South end    North end    Tap
 =====  =================  ===========  ===========  ===========
-VDD    450 um             48.8 mA      120.1 mA     168.9 mA
-VDD    1,530 um           60.4 mA      112.2 mA     172.6 mA
-VDD    2,610 um           54.2 mA      100.2 mA     154.4 mA
-VSS    510 um             49.0 mA      114.5 mA     163.5 mA
-VSS    1,470 um           55.5 mA      107.7 mA     163.2 mA
-VSS    2,550 um           59.9 mA      109.1 mA     169.0 mA
+VDD    450 um             48.6 mA      119.3 mA     167.9 mA
+VDD    1,530 um           60.1 mA      111.5 mA     171.6 mA
+VDD    2,610 um           53.9 mA      99.7 mA      153.6 mA
+VSS    510 um             48.8 mA      113.7 mA     162.5 mA
+VSS    1,470 um           55.3 mA      107.1 mA     162.4 mA
+VSS    2,550 um           59.7 mA      108.7 mA     168.4 mA
 =====  =================  ===========  ===========  ===========
 
 The south ends take 33.0% of the VDD current and 33.2% of the VSS current, and
-the north ends the rest, as in release 1.0. The two rails are fed alike, and their drops are close
+the north ends the rest, as in releases 1.0 and 1.1. The two rails are fed alike, and their drops are close
 (see Power).
 
 Between the taps, a TopMetal2 VDD bus lies over the VDD ring side along the
@@ -173,17 +174,17 @@ jammer, a symbol every 155 cycles, five dwells of eight), so power over the
 workload and power at peak are the same figure.
 
 ======================================  =============  ==============
-Part                                    Power [R]      Release 1.0
+Part                                    Power [R]      Release 1.1
 ======================================  =============  ==============
-four lanes (106.5 mW each, from the     425.9 mW       475.7 mW
+four lanes (106.2 mW each, from the     424.6 mW       425.9 mW
 lane's own sign-off)
-eight SRAMs of the top                  32.6 mW        32.7 mW
-clock tree of the top                   15.6 mW        17.2 mW
-registers of the top                    41.6 mW        54.3 mW
-combinational logic of the top          19.6 mW        19.8 mW
-total at peak                           535.5 mW       599.7 mW
-total at 1.25 x peak                    669.3 mW       749.6 mW
-energy over the window (43,107 ns)      23,082 nJ      25,850 nJ
+eight SRAMs of the top                  32.6 mW        32.6 mW
+clock tree of the top                   14.9 mW        15.6 mW
+registers of the top                    41.9 mW        41.6 mW
+combinational logic of the top          18.7 mW        19.6 mW
+total at peak                           532.7 mW       535.5 mW
+total at 1.25 x peak                    665.9 mW       669.3 mW
+energy over the window (43,107 ns)      22,963 nJ      23,082 nJ
 ======================================  =============  ==============
 
 No run gives the power with acquisition stopped and the clock gates closed.
@@ -191,18 +192,19 @@ No run gives the power with acquisition stopped and the clock gates closed.
 =====  ======================================  ===========================================
 Rail   Static drop at peak [R]                 Static drop at 1.25 x peak [R]
 =====  ======================================  ===========================================
-VDD    0.86% (9.33 mV), at a filler's VDD      1.080% (11.67 mV)
-       pin at (409.7, 653.9) um
-VSS    0.82% (8.90 mV), at a filler's VSS      1.030% (11.12 mV)
-       pin at (292.8, 740.9) um
+VDD    0.83% (8.96 mV), at a filler's VDD      1.037% (11.20 mV)
+       pin at (402.7, 1,168.0) um
+VSS    0.81% (8.72 mV), at a clock buffer's    1.009% (10.90 mV)
+       VSS pin at (214.7, 484.1) um
 =====  ======================================  ===========================================
 
 The top's share is 1.2% at peak and 1.5% at 1.25 times peak, so both rails
-pass. The lane's own drop is 0.146% at peak [R]. At 1.25 times peak the worst
-wire segment carries 36.3% of the LEF's DC limit (Metal1, VDD, at the VDD pin
-of a wrapper scan flop at (338.51, 1,047.06) um, beside the keep-out), no segment lies
-over the 50% target, and the worst via carries 8.4% (TopVia2, VSS, at
-(2,550.00, 750.53) um) [R]. In release 1.0 they carried 43.9% and 9.4%.
+pass. The lane's own drop is 0.130% at peak [R]. At 1.25 times peak the worst
+wire segment carries 41.1% of the LEF's DC limit (Metal1, VDD, at the VDD pin
+of an ``sg13g2_nor2b_1`` at (442.92, 1,485.54) um, in the spine south of the
+capture stack), no segment lies over the 50% target, and the worst via carries
+11.9% (Via1, VDD, at (1,530.00, 1,447.74) um) [R]. In release 1.1 they carried
+36.3% and 8.4%.
 
 Clocks
 ------
@@ -221,8 +223,8 @@ Timing takes 5% on-chip variation (early 0.95, late 1.05).
 
 Inside the top, every net from ``clk`` through the tree's buffers and the lane
 clock gates to each lane's clock pin is routed at twice the minimum width and
-spacing (rule ``clock_trunk``). The trunk check found no miss, with 16 nets on
-the rule per lane clock pin [R]. ``tck`` has a tree of its own, from
+spacing (rule ``clock_trunk``). The trunk check found no miss, with 18 or 19
+nets on the rule per lane clock pin [R]. ``tck`` has a tree of its own, from
 ``sg13g2_buf_16`` and ``sg13g2_buf_8``, to its 79 registers, which lie beside
 the ``tck`` pin between the keep-out and the south lane row.
 
@@ -235,12 +237,12 @@ which gives the same means in func, shift and mbist.
 Corner                Top registers,        Lane registers,    Lane clock pins    Top registers,
                       ``clk``               ``clk``                               ``tck``
 ====================  ====================  =================  =================  =================
-slow, 1.08 V, 125 C   3.075 to 3.664 ns,    3.168 to 3.522 ns  1.286 to 1.493 ns  0.562 to 0.576 ns,
-                      mean 3.25 ns [R]      [R]                [R]                mean 0.57 ns [R]
-typical, 1.20 V,      mean 2.07 ns [R]      not reported       not reported       mean 0.36 ns [R]
+slow, 1.08 V, 125 C   3.109 to 3.792 ns,    3.255 to 3.532 ns  1.556 to 1.697 ns  0.444 to 0.469 ns,
+                      mean 3.30 ns [R]      [R]                [R]                mean 0.45 ns [R]
+typical, 1.20 V,      mean 2.08 ns [R]      not reported       not reported       mean 0.29 ns [R]
 25 C
-fast, 1.32 V, -40 C   1.345 to 1.654 ns,    1.382 to 1.594 ns  0.598 to 0.728 ns  0.238 to 0.250 ns,
-                      mean 1.41 ns [R]      [R]                [R]                mean 0.24 ns [R]
+fast, 1.32 V, -40 C   1.299 to 1.638 ns,    1.396 to 1.575 ns  0.697 to 0.789 ns  0.186 to 0.206 ns,
+                      mean 1.41 ns [R]      [R]                [R]                mean 0.19 ns [R]
 ====================  ====================  =================  =================  =================
 
 Port budgets
@@ -277,18 +279,19 @@ Each budget counts from the clock at one of the top's own registers, its
 reference register, and not from the clock pin. The constraints take the
 register whose clock arrival lies nearest the mean over the top's registers;
 in the constraints of the views, resolved on the routed top, that is
-``u_peak_search.g_branch[0].quad_value[0]`` for ``clk``, which the top's
-views (netlist, SPEF and func SDC of ``make views``) clock 3.415 ns after
-``clk`` at the slow corner, 2.174 ns at the typical corner and 1.483 ns at the
-fast corner (late arrivals) [R]. The routed tree clocks the top's port
-registers 3.25, 2.07 and 1.41 ns after ``clk`` on average, and ``tck``'s 0.57,
-0.36 and 0.24 ns (3.55, 1.39, 2.21, 0.86, 1.46 and 0.57 ns in release 1.0), so
-the ``clk`` reference lies 0.07 to 0.16 ns after the port registers' mean [R]. A chip
+``u_capture.g_bank[2].u_bank.buffer_data[40]`` for ``clk``, which the top's
+views (netlist, SPEF and func SDC of ``make views``, read by the layout tool's
+timer) clock 3.469 ns after ``clk`` at the slow corner, 2.177 ns at the typical
+corner and 1.461 ns at the fast corner (late arrivals) [R]. The routed tree
+clocks the top's port registers 3.30, 2.08 and 1.41 ns after ``clk`` on
+average, and ``tck``'s 0.45, 0.29 and 0.19 ns (3.25, 2.07, 1.41, 0.57, 0.36
+and 0.24 ns in release 1.1), so the ``clk`` reference lies 0.06 to 0.17 ns
+after the port registers' mean [R]. A chip
 register on these ports must therefore be clocked at about the top's
 reference, so balance the chip's tree against the clock tree path that the
 top's Liberty views give at ``clk`` and ``tck``, and aim at the reference
-above: the views give the range over all the top's registers (2.766 to
-3.556 ns for ``clk`` at the slow corner [R]), whose middle lies 0.25 ns before
+above: the views give the range over all the top's registers (2.986 to
+3.698 ns for ``clk`` at the slow corner [R]), whose middle lies 0.13 ns before
 the reference. Every corner's view gives that range as min and max clock tree path arcs
 on both pins, and ``tck`` also has negative-unate arcs to the wrapper's
 falling-edge registers [V]. A timer that is given an ideal clock can take the
@@ -319,7 +322,7 @@ Reset              Domain     Minimum length   What it does
 Keep ``clk`` running while ``rst_n`` is low, because the lanes take their reset
 as a registered synchronous copy from the top. The bench expects
 ``smp_tready`` and ``cmd_tready`` high within 8 ``clk`` cycles after the
-release of ``rst_n``, and it passed in the release 1.1 run [R]. Release
+release of ``rst_n``, and it passed in the release 1.2 run [R]. Release
 ``test_wrst_n`` with ``tck`` stopped, since nothing synchronizes its release.
 
 Test access
@@ -368,7 +371,7 @@ all four and only lane 0 reaches ``test_scan_out[3:0]``. Lanes 1 to 3 are
 compared with lane 0 inside the top. The top's own chains run from
 ``test_scan_in[7:4]`` to ``test_scan_out[7:4]``. The scan outputs are 0 outside
 internal and external test. The lengths below are those that the netlist
-simulation shifted on the netlists of the release 1.1 run [R].
+simulation shifted on the netlists of the release 1.2 run [R].
 
 =============================  ===========================  ===============================
 Scan in                        Scan out                     Length (flops)
@@ -473,10 +476,10 @@ clock report quoted under Clocks.
 Views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every lane arc of the models lies within -0.018 and +0.018 ns of flat timing,
+Every lane arc of the models lies within -0.018 and +0.019 ns of flat timing,
 every clock-to-output arc of the top's model, the earliest included, within
-0.000 and +0.011 ns, and every setup and hold arc of the top's model within
--0.008 and +0.009 ns, at all three corners [R]. Each port's buffer stands at
+-0.004 and +0.008 ns, and every setup and hold arc of the top's model within
+-0.007 and +0.008 ns, at all three corners [R]. Each port's buffer stands at
 its pin, so a model pin carries the buffer's input and a short wire.
 
 The comparison leaves out some arcs, so the views stand unchecked there.
@@ -500,35 +503,34 @@ The abstract read back with 165 signal pins and six shapes on each rail [R].
 =====================================  =============  =============
 Figure on placement wires [R]          Slow           Fast
 =====================================  =============  =============
-``clk`` latency (rise)                 3.161 ns       1.415 ns
-``tck`` latency (rise)                 0.441 ns       0.203 ns
-setup, worst                           +0.012 ns      +1.794 ns
+``clk`` latency (rise)                 3.342 ns       1.440 ns
+``tck`` latency (rise)                 0.340 ns       0.158 ns
+setup, worst                           +0.091 ns      +1.862 ns
 hold, worst                            +0.061 ns      -0.004 ns
-least hold at a pin of the top         +0.679 ns      +0.299 ns
+least hold at a pin of the top         +0.636 ns      +0.301 ns
 =====================================  =============  =============
 
 The worst hold at the fast corner lies between the die's own ports and its
 registers (0 ns of input delay into a bare flop), and touches no pin of the
-top. The least hold at a pin of the top is at ``cmd_tdata[24]`` (slow) and
-``smp_tdata[28]`` (fast), and ``test_select_wir`` is not among the five least
-[R]; in release 1.0 it asked
+top. The least hold at a pin of the top is at ``cmd_tdata[15]`` at both
+corners, and ``test_select_wir`` is not among the five least [R]; in release 1.0 it asked
 0.650 ns of hold at the slow corner, counted from the edge at the ``tck`` pin
 [V]. Launch it from a register clocked at the top's ``tck`` insertion, as under
 Port budgets.
 
-The worst setup at the slow corner, +0.012 ns, is the die's port
-``rpt_tdata[31]`` (+0.223 ns at the worst in release 1.0 [V]). The die times
-its ports from 3.161 ns, the middle of the view's range, 0.254 ns before the
-top's reference register, from which the top's budgets count [R]. It also
+The worst setup at the slow corner, +0.091 ns, is the die's port
+``rpt_tdata[18]`` (+0.012 ns at ``rpt_tdata[31]`` in release 1.1). The die
+times its ports from 3.342 ns, the middle of the view's range, 0.127 ns before
+the top's reference register, from which the top's budgets count [R]. It also
 loads them with its own wire, which the top's sign-off does not see. On the
 views of the first declaration of release 1.1 the same reading gave -0.012 ns
 at ``rpt_tdata[1]``, where the top's own sign-off gave +0.501 ns: 0.342 ns of
 the gap was the die's clock against the reference then, and 0.136 ns the
 die's 199 um of wire between the top's pin and its port (0.0346 pF), which the
-model's arc takes as load as the netlist would [R]. The read-back reports the
-die's slack and does not judge it. Clock the chip's registers on ``rpt_*`` at
-the reference, not at the middle of the view's range, and count the chip's
-wire from the top's pins in their budgets.
+model's arc takes as load as the netlist would (record "Release 1.1 run"). The
+read-back reports the die's slack and does not judge it. Clock the chip's
+registers on ``rpt_*`` at the reference, not at the middle of the view's
+range, and count the chip's wire from the top's pins in their budgets.
 
 Open items
 ----------
@@ -546,25 +548,27 @@ top sign-off                       SIGNOFF OPEN [R], with the die-area goal its 
                                    goal fails the run, since nothing may stay open there [R]
 die area                           10.617 mm2 against the specification's 7 mm2
 top region utilization             met, 59.8% after placement against 62% within 3 points [R]
-timing margin                      met, setup +0.119 ns at the slow corner in func and mbist
-                                   (``rpt_tready`` into ``u_control.u_report.u_fifo.head_valid``)
-                                   and hold +0.090 ns at the fast corner. Flat timing gives
-                                   +0.052 ns setup at the slow corner on the same path, and
-                                   +0.048 ns hold at the fast one [R]
-drop and current                   met, drop VDD 0.86% and VSS 0.82% at peak, 1.080% and 1.030%
-                                   at 1.25 x peak. Worst strap 36.3% of the LEF's DC limit
-                                   against 50%, worst via 8.4% [R]
+timing margin                      met, setup +0.103 ns at the slow corner in func and mbist
+                                   (``u_band_mean.total[37]``) and hold +0.090 ns at the fast
+                                   corner. Flat timing gives +0.103 ns setup at the slow corner
+                                   and +0.047 ns hold at the fast one [R]
+core reset                         met, recovery at least +2.605 ns at the slow corner and
+                                   removal at least +0.228 ns at the fast one in flat timing [R]
+drop and current                   met, drop VDD 0.83% and VSS 0.81% at peak, 1.037% and 1.009%
+                                   at 1.25 x peak. Worst strap 41.1% of the LEF's DC limit
+                                   against 50%, worst via 11.9% [R]
 views against flat timing          met, every compared setup, hold and clock-to-output arc
-                                   within 0.018 ns [R]; the comparison leaves out the arcs
+                                   within 0.019 ns [R]; the comparison leaves out the arcs
                                    listed under Views against flat timing
-test die hold at the wrapper       met, at least +0.679 ns slow and +0.299 ns fast at every pin
+test die hold at the wrapper       met, at least +0.636 ns slow and +0.301 ns fast at every pin
 inputs                             of the top, with the die clocked at the top's insertion [R]
-test die setup                     met, +0.012 ns at ``rpt_tdata[31]`` at the slow corner, with
+test die setup                     met, +0.091 ns at ``rpt_tdata[18]`` at the slow corner, with
                                    the die's ports timed from the middle of the view's range,
-                                   0.254 ns before the top's reference (see Test die) [R]
-clock tree structure               ``tck`` met, insertion 0.57 ns at the slow corner against the
+                                   0.127 ns before the top's reference (see Test die) [R]
+clock tree structure               ``tck`` met, insertion 0.45 ns at the slow corner against the
                                    1 ns aimed at. ``clk`` open, skew among the top's registers
-                                   0.589 ns at the slow corner against 0.3 ns [R]
+                                   0.684 ns at the slow corner against 0.3 ns, port registers'
+                                   skew 0.290 ns against 0.25 ns [R]
 keep-out in the abstract           obstructed on every layer [R]
 stricter antenna deck              passes, 0 markers on both levels [R]
 power with acquisition stopped     not measured
