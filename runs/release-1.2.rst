@@ -235,8 +235,28 @@ the lane code buses and the capture logic (``make congestion-report``). The
 record "Congestion of the top" found that leaving the ``tck`` registers where
 placement puts them takes about a third off the overflow, at the cost of their
 insertion rising to about 1.02 ns against the 1 ns aimed at; that change was not
-made. Sign-off was not run on the two changed builds, and their flow setup of
-+0.025 ns is under the project's margin.
+made.
+
+Sign-off's slack, electrical, routing and antenna checks then ran on the two
+changed builds (each with its own ``--out``, 6 jobs). Both pass routing and
+antennas and fail slack and electrical:
+
+=============================  ===============================================  ===============================================
+Check                          seed 2                                           packed store
+=============================  ===============================================  ===============================================
+setup, slow corner             -0.165 ns, ``u_capture.g_bank[0]`` read          -0.174 ns, ``u_band_mean.part_high[1]`` to
+                               ``A_DOUT[58]`` to ``rd_data[58]``, 25 endpoints  ``product[43]``, 3 endpoints
+hold, fast corner              +0.088 ns                                        +0.092 ns
+electrical                     slew 2.649 ns against 2.507 ns at one scan       slew 1.169 ns against 0.595 ns at capture banks
+                               enable buffer's input                            2 and 3's ``A_BIST_ADDR[0]``
+=============================  ===============================================  ===============================================
+
+So the routed ECO closes the routing of a changed placement, but not its
+timing: the SRAM read paths, the band mean's long arithmetic paths and the
+nets into the SRAMs' BIST pins are where a changed placement lands short. The
+BIST address into capture banks 2 and 3 is the kind of net that the 500 ohm
+rule used to buffer; on the release build it passes, and how the packed-store
+build's net came out at twice the SRAM's limit was not traced.
 
 A trial build with the lane reset registers moved and the placement hooks
 reading the LEF's vias (the stock clock tree) did not route: its first limit
@@ -320,8 +340,8 @@ and both levels pass that check at 90% and 85% (lane) and 93.3% and 80%
 What was not run
 ----------------
 
-The changed builds of the Routing section were not signed off, nor was any
-project check run on them. The correlation table is the func mode's alone.
+Of sign-off, only the slack, electrical, routing and antenna checks ran on the
+changed builds of the Routing section, and no project check ran on them. The correlation table is the func mode's alone.
 Power with acquisition stopped was not measured. The release build's clock
 tree was not tried with the stack's TopMetal1 reserve lowered, which cut the
 spread at global routing from 0.674 to 0.480 ns in a trial but was added to
