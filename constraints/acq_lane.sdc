@@ -25,10 +25,10 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Hold the scan enable by mode
-if {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
-} else {
+# Hold the scan enable low in func and memory BIST
+# In shift the enable is left free, so that its change between shift and capture is timed
+# from the port to every scan enable pin at the tester's 25 MHz.
+if {$mode ne "shift"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 

@@ -30,11 +30,11 @@ set_clock_uncertainty -hold 0.05 [get_clocks tck]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Hold the scan enable by mode
-# Capture is timed in func, so the enable is low there and in memory BIST.
-if {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports test_scan_en]
-} else {
+# Hold the scan enable low in func and memory BIST
+# In shift the enable is left free, so that its own change between shift and capture is
+# timed from the port to every scan enable pin at the tester's 25 MHz, and capture paths
+# are timed at that clock beside the shift paths.
+if {$mode ne "shift"} {
   set_case_analysis 0 [get_ports test_scan_en]
 }
 
@@ -85,8 +85,10 @@ set_output_delay {*}$clk_outside -max 16.0 [get_ports {test_scan_out[*]}]
 set_output_delay {*}$clk_outside -min 0.0 [get_ports {test_scan_out[*]}]
 
 # Bound the asynchronous resets
-# Both resets assert asynchronously and release through synchronizers, so
-# only a bound on the wire is kept, without a hold check.
+# rst_n asserts asynchronously and releases through a synchronizer. test_wrst_n
+# resets the wrapper port's tck registers and is released with tck stopped, since
+# nothing synchronizes its release. Only a bound on each wire is kept, without a
+# hold check.
 set_max_delay 6.41 -ignore_clock_latency -from [get_ports {rst_n test_wrst_n}]
 set_false_path -hold -from [get_ports {rst_n test_wrst_n}]
 

@@ -18,8 +18,10 @@ if {[info exists ::env(CLOCK_TRUNK_PIN)]} {
 }
 
 # Ask for more hold at the SRAM clock pins than at the registers
-# The SRAMs need about 0.1 ns more hold than their models give, while a margin that large on
-# every register path costs thousands of delay cells on the shift-register columns.
+# The SRAMs' views carry their hold constraints at every corner, and sign-off holds each pin
+# to its view alone. The extra uncertainty at their clock pins is a margin kept during repair
+# only (specification, Clock trees); a margin that large on every register path costs
+# thousands of delay cells on the shift-register columns.
 set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "is_clock"]
 set sram_hold [expr {$::env(SRAM_HOLD_UNCERTAINTY)}]
 set_clock_uncertainty -hold $sram_hold $sram_clock_pins
