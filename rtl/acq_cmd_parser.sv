@@ -7,7 +7,6 @@ module acq_cmd_parser
 ) (
   input  logic                 clk,
   input  logic                 rst,
-  input  logic                 test_enable,
 
   input  logic                 cmd_valid,
   output logic                 cmd_ready,
@@ -58,274 +57,300 @@ module acq_cmd_parser
     DISCARD
   } state_t;
 
-  state_t state;
+  // What a checked word does
+  typedef struct packed {
+    logic       start;
+    logic       stop;
+    logic       swap;
+    logic       dump;
+    logic       write;
+    logic       code;
+    logic       report;
+    logic       fault;
+    logic [2:0] reason;
+    logic       first;
+    state_t     state;
+  } action_t;
 
-  // An accepted word is registered first. It moves on to a head register that
-  // holds it decoded, or waits in a two-word queue while the head is busy.
-  // cmd_ready is a register, so up to two words behind a stalled one are
-  // taken before it falls.
-  localparam int QUEUE = 2;
+  // Position of the word at the port inside its packet
+  state_t      state;
+  logic        packet_write;
+  logic        packet_read;
+  logic        packet_code;
+  logic        first_payload;
+  logic [9:0]  left;
+  logic [1:0]  lane;
 
+  logic        accept;
+  logic [7:0]  opcode;
+  logic        header_good;
+  logic        length_fits;
+  logic        length_zero;
+  logic        final_word;
+  logic        writable;
+  logic        readable;
+  logic        branch_known;
+  action_t     decoded;
+  state_t      state_next;
+
+  // Words between the port and the head
   logic        arrived;
   logic [31:0] arrived_data;
-  logic        arrived_last;
-  logic [1:0]  buffered;
-  logic [1:0]  buffered_next;
-  logic        available;
-  logic        move;
-  logic        enter;
-  logic        leave;
-  logic [1:0]  slot;
-  logic [QUEUE-1:0][31:0] queue_data;
-  logic                   queue_clk;
-  logic [QUEUE-1:0]       queue_last;
-  logic [31:0] first_data;
-  logic        first_last;
+  action_t     arrived_action;
+  logic [1:0]  arrived_lane;
   logic        held;
   logic [31:0] word;
-  logic        word_last;
+  action_t     action;
+  logic [1:0]  word_lane;
 
+  // Head context
   logic [31:0] header;
-  logic [9:0]  length;
-  logic [9:0]  index;
   logic [7:0]  address;
   logic [8:0]  bin;
   logic [BRANCH_W-1:0] branch;
 
-  logic [7:0]  opcode;
-  logic        final_word;
-  logic        first_payload;
-  logic        header_good;
-  logic        length_fits;
-  logic        length_zero;
-  logic        writable;
-  logic        readable;
-  logic        branch_known;
-  logic        next_header_good;
-  logic        next_length_fits;
-  logic        next_writable;
-  logic        next_readable;
+  // Readiness of the next word
+  logic        swap_held;
+  logic        dump_held;
+  logic        report_held;
+  logic [3:0]  lane_held;
+  logic [3:0]  code_held;
+  state_t      next_state;
+  logic        next_code;
+  logic [1:0]  next_lane;
+  logic        blind_ready;
+  logic        presented_ready;
 
-  logic        take;
-  logic        fault;
-  logic [2:0]  reason;
-  logic        need_report;
-  logic        wait_here;
-  state_t      state_next;
+  assign accept = cmd_valid && cmd_ready;
+  assign opcode = cmd_data[31:24];
+  assign length_zero = (cmd_data[15:0] == 16'd0);
+  assign final_word = (left == 10'd1);
 
-  assign opcode = word[31:24];
-  assign read_address = word[7:0];
-
-  // Register the port
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      cmd_ready <= 1'b0;
-      arrived <= 1'b0;
-    end else begin
-      cmd_ready <= (buffered_next == 2'd0) || ((buffered_next == 2'd1) && !(cmd_valid && cmd_ready));
-      arrived <= cmd_valid && cmd_ready;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    arrived_data <= cmd_data;
-    arrived_last <= cmd_last;
-  end
-
-  // Queue the arrived words unless the head takes one at once
-  assign available = arrived || (buffered != 2'd0);
-  assign move = available && (!held || take);
-  assign leave = move && (buffered != 2'd0);
-  assign enter = arrived && !(move && (buffered == 2'd0));
-  assign buffered_next = buffered + 2'(enter) - 2'(leave);
-  assign slot = buffered - 2'(leave);
-  assign first_data = (buffered != 2'd0) ? queue_data[0] : arrived_data;
-  assign first_last = (buffered != 2'd0) ? queue_last[0] : arrived_last;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      buffered <= '0;
-      held <= 1'b0;
-      state <= HEADER;
-    end else begin
-      if (take) begin
-        state <= state_next;
-      end
-      buffered <= buffered_next;
-      if (move) begin
-        held <= 1'b1;
-      end else if (take) begin
-        held <= 1'b0;
-      end
-    end
-  end
-
-  // Clock the queue only when a word enters or leaves
-  // Each entry keeps its load condition too, so it loads exactly as before when the gate is
-  // open for test.
-  acq_clock_gate u_queue_gate (
-    .clk,
-    .enable(enter || leave),
-    .test_enable,
-    .gated_clk(queue_clk)
-  );
-
-  always_ff @(posedge queue_clk) begin
-    for (int entry = 0; entry < QUEUE; entry++) begin
-      if (enter && (slot == 2'(entry))) begin
-        queue_data[entry] <= arrived_data;
-        queue_last[entry] <= arrived_last;
-      end else if (leave && (entry < QUEUE - 1)) begin
-        queue_data[entry] <= queue_data[(entry + 1) % QUEUE];
-        queue_last[entry] <= queue_last[(entry + 1) % QUEUE];
-      end
-    end
-  end
-
-  // Check an opcode and its length before the word reaches the head
+  // Check an opcode and its length
   always_comb begin
-    next_header_good = (first_data[23:16] == 8'd0);
-    next_length_fits = 1'b0;
-    case (first_data[31:24])
-      OP_START, OP_STOP, OP_SWAP, OP_DUMP, OP_STATUS: next_length_fits = (first_data[15:0] == 16'd0);
-      OP_WRITE_REG: next_length_fits = (first_data[15:0] == 16'd2);
-      OP_READ_REG: next_length_fits = (first_data[15:0] == 16'd1);
-      OP_CODE_LOAD: next_length_fits = (first_data[15:0] >= 16'd2) && (first_data[15:0] <= 16'd513);
-      default: next_header_good = 1'b0;
+    header_good = (cmd_data[23:16] == 8'd0);
+    length_fits = 1'b0;
+    case (opcode)
+      OP_START, OP_STOP, OP_SWAP, OP_DUMP, OP_STATUS: length_fits = length_zero;
+      OP_WRITE_REG: length_fits = (cmd_data[15:0] == 16'd2);
+      OP_READ_REG: length_fits = (cmd_data[15:0] == 16'd1);
+      OP_CODE_LOAD: length_fits = (cmd_data[15:0] >= 16'd2) && (cmd_data[15:0] <= 16'd513);
+      default: header_good = 1'b0;
     endcase
   end
 
-  // Check register addresses as well
+  // Check register addresses and the branch as well
   always_comb begin
-    case (first_data[7:0])
+    case (cmd_data[7:0])
       REG_DWELL_LEN, REG_NOTCH_K, REG_ALPHA, REG_FP_FRACTION, REG_FP_WINDOW, REG_CONTROL: begin
-        next_writable = 1'b1;
-        next_readable = 1'b1;
+        writable = 1'b1;
+        readable = 1'b1;
       end
       REG_ID: begin
-        next_writable = 1'b0;
-        next_readable = 1'b1;
+        writable = 1'b0;
+        readable = 1'b1;
       end
       default: begin
-        next_writable = 1'b0;
-        next_readable = 1'b0;
+        writable = 1'b0;
+        readable = 1'b0;
       end
     endcase
+    branch_known = (cmd_data[31:16] < 16'(BRANCHES));
   end
 
-  always_ff @(posedge clk) begin
-    if (move) begin
-      word <= first_data;
-      word_last <= first_last;
-      header_good <= next_header_good;
-      length_fits <= next_length_fits;
-      length_zero <= (first_data[15:0] == 16'd0);
-      writable <= next_writable;
-      readable <= next_readable;
-      branch_known <= (first_data[31:16] < 16'(BRANCHES));
-    end
-  end
-
-  // Decide what the word at the head does
+  // Decide what the word at the port does
   always_comb begin
-    fault = 1'b0;
-    reason = REASON_OPCODE;
-    need_report = 1'b0;
-    wait_here = 1'b0;
+    decoded = '0;
+    decoded.reason = REASON_OPCODE;
+    decoded.state = state;
+    decoded.first = first_payload;
     state_next = state;
 
     case (state)
       HEADER: begin
         if (!header_good) begin
-          fault = 1'b1;
-          reason = REASON_OPCODE;
+          decoded.fault = 1'b1;
+          decoded.reason = REASON_OPCODE;
         end else if (!length_fits) begin
-          fault = 1'b1;
-          reason = REASON_LENGTH;
-        end else if (!length_zero && word_last) begin
-          fault = 1'b1;
-          reason = REASON_EARLY_LAST;
-        end else if (length_zero && !word_last) begin
-          fault = 1'b1;
-          reason = REASON_MISSING_LAST;
+          decoded.fault = 1'b1;
+          decoded.reason = REASON_LENGTH;
+        end else if (!length_zero && cmd_last) begin
+          decoded.fault = 1'b1;
+          decoded.reason = REASON_EARLY_LAST;
+        end else if (length_zero && !cmd_last) begin
+          decoded.fault = 1'b1;
+          decoded.reason = REASON_MISSING_LAST;
         end
 
-        if (fault) begin
-          need_report = 1'b1;
-          state_next = word_last ? HEADER : DISCARD;
+        if (decoded.fault) begin
+          decoded.report = 1'b1;
+          state_next = cmd_last ? HEADER : DISCARD;
         end else if (!length_zero) begin
           state_next = PAYLOAD;
         end else begin
           case (opcode)
-            OP_SWAP: wait_here = swap_pending || swap;
-            OP_DUMP: wait_here = dump_busy || dump;
-            OP_STATUS: need_report = 1'b1;
+            OP_START: decoded.start = 1'b1;
+            OP_STOP: decoded.stop = 1'b1;
+            OP_SWAP: decoded.swap = 1'b1;
+            OP_DUMP: decoded.dump = 1'b1;
+            OP_STATUS: decoded.report = 1'b1;
             default: ;
           endcase
         end
       end
 
       PAYLOAD: begin
-        if (word_last && !final_word) begin
-          fault = 1'b1;
-          reason = REASON_EARLY_LAST;
-        end else if (final_word && !word_last) begin
-          fault = 1'b1;
-          reason = REASON_MISSING_LAST;
-        end else if (first_payload && (header[31:24] == OP_WRITE_REG) && !writable) begin
-          fault = 1'b1;
-          reason = REASON_ADDRESS;
-        end else if (first_payload && (header[31:24] == OP_READ_REG) && !readable) begin
-          fault = 1'b1;
-          reason = REASON_ADDRESS;
-        end else if (first_payload && (header[31:24] == OP_CODE_LOAD) && !branch_known) begin
-          fault = 1'b1;
-          reason = REASON_ADDRESS;
+        if (cmd_last && !final_word) begin
+          decoded.fault = 1'b1;
+          decoded.reason = REASON_EARLY_LAST;
+        end else if (final_word && !cmd_last) begin
+          decoded.fault = 1'b1;
+          decoded.reason = REASON_MISSING_LAST;
+        end else if (first_payload && packet_write && !writable) begin
+          decoded.fault = 1'b1;
+          decoded.reason = REASON_ADDRESS;
+        end else if (first_payload && packet_read && !readable) begin
+          decoded.fault = 1'b1;
+          decoded.reason = REASON_ADDRESS;
+        end else if (first_payload && packet_code && !branch_known) begin
+          decoded.fault = 1'b1;
+          decoded.reason = REASON_ADDRESS;
         end
 
-        if (fault) begin
-          need_report = 1'b1;
-          state_next = word_last ? HEADER : DISCARD;
+        if (decoded.fault) begin
+          decoded.report = 1'b1;
+          state_next = cmd_last ? HEADER : DISCARD;
         end else begin
-          if (header[31:24] == OP_READ_REG) begin
-            need_report = 1'b1;
-          end
-          if ((header[31:24] == OP_CODE_LOAD) && !first_payload) begin
-            wait_here = !lane_ready[bin[1:0]] || (code_valid && (code_bin[1:0] == bin[1:0]));
-          end
+          decoded.report = packet_read;
+          decoded.write = packet_write && final_word;
+          decoded.code = packet_code && !first_payload;
           state_next = final_word ? HEADER : PAYLOAD;
         end
       end
 
       DISCARD: begin
-        state_next = word_last ? HEADER : DISCARD;
+        state_next = cmd_last ? HEADER : DISCARD;
       end
 
       default: begin
         state_next = HEADER;
       end
     endcase
+  end
 
-    if (need_report && (report_block || report_valid)) begin
-      wait_here = 1'b1;
+  // Follow the packet at the port
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= HEADER;
+    end else if (accept) begin
+      state <= state_next;
     end
   end
 
-  assign take = held && !wait_here;
-
-  // Keep the packet's context
   always_ff @(posedge clk) begin
-    if (take && (state == HEADER)) begin
-      header <= word;
-      length <= word[9:0];
-      index <= 10'd1;
+    if (accept && (state == HEADER)) begin
+      packet_write <= (opcode == OP_WRITE_REG);
+      packet_read <= (opcode == OP_READ_REG);
+      packet_code <= (opcode == OP_CODE_LOAD);
       first_payload <= 1'b1;
-      final_word <= (word[9:0] == 10'd1);
-    end else if (take && (state == PAYLOAD)) begin
-      index <= index + 1'b1;
+      left <= cmd_data[9:0];
+    end else if (accept && (state == PAYLOAD)) begin
       first_payload <= 1'b0;
-      final_word <= (index + 1'b1 == length);
-      if (first_payload) begin
+      left <= left - 1'b1;
+      lane <= first_payload ? cmd_data[1:0] : lane + 1'b1;
+    end
+  end
+
+  // Carry the checked word to the head in two steps
+  // The steps keep every command acting in the third cycle after the port
+  // accepts it, as the cut code load bound and the cases expect.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arrived <= 1'b0;
+      held <= 1'b0;
+    end else begin
+      arrived <= accept;
+      held <= arrived;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrived_data <= cmd_data;
+    arrived_action <= decoded;
+    arrived_lane <= lane;
+    word <= arrived_data;
+    action <= arrived_action;
+    word_lane <= arrived_lane;
+  end
+
+  // Find what the words already taken still hold
+  // Each term covers a word from its acceptance until the unit that it
+  // waits for shows it, so a word accepted now can act when it reaches the head.
+  // report_block is low while a dump holds the report stream. A report word
+  // accepted then reaches the report unit 4 cycles later, and if the dump has
+  // ended meanwhile with a report still waiting, it is dropped and counted.
+  assign swap_held = swap_pending || swap || (held && action.swap) || (arrived && arrived_action.swap)
+                  || (accept && decoded.swap);
+  assign dump_held = dump_busy || dump || (held && action.dump) || (arrived && arrived_action.dump)
+                  || (accept && decoded.dump);
+  assign report_held = report_block || report_valid || (held && action.report)
+                    || (arrived && arrived_action.report) || (accept && decoded.report);
+
+  always_comb begin
+    for (int target = 0; target < LANES; target++) begin
+      lane_held[target] = !lane_ready[target]
+                       || (code_valid && (code_bin[1:0] == 2'(target)))
+                       || (held && action.code && (word_lane == 2'(target)))
+                       || (arrived && arrived_action.code && (arrived_lane == 2'(target)))
+                       || (accept && decoded.code && (lane == 2'(target)));
+      code_held[target] = lane_held[target] || swap_held;
+    end
+  end
+
+  // Find the position of the next word
+  always_comb begin
+    next_state = state;
+    next_code = (state == PAYLOAD) && packet_code && !first_payload;
+    next_lane = lane;
+    if (accept) begin
+      next_state = state_next;
+      next_code = (state == PAYLOAD) && packet_code && (state_next == PAYLOAD);
+      if (state == PAYLOAD) begin
+        next_lane = first_payload ? cmd_data[1:0] : lane + 1'b1;
+      end
+    end
+  end
+
+  // Take the next word at once only if any word there could act
+  // Otherwise cmd_ready stays low for a cycle, so the word is decoded at the
+  // port before it is accepted.
+  always_comb begin
+    case (next_state)
+      HEADER: blind_ready = !swap_held && !dump_held && !report_held;
+      PAYLOAD: blind_ready = !report_held && !(next_code && code_held[next_lane]);
+      default: blind_ready = 1'b1;
+    endcase
+    presented_ready = cmd_valid && !cmd_ready
+                   && !(decoded.report && report_held)
+                   && !(decoded.swap && swap_held)
+                   && !(decoded.dump && dump_held)
+                   && !(decoded.code && code_held[lane]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cmd_ready <= 1'b0;
+    end else begin
+      cmd_ready <= blind_ready || presented_ready;
+    end
+  end
+
+  // Keep the packet's context at the head
+  always_ff @(posedge clk) begin
+    if (held && (action.state == HEADER)) begin
+      header <= word;
+    end else if (held && (action.state == PAYLOAD)) begin
+      if (action.first) begin
         address <= word[7:0];
         bin <= word[8:0];
         branch <= word[16 +: BRANCH_W];
@@ -334,6 +359,8 @@ module acq_cmd_parser
       end
     end
   end
+
+  assign read_address = word[7:0];
 
   // Act on a checked word, from registers
   always_ff @(posedge clk) begin
@@ -347,30 +374,14 @@ module acq_cmd_parser
       report_valid <= 1'b0;
       malformed <= 1'b0;
     end else begin
-      start <= 1'b0;
-      stop <= 1'b0;
-      swap <= 1'b0;
-      dump <= 1'b0;
-      write_valid <= 1'b0;
-      code_valid <= 1'b0;
-      report_valid <= take && (fault || need_report);
-      malformed <= take && fault;
-
-      if (take && !fault && (state == HEADER) && length_zero) begin
-        case (opcode)
-          OP_START: start <= 1'b1;
-          OP_STOP: stop <= 1'b1;
-          OP_SWAP: swap <= 1'b1;
-          OP_DUMP: dump <= 1'b1;
-          default: ;
-        endcase
-      end else if (take && !fault && (state == PAYLOAD)) begin
-        case (header[31:24])
-          OP_WRITE_REG: write_valid <= final_word;
-          OP_CODE_LOAD: code_valid <= !first_payload;
-          default: ;
-        endcase
-      end
+      start <= held && action.start;
+      stop <= held && action.stop;
+      swap <= held && action.swap;
+      dump <= held && action.dump;
+      write_valid <= held && action.write;
+      code_valid <= held && action.code;
+      report_valid <= held && action.report;
+      malformed <= held && action.fault;
     end
   end
 
@@ -381,11 +392,11 @@ module acq_cmd_parser
     code_bin <= bin;
     code_branch <= branch;
     code_data <= word;
-    if (fault) begin
+    if (action.fault) begin
       report_kind <= KIND_ERROR;
-      report_word_a <= (state == HEADER) ? word : header;
-      report_word_b <= {29'd0, reason};
-    end else if (state == HEADER) begin
+      report_word_a <= (action.state == HEADER) ? word : header;
+      report_word_b <= {29'd0, action.reason};
+    end else if (action.state == HEADER) begin
       report_kind <= KIND_STATUS;
       report_word_a <= word;
       report_word_b <= '0;
@@ -395,5 +406,16 @@ module acq_cmd_parser
       report_word_b <= read_value;
     end
   end
+
+  // Check that no taken word had to wait
+  property swap_free;
+    @(posedge clk) disable iff (rst) swap |-> !swap_pending;
+  endproperty
+  assert property (swap_free) else $error("swap taken while a swap is pending");
+
+  property dump_free;
+    @(posedge clk) disable iff (rst) dump |-> !dump_busy;
+  endproperty
+  assert property (dump_free) else $error("dump taken while a dump is busy");
 
 endmodule

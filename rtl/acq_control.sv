@@ -143,7 +143,6 @@ module acq_control
   ) u_parser (
     .clk(clk),
     .rst(rst),
-    .test_enable,
     .cmd_valid(cmd_valid),
     .cmd_ready(cmd_ready),
     .cmd_data(cmd_data),
