@@ -47,6 +47,7 @@ module acq_capture (
   logic         port_valid;
   logic [63:0]  port_data;
   logic         port_last;
+  logic         run_last;
 
   frame_state_t state;
   frame_state_t state_next;
@@ -90,10 +91,13 @@ module acq_capture (
 
   // Register the beat as it arrives from the port
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       port_valid <= 1'b0;
-    else
+      run_last <= 1'b0;
+    end else begin
       port_valid <= smp_valid;
+      run_last <= run;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -144,7 +148,9 @@ module acq_capture (
           state_next = IDLE;
       end
     endcase
-    if (resync) begin
+    // Resynchronize only a capture that has stopped, so that a start taken while capture
+    // still takes the last tagged symbol's tail keeps that symbol and its tlast
+    if (resync && !run_last) begin
       fault = 1'b0;
       accept = 1'b0;
       state_next = WAIT_LAST;

@@ -95,6 +95,8 @@ module acq_control
   logic                 late_copy;
   logic                 dwell_begin;
   logic                 dwell_abandon;
+  logic                 acquiring;
+  logic                 dwell_half;
   logic                 last_half;
   logic                 ctx_set;
   logic [2:0]           in_flight;
@@ -214,6 +216,7 @@ module acq_control
     .start(start),
     .stop(stop),
     .run(run),
+    .acquiring(acquiring),
     .resync(resync),
     .symbol_begin(symbol_begin),
     .issue(issue_copy),
@@ -230,6 +233,7 @@ module acq_control
     .issue_half(issue_half),
     .tag(tag),
     .notch_k(notch_k),
+    .dwell_half(dwell_half),
     .last_half(last_half),
     .ctx_pop(ctx_pop),
     .ctx_set(ctx_set),
@@ -282,6 +286,7 @@ module acq_control
     .in_flight(in_flight),
     .symbol_done(symbol_done),
     .dwell_begin(dwell_begin),
+    .dwell_half(dwell_half),
     .busy(dump_busy),
     .dump_req(dump_req),
     .dump_addr(dump_addr),
@@ -418,7 +423,7 @@ module acq_control
   assign status_words[2] = reports_dropped;
   assign status_words[3] = packets_malformed;
   assign status_words[4] = framing_errors;
-  assign status_words[5] = {28'd0, threshold_valid, code_half, swap_pending, run};
+  assign status_words[5] = {28'd0, threshold_valid, code_half, swap_pending, acquiring};
 
   assign thr_clear = resync;
   assign running = run;

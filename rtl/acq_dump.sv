@@ -12,6 +12,7 @@ module acq_dump
   input  logic [2:0]           in_flight,
   input  logic                 symbol_done,
   input  logic                 dwell_begin,
+  input  logic                 dwell_half,
   output logic                 busy,
 
   output logic [3:0]           dump_req,
@@ -44,6 +45,7 @@ module acq_dump
   logic [3:0][31:0]  held_data;
   logic [3:0]        held_clk;
   logic              overwritten;
+  logic              dwell_seen;
   logic [1:0]        request_lane;
   logic [1:0]        output_lane;
   logic              request_now;
@@ -63,6 +65,7 @@ module acq_dump
       outstanding <= '0;
       held <= '0;
       overwritten <= 1'b0;
+      dwell_seen <= 1'b0;
       dump_req <= '0;
     end else begin
       dump_req <= '0;
@@ -75,7 +78,8 @@ module acq_dump
             drain_left <= in_flight - {2'b00, symbol_done && (in_flight != '0)};
             request_bin <= '0;
             output_bin <= '0;
-            overwritten <= 1'b0;
+            // Before the first finished dwell the open dwell writes the dumped half
+            overwritten <= (dwell_seen || dwell_begin) && (dwell_half == half);
           end
         end
         DRAIN: begin
@@ -125,8 +129,11 @@ module acq_dump
         output_bin <= output_bin + 1'b1;
       end
 
-      // Flag a dwell that may overwrite the half before its last read
-      if (dwell_begin && (state != IDLE) && !request_bin[9]) begin
+      // Flag a dwell that begins writing the dumped half before its last read
+      if (dwell_begin) begin
+        dwell_seen <= 1'b1;
+      end
+      if (dwell_begin && (dwell_half == dump_half) && (state != IDLE) && !request_bin[9]) begin
         overwritten <= 1'b1;
       end
     end

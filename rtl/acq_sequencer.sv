@@ -10,6 +10,7 @@ module acq_sequencer
   input  logic              start,
   input  logic              stop,
   output logic              run,
+  output logic              acquiring,
   output logic              resync,
 
   input  logic              symbol_begin,
@@ -28,6 +29,7 @@ module acq_sequencer
   input  logic              issue_half,
   output logic [TAG_W-1:0]  tag,
   output logic [7:0]        notch_k,
+  output logic              dwell_half,
   output logic              last_half,
 
   input  logic              ctx_pop,
@@ -63,7 +65,6 @@ module acq_sequencer
     logic [8:0]  symbols;
   } record_t;
 
-  logic        acquiring;
   logic        stop_pending;
   logic        in_symbol;
   logic        fresh_pending;
@@ -95,7 +96,8 @@ module acq_sequencer
   logic [1:0]  record_count;
   record_t     record_head;
 
-  assign starting = start && !run;
+  // Take a start while capture still finishes the last tagged symbol too
+  assign starting = start && !acquiring;
   assign dwell_begin = issue && (position == 8'd0);
   assign closing = stop_pending || stop;
 
@@ -121,6 +123,7 @@ module acq_sequencer
       position <= '0;
       dwell_number <= '0;
       tail <= '0;
+      dwell_half <= 1'b0;
       last_half <= 1'b0;
       tag <= '0;
       notch_k <= NOTCH_K_RESET;
@@ -136,17 +139,21 @@ module acq_sequencer
         fresh_pending <= 1'b1;
       end
 
+      // Ignore a beat 0 taken in the cycle of a stop, since capture drops that
+      // symbol without a framing fault
       if (frame_error || issue) begin
         in_symbol <= 1'b0;
-      end else if (symbol_begin) begin
+      end else if (symbol_begin && acquiring) begin
         in_symbol <= 1'b1;
       end
 
       // Issue the tag with the set and code half chosen in this cycle
+      // The dwell half moves only when a dwell finishes, so an abandoned dwell
+      // leaves its half to the next one and never writes over the last finished dwell.
       if (issue) begin
         tag[TAG_DWELL_FIRST] <= (position == 8'd0);
         tag[TAG_DWELL_LAST] <= tag_last;
-        tag[TAG_PARITY] <= dwell_number[0];
+        tag[TAG_PARITY] <= dwell_half;
         tag[TAG_CODE_HALF] <= issue_half;
         tag[TAG_FRESH] <= fresh_pending;
         tag[TAG_NOTCH_EN] <= notch_enable;
@@ -161,7 +168,8 @@ module acq_sequencer
         if (tag_last) begin
           position <= '0;
           dwell_number <= dwell_number + 1'b1;
-          last_half <= dwell_number[0];
+          dwell_half <= !dwell_half;
+          last_half <= dwell_half;
         end else begin
           position <= position + 1'b1;
         end
