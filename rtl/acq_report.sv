@@ -58,6 +58,7 @@ module acq_report
   mode_t mode;
 
   logic                       dwell_full;
+  logic                       dwell_held;
   logic [BRANCH_W-1:0]        dwell_branch;
   logic [15:0]                slot_number;
   logic                       slot_set;
@@ -92,6 +93,7 @@ module acq_report
   logic                       serve_request;
   logic                       serve_dump;
   logic                       dwell_fits;
+  logic                       dwell_stall;
   logic                       request_fits;
   logic                       dwell_release;
   logic                       request_release;
@@ -110,7 +112,8 @@ module acq_report
 
   assign last_branch = (dwell_branch == BRANCH_W'(BRANCHES - 1));
   assign dwell_fits = (level <= 6'd25);
-  assign dwell_release = serve_dwell && last_branch;
+  assign dwell_stall = serve_dwell && dwell_held && !dwell_fits;
+  assign dwell_release = serve_dwell && last_branch && !dwell_stall;
 
   assign request_length = (slot_kind == KIND_STATUS) ? 3'd7 : 3'd3;
   assign request_fits = ({3'b000, level} + {6'b0, request_length}) <= 9'd32;
@@ -170,10 +173,22 @@ module acq_report
       end else if (dwell_release) begin
         dwell_full <= 1'b0;
         dwell_branch <= '0;
-      end else if (serve_dwell) begin
+      end else if (serve_dwell && !dwell_stall) begin
         dwell_branch <= dwell_branch + 1'b1;
       end
     end
+  end
+
+  // Let a dwell that finished during a dump wait for room after it
+  // Its report must follow the dump's status word, and a slow host leaves the FIFO full when the
+  // dump ends, so it is not dropped for want of room as other dwell reports are.
+  always_ff @(posedge clk) begin
+    if (rst)
+      dwell_held <= 1'b0;
+    else if (dwell_release)
+      dwell_held <= 1'b0;
+    else if ((mode == DUMP) && (dwell_full || dwell_valid))
+      dwell_held <= 1'b1;
   end
 
   // Clock the slot only when a dwell is taken
@@ -323,7 +338,7 @@ module acq_report
   // Count reports that found no room
   assign dwell_drops = (dwell_valid && dwell_full && !dwell_release) ? 2'(BRANCHES) : 2'd0;
   assign dropped = {1'b0, dwell_drops}
-                 + {2'b00, serve_dwell && !dwell_fits}
+                 + {2'b00, serve_dwell && !dwell_fits && !dwell_held}
                  + {2'b00, serve_request && !request_fits}
                  + {2'b00, request_valid && request_full && !request_release};
 

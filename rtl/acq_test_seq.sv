@@ -93,8 +93,11 @@ module acq_test_seq
     end else begin
       bist_start <= 1'b0;
       case (state)
+        // Take a change only on a stable code while the core runs
+        // A mixed code from bits that arrive apart would otherwise reset the core between two
+        // bypass codes. A held core takes the raw decode, which keeps the return to bypass short.
         STATE_IDLE: begin
-          if (requested != applied) begin
+          if ((requested != applied) && (wir_stable || core_hold)) begin
             state <= STATE_SETTLE;
             window_count <= 1'b0;
             core_hold <= 1'b1;
@@ -119,7 +122,7 @@ module acq_test_seq
           window_count <= 1'b1;
           if (window_count) begin
             window_count <= 1'b0;
-            if (requested != applied) begin
+            if (!wir_stable || (requested != applied)) begin
               state <= STATE_SETTLE;
             end else begin
               state <= STATE_IDLE;

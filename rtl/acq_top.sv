@@ -258,13 +258,34 @@ module acq_top
   logic [3:0][38:0]  sum;
   logic              thr_valid;
   logic [31:0]       thr;
+  logic [1:0]        sums_owed;
+  logic [1:0]        sums_stale;
+  logic              sum_fresh;
+
+  // Skip the lane sums of symbols issued before a clear
+  // Up to two issued symbols can still be in the lanes at a start, and their sums arrive after
+  // the clear, so the sums owed at the clear are counted off as they come.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      sums_owed <= '0;
+      sums_stale <= '0;
+    end else begin
+      sums_owed <= sums_owed + 2'(issue) - 2'(sum_valid[0]);
+      if (thr_clear)
+        sums_stale <= sums_owed - 2'(sum_valid[0]);
+      else if (sum_valid[0] && (sums_stale != '0))
+        sums_stale <= sums_stale - 2'd1;
+    end
+  end
+
+  assign sum_fresh = sum_valid[0] && (sums_stale == '0);
 
   acq_band_mean u_band_mean (
     .clk(clk),
     .rst(core_rst),
     .test_enable(gate_test),
     .clear(thr_clear),
-    .sum_valid(sum_valid[0]),
+    .sum_valid(sum_fresh),
     .sum(sum),
     .notch_k(notch_k),
     .thr_valid(thr_valid),
