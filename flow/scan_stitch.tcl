@@ -318,6 +318,43 @@ foreach sink $sinks {
     [[lindex $sink 1] findITerm A] connect $enable_net
   }
 }
+
+# Buffer the enable at its port, with the port gates, the tree and any block pins behind it
+# Shift times the enable from the port, so the port must meet a buffer alone and keep within
+# the fanout limit of 8. Block pins stay on the root net, which is left free for the lane pin
+# buffers.
+set root_sinks {}
+set block_pins {}
+foreach iterm [$enable_net getITerms] {
+  $iterm disconnect
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend block_pins $iterm
+  } else {
+    lappend root_sinks [list pin $iterm]
+  }
+}
+set root_limit [expr {8 - [llength $block_pins]}]
+while {[llength $root_sinks] > $root_limit} {
+  set root_sinks [split_sinks $root_sinks]
+}
+set root_buffer [odb::dbInst_create $block $::buffer_master scan_enable_buffer_root]
+set root_net [odb::dbNet_create $block scan_enable_root]
+[$root_buffer findITerm A] connect $enable_net
+[$root_buffer findITerm X] connect $root_net
+foreach sink $root_sinks {
+  if {[lindex $sink 0] eq "pin"} {
+    [lindex $sink 1] connect $root_net
+  } else {
+    [[lindex $sink 1] findITerm A] connect $root_net
+  }
+}
+foreach iterm $block_pins {
+  $iterm connect $root_net
+}
+set pin_box [[lindex [[$block findBTerm $::env(SCAN_ENABLE)] getBPins] 0] getBBox]
+$root_buffer setLocation [$pin_box xMin] [$pin_box yMin]
+$root_buffer setPlacementStatus PLACED
+incr ::buffer_count
 puts "scan stitch: scan enable tree of $::buffer_count buffers"
 
 # Keep the port gates and the enable tree as built
