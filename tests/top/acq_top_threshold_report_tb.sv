@@ -258,10 +258,12 @@ module acq_top_threshold_report_tb;
       thresholds++;
   end
 
-  // Start after the stopped symbol's beat 96 and check that no threshold returns before a fresh sum
+  // Start after the stopped symbol's beat 96 and check the thresholds returned before a fresh sum
   // The start comes in the gap, so the next symbol only ends the discard and the one after it is
-  // the first fresh symbol.
-  task automatic threshold_after_start(input int delay, input int symbols_before);
+  // the first fresh symbol. A start within 123 cycles of the stopped symbol's beat 96 comes before
+  // its predecessor's sum, whose threshold still serves the stopped symbol: that one threshold
+  // returns, and neither it nor any other sets status bit 3.
+  task automatic threshold_after_start(input int delay, input int symbols_before, input int stale);
     logic [31:0] state;
     int          stopped_96;
     int          polls;
@@ -298,22 +300,23 @@ module acq_top_threshold_report_tb;
                        cycle - stopped_96));
       repeat (40) @(negedge clk);
     end
-    if (thresholds != 0)
-      fail($sformatf("%0d thresholds returned to the lanes since the start, before any fresh symbol", thresholds));
+    if (thresholds != stale)
+      fail($sformatf("%0d thresholds returned to the lanes since the start, before any fresh symbol, expected %0d",
+                     thresholds, stale));
     $display("threshold: %0d status reads up to cycle %0d, %0d thresholds since the clear", polls, cycle, thresholds);
 
     // Send the discarded symbol and the fresh one, whose sum must set the bit
     symbols_owed = 2;
     wait_symbols(symbols_sent + 1);
     read_state(state);
-    if (state[3] || thresholds != 0)
+    if (state[3] || thresholds != stale)
       fail("threshold valid before the fresh symbol");
     wait_symbols(symbols_sent + 1);
     repeat (600) @(negedge clk);
     read_state(state);
-    if (!state[3] || thresholds != 1)
-      fail($sformatf("status bit 3 is %0d and %0d thresholds after the fresh symbol, expected 1 and 1",
-                     state[3], thresholds));
+    if (!state[3] || thresholds != stale + 1)
+      fail($sformatf("status bit 3 is %0d and %0d thresholds after the fresh symbol, expected 1 and %0d",
+                     state[3], thresholds, stale + 1));
 
     send_word(CMD_STOP, 1'b1);
     repeat (1500) @(negedge clk);
@@ -323,10 +326,10 @@ module acq_top_threshold_report_tb;
     int delays [5] = '{60, 150, 190, 230, 320};
     write_register(8'h00, 32'd2);
     foreach (delays[i])
-      threshold_after_start(delays[i], 4);
+      threshold_after_start(delays[i], 4, (delays[i] < 123) ? 1 : 0);
 
     // The stopped symbol is itself the first fresh symbol of its start
-    threshold_after_start(190, 0);
+    threshold_after_start(190, 0, 0);
   endtask
 
   // Dump while dwells finish and check the reports that follow the dump
