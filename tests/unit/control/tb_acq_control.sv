@@ -108,6 +108,7 @@ module tb_acq_control;
     logic [TAG_W-1:0] tag;
     logic [7:0]       notch_k;
     int               number;
+    bit               half;
     bit               framing;
   } symbol_t;
 
@@ -159,6 +160,7 @@ module tb_acq_control;
   logic [7:0] search_fraction;
   logic [7:0] search_window;
   int  dwell_count;
+  bit  dwell_half;
   int  dwell_symbols;
   bit  dwell_framing;
   bit  late_pending;
@@ -203,6 +205,7 @@ module tb_acq_control;
       credits_out = 0;
       first_dump_request = -1;
       dwell_count = 0;
+      dwell_half = 1'b0;
       for (int lane = 0; lane < 4; lane++) begin
         code_done_at[lane] = -1;
         dump_at[lane] = -1;
@@ -222,6 +225,9 @@ module tb_acq_control;
           late_next = 1'b0;
           next_begin = cycle + period;
         end
+      end else if (!run) begin
+        // Drop the symbol without a fault or an issue once run falls, as capture does
+        phase = -1;
       end else begin
         phase++;
         if (early_now && (phase == 40)) begin
@@ -261,6 +267,12 @@ module tb_acq_control;
           dwell_count++;
         end
         entry.number = dwell_count - 1;
+
+        // Flip the dwell half after each dwell's last tag only
+        entry.half = dwell_half;
+        if (tag[TAG_DWELL_LAST]) begin
+          dwell_half = !dwell_half;
+        end
         symbols.push_back(entry);
         done_times.push_back(entry.cycle + done_delay);
         done_lasts.push_back(tag[TAG_DWELL_LAST]);
@@ -698,7 +710,7 @@ module tb_acq_control;
       end
       check(symbols[index].tag[TAG_ALPHA_LSB +: ALPHA_W] == 3'(version % 7 + 1), "tag alpha of another version");
       check(symbols[index].tag[TAG_NOTCH_EN] == 1'(version % 2), "tag notch enable of another version");
-      check(symbols[index].tag[TAG_PARITY] == 1'(symbols[index].number), "tag parity");
+      check(symbols[index].tag[TAG_PARITY] == symbols[index].half, "tag parity is not the dwell half");
       check(symbols[index].tag[TAG_DWELL_LAST] == ((index == symbols.size() - 1) || symbols[index + 1].tag[TAG_DWELL_FIRST])
             || (index == symbols.size() - 1), "tag last flag");
       check(symbols[index].tag[TAG_FRESH] == (index == 0), "tag fresh flag");
@@ -843,6 +855,12 @@ module tb_acq_control;
     wait (symbols.size() == 10);
     check(symbols[9].tag[TAG_FRESH] == 1'b0, "second start restarted acquisition");
     check(symbols[8].tag[TAG_FRESH] == 1'b1, "first symbol after start not fresh");
+
+    // Check that the abandoned dwells left their half to the next dwell
+    foreach (symbols[index]) begin
+      check(symbols[index].tag[TAG_PARITY] == symbols[index].half,
+            $sformatf("symbol %0d tag parity is not the dwell half", index));
+    end
     command(OP_STOP);
     wait_quiet(3000);
   endtask
@@ -878,9 +896,12 @@ module tb_acq_control;
   // Swap pending while commands pass
   task automatic test_swap_pending();
     logic [31:0] status[6];
-    int          stalled;
+    int          presented;
+    int          accepted;
+    int          apply_index;
     int          apply_cycle;
     int          registers;
+    int          statuses;
     int          branch;
     logic [31:0] packet[$];
     $display("test: swap pending with start and stop");
@@ -906,43 +927,58 @@ module tb_acq_control;
     $display("test: code words stall behind a pending swap");
     code_delay = 3;
     command(OP_SWAP);
+    command(OP_STATUS);
     send({OP_CODE_LOAD, 8'd0, 16'd2}, 1'b0);
     send(32'd0, 1'b0);
+    presented = cycle;
     send(32'hC0DE_5555, 1'b1);
+    accepted = cycle;
     send({OP_READ_REG, 8'd0, 16'd1}, 1'b0);
     send({24'd0, REG_ID}, 1'b1);
-    stalled = cycle;
     command(OP_STATUS);
-    stalled = cycle - stalled;
     idle(10);
-    check(stalled > 100, $sformatf("code word stalled only %0d cycles", stalled));
     check(code_memory[0][8'h80] == 32'hC0DE_5555, "code word after the swap not in the next half");
-    apply_cycle = -1;
+
+    // Time the code word's acceptance against the swap's application
+    apply_index = -1;
     for (int index = 2; index < symbols.size(); index++) begin
-      if ((apply_cycle < 0) && (symbols[index].tag[TAG_CODE_HALF] == 1'b0)) begin
-        apply_cycle = symbols[index - 1].cycle;
+      if ((apply_index < 0) && (symbols[index].tag[TAG_CODE_HALF] == 1'b0)) begin
+        apply_index = index;
       end
     end
-    check(apply_cycle >= 0, "second swap never applied");
-    check(last_code_write_cycle - apply_cycle >= 400,
-          $sformatf("code write %0d cycles after the last old-half issue", last_code_write_cycle - apply_cycle));
+    check(apply_index >= 0, "second swap never applied");
+    if (apply_index >= 0) begin
+      apply_cycle = symbols[apply_index - 1].cycle;
+      $display("code word waited %0d cycles at the port and was taken %0d cycles after the swap applied",
+               accepted - presented, accepted - symbols[apply_index].cycle);
+      check(accepted > symbols[apply_index].cycle, "code word taken before the pending swap applied");
+      check(last_code_write_cycle - accepted == 3,
+            $sformatf("code word written %0d cycles after the port took it, expected 3", last_code_write_cycle - accepted));
+      check(last_code_write_cycle - apply_cycle >= 400,
+            $sformatf("code write %0d cycles after the last old-half issue", last_code_write_cycle - apply_cycle));
+    end
     command(OP_STOP);
     wait_quiet(4000);
     registers = 0;
+    statuses = 0;
     branch = 0;
     while (rx_words.size() != 0) begin
       get_packet(packet, 10);
       if (packet[0][31:24] == RPT_REG) begin
         check(packet[2] == ID_VALUE, "register report among dwell reports");
         registers++;
-      end else if (packet[0][31:24] == RPT_STATUS) begin
-        registers++;
+      end else if ((packet[0][31:24] == RPT_STATUS) && (packet.size() == 7)) begin
+        check(packet[6][1] == (statuses == 0),
+              (statuses == 0) ? "status sent before the code load did not act while the swap was pending"
+                              : "status sent after the code load acted before the swap applied");
+        statuses++;
       end else begin
         check_dwell(packet, branch, (searches.size() == 1) ? -1 : 0, -1);
         branch = (branch + 1) % B;
       end
     end
-    check(registers == 2, "register or status report behind the stalled code word lost");
+    check(registers == 1, "register report behind the stalled code word lost");
+    check(statuses == 2, $sformatf("%0d status reports around the stalled code word, expected 2", statuses));
     check(searches.size() == 0, "dwell reports missing");
   endtask
 
