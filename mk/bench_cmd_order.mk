@@ -16,6 +16,7 @@ define cmd_order_run
 	@echo "bench-cmd-order: +run=$(1) on $(2)"
 	@set -o pipefail; $(BENCH_SIM) $(BENCH_MODELS) $(call cmd_order_rtl,$(2)) $(CMD_ORDER_BENCH) \
 	  --top acq_top_cmd_order_tb +run=$(1) 2>&1 | tee $(CMD_ORDER_BUILD)/$(3).log > /dev/null; \
+	  echo "exit $$?" > $(CMD_ORDER_BUILD)/$(3).status; \
 	  grep -E "^(cmd order|FIGURE|ERROR|Error|error)" $(CMD_ORDER_BUILD)/$(3).log | grep -v "timing: .* after"; \
 	  tail -n 1 $(CMD_ORDER_BUILD)/$(3).log
 endef
@@ -58,4 +59,6 @@ bench-cmd-order-faults:
 cmd-order-one:
 	@mkdir -p $(CMD_ORDER_BUILD)
 	$(call cmd_order_run,$(CMD_ORDER_RUN),$(CMD_ORDER_RTL),$(CMD_ORDER_LOG))
+	@grep -qx "exit 0" $(CMD_ORDER_BUILD)/$(CMD_ORDER_LOG).status || \
+	  { echo "bench-cmd-order: +run=$(CMD_ORDER_RUN) exited with $$(cat $(CMD_ORDER_BUILD)/$(CMD_ORDER_LOG).status)"; exit 1; }
 	@tail -n 1 $(CMD_ORDER_BUILD)/$(CMD_ORDER_LOG).log | grep -qx "BENCH PASS"

@@ -19,8 +19,9 @@ bench-control:
 	  log=$(CONTROL_BENCH_BUILD)/$$run.log; \
 	  echo "bench-control: +run=$$run"; \
 	  $(BENCH_SIM) $(BENCH_MODELS) $(BENCH_RTL) $(CONTROL_BENCH) --top acq_top_control_tb +run=$$run > $$log 2>&1; \
+	  status=$$?; \
 	  grep -E '^(control bench|FIGURE)|[Ee]rror|ERROR' $$log; \
-	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
 	    echo "bench-control: $$run passed"; \
 	  else \
 	    echo "bench-control: $$run FAILED, log in $$log"; failed="$$failed $$run"; \
