@@ -41,8 +41,17 @@ Target                              What it does
 ``make netsim-starts``              the reset benches on the routed netlists from five
                                     random start states and from all ones (also in
                                     ``make signoff``)
-``make bench-top-starts``            the top bench from 12 random start states of the top (also
+``make bench-top-starts``           the top bench from 12 random start states of the top (also
                                     in ``make ci``)
+``make bench-cmd-order``            command order at the command port (also in ``make ci``)
+``make bench-control``              starts, stops and dumps around symbols and dwells (also in
+                                    ``make ci``)
+``make bench-threshold-report``     the threshold after a start, dwell reports behind a slow
+                                    dump and bypass codes whose bits reach ``clk`` apart (also
+                                    in ``make ci``)
+``make bench-...-faults``           each of the three benches above on the release 1.3 RTL,
+                                    passing only if every run fails there
+``make bench-figures``              the cycle counts that the interface quotes
 ``make flat-timing``                both levels flat, from the sign-off runs' parasitics, with
                                     the clock tree at both corners (``build/flat/clock_tree.txt``)
 ``make check-ir check-em``          drop and current density at 1.25 x peak from the

@@ -307,7 +307,9 @@ Port budgets
 ~~~~~~~~~~~~
 
 The budgets are the same in all three modes. In func and mbist the scan enable
-is held at 0, and in shift at 1. Timing assumes an ``sg13g2_buf_4`` driving
+is held at 0. In shift it is timed from ``test_scan_en`` to every scan enable
+pin at both levels and in flat timing, so its change between shift and capture
+meets the 16 ns budget at 25 MHz. Timing assumes an ``sg13g2_buf_4`` driving
 every input, clocks included.
 
 ==========================================  =====  =============  ==============  ======
@@ -373,16 +375,21 @@ Reset              Domain     Minimum length   What it does
 ``rst_n``          ``clk``    16 ``clk``       stops acquisition and clears the pipelines'
                                                valid bits, counters, FIFO and registers.
                                                ``smp_tready`` and ``cmd_tready`` are low while
-                                               it acts
+                                               it acts. It leaves the wrapper instruction as
+                                               it was, so assert ``test_wrst_n`` at power-up
 ``test_wrst_n``    ``tck``    2 ``tck``        sets the wrapper instruction to bypass and
                                                clears the wrapper data registers. The core
-                                               sees an instruction change
+                                               is held in reset only when the instruction
+                                               changes between bypass (0 and 4 to 7),
+                                               internal test, external test and memory BIST
 =================  =========  ===============  ================================================
 
 Keep ``clk`` running while ``rst_n`` is low, because the lanes take their reset
-as a registered synchronous copy from the top. The bench expects
-``smp_tready`` and ``cmd_tready`` high within 8 ``clk`` cycles after the
-release of ``rst_n``, and it passed in the release 1.2 run [R]. Release
+as a registered synchronous copy from the top. After the release of
+``rst_n``, ``smp_tready`` is high from the 8th rising edge of ``clk`` and
+``cmd_tready`` from the 9th, so the first beat can be taken at the 9th edge and
+the first command word at the 10th, whatever the phase of the release
+(``make bench-figures``). Release
 ``test_wrst_n`` with ``tck`` stopped, since nothing synchronizes its release.
 
 Test access
@@ -405,10 +412,12 @@ Code    Instruction     Data register   Core
 4 to 7  bypass          1 bit, reads 0  in function
 ======  ==============  ==============  ==========================================
 
-A change of instruction holds the core in reset. ``smp_tready`` and
-``cmd_tready`` fall within 60 ``clk`` cycles of the update (4 cycles in the
-bench [R]) and stay low until bypass has been back in force for about 10
-cycles. Traffic in flight is lost.
+A change between bypass (0 and 4 to 7), internal test, external test and
+memory BIST holds the core in reset, and a change between bypass codes does
+not. ``smp_tready`` and ``cmd_tready`` fall within 60 ``clk`` cycles of the
+update. After the update that returns to bypass they rise at the ninth rising
+edge of ``clk`` after the ``tck`` edge of the update, or at the tenth when a
+synchronizer's first stage resolves late. Traffic in flight is lost.
 
 =========  =============  =========================================================
 Register   Bits           Meaning
@@ -448,7 +457,7 @@ copies are kept off the top's chains, so the lanes capture alike.
 
 Shift at 25 MHz on ``clk``, so one load of the longest chain takes 2,497
 cycles (about 100 us) [R]. Capture paths are timed as functional paths at 156
-MHz. A scan test runs as follows.
+MHz, and in shift at 25 MHz beside the shift paths and the scan enable. A scan test runs as follows.
 
 #. Assert ``rst_n`` and ``test_wrst_n``, then load instruction 1.
 #. With ``test_scan_en`` high, shift the first load into all eight chains.

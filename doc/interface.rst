@@ -159,9 +159,13 @@ Opcode   Command         Length  Payload and effect
 Bin b of a code load goes to lane b mod 4 at bin index b >> 2. A packet is
 malformed when its opcode is unknown, bits 23:16 are not zero, its length does
 not fit the opcode, ``cmd_tlast`` comes before the stated length or is missing
-on the last stated word, or a register address is unknown. A malformed packet
+on the last stated word, a register address is unknown, a write names ``ID``, or
+a code load names a branch that the build lacks. A malformed packet
 is consumed up to its ``cmd_tlast``, has no effect (words of a code load before
-the fault are kept), is counted, and is answered by an error report.
+the fault are kept), is counted, and is answered by an error report, which may
+leave before the rest of the packet has been consumed. The word at which the
+fault is found is accepted only once its error report has room. Bits 31:8 of a
+register address word and bits 15:9 of a code load's first word are ignored.
 
 Report packets
 --------------
@@ -170,7 +174,12 @@ A report packet is a header word (type in bits 31:24, branch in bits 23:16,
 length in bits 15:0) and its payload, with ``rpt_tlast`` on the last word.
 Reports pass through a 32-word FIFO. A short report (every type except the dump)
 is admitted only when all of it fits, and is otherwise dropped whole and
-counted. A dump waits for space, so it is never cut.
+counted. A dump waits for space, so it is never cut. Dwells are numbered from
+0 after a reset in the order they begin, abandoned dwells included, modulo 2^16.
+A status, register or error report enters the FIFO 5 cycles after the command
+port accepts the word that asks for it, and a dwell report 135 cycles after the
+dwell's last ``rpt_symbol_done``. With the FIFO empty and ``rpt_tready`` high, a
+report's header reaches ``rpt_tdata`` 3 cycles after it enters.
 
 =====  ========  ======  ===========================================================
 Type   Report    Length  Payload
@@ -183,12 +192,29 @@ Type   Report    Length  Payload
 0x83   dump      513     the smoothed power of bins 0 to 511, then a status word
                          whose bit 0 is set if a dwell began overwriting the dumped
                          half before the last read
-0x84   status    6       symbols accepted, dwells reported, reports dropped,
-                         malformed packets, framing errors, state bits
-                         (0 running, 1 swap pending, 2 code half, 3 threshold valid)
-0x85   error     2       the offending header, reason (1 opcode, 2 length,
-                         3 early last, 4 missing last, 5 address)
+0x84   status    6       symbols accepted, {dwells abandoned (31:16), dwells
+                         finished (15:0)}, reports dropped, malformed packets,
+                         framing errors, state bits (0 running, 1 swap pending,
+                         2 code half, 3 threshold valid). Dwells finished include
+                         those whose report was dropped
+0x85   error     2       the offending header, reason (1 opcode unknown or header
+                         bits 23:16 not zero, 2 length, 3 early last, 4 missing
+                         last, 5 address: an unknown register, a write to ``ID``
+                         or a code load to a branch that the build lacks)
 =====  ========  ======  ===========================================================
+
+A dump reads the dwell whose last symbol was tagged last when the dump begins,
+after that symbol has written its powers. Each dwell writes the smoothed-power
+half that the last finished dwell did not write (half 0 until a dwell has
+finished after a reset), and an abandoned dwell leaves the last finished dwell's
+half alone. The dumped half stays intact until a dwell begins after the next one
+has finished. Status bit 0 of the dump is set when a dwell that writes the
+dumped half begins before the last read, which includes every dump taken after a
+dwell has begun and before any has finished since the reset. A dump takes 909
+cycles from the command to its status word with acquisition stopped and about
+5,300 (5,265 to 5,396 measured) with symbols every 155 cycles, because its reads
+go into the gaps, so with ``DWELL_LEN`` 4 seven dwell reports are dropped for
+each dump.
 
 Registers
 ---------
@@ -203,52 +229,78 @@ Address  Name             Bits   Reset    Function
 0x01     ``NOTCH_K``      8      32       threshold multiple of the band mean, K/4
 0x02     ``ALPHA``        3      3        smoothing shift, 1 to 7 (0 acts as 1)
 0x03     ``FP_FRACTION``  8      64       first-path fraction of the peak, F/256
-0x04     ``FP_WINDOW``    8      32       first-path window in lags, 1 to 128
-0x05     ``CONTROL``      2      1        0 notch enable, 1 report both halves' peaks
+0x04     ``FP_WINDOW``    8      32       first-path window in lags, 1 to 128 (0 acts
+                                          as 1, values above 128 as 128)
+0x05     ``CONTROL``      2      1        0 notch enable; bit 1 is unused and reads
+                                          back as written
 0x0F     ``ID``           32     ...      read only, 0x53410001
 =======  ===============  =====  =======  =============================================
 
 Where requests meet
 -------------------
 
-=====================================================  ==========================================
+The cycle counts below and in the specification's Control section are checked
+by the project's benches (``make bench-cmd-order``, ``make bench-control`` and
+``make bench-figures``).
+
+=====================================================  ====================================================
 Requests                                               Outcome
-=====================================================  ==========================================
-capture bank read and write in one cycle               the read goes first, the write waits one
-                                                       cycle in the bank's buffer; not visible
-code memory read and a code write                      the read goes first; the write waits in the
-                                                       lane's buffer, and ``cmd_tready`` is low
-                                                       while the target lane's buffer is full
-accumulation read-modify-write and first-path search   the search runs while the next dwell's first
-                                                       symbol writes without reading, and ends
-                                                       before the read port is needed again
-full report FIFO                                       a short report is dropped whole and counted;
-                                                       a dump waits
-command in mid-dwell                                   a register write is staged; a stop closes the
-                                                       dwell after the symbol in progress, flagged
-                                                       stopped short; a start is ignored
-swap right after a code load                           the swap waits until every lane's write
-                                                       buffer is empty and a dwell boundary passes
-                                                       (at once when stopped); code writes and
-                                                       swaps stall meanwhile, other commands pass
-wrapper instruction change in mid-traffic              the core is held in reset, traffic in flight
-                                                       is lost, and ``smp_tready`` and
-                                                       ``cmd_tready`` are low until bypass returns
-code load cut by a wrapper instruction change          with acquisition stopped, a code word is
-                                                       written when the command port accepted it
-                                                       six or more cycles before the first cycle
-                                                       in which ``smp_tready`` and ``cmd_tready``
-                                                       are low for the change, and lost when it
-                                                       came later. While acquisition runs, a word
-                                                       can wait behind code reads and is then
-                                                       lost as well
-dwell finishing during a dump                          the first such dwell report waits and follows
-                                                       the dump's status word; a later dwell that
-                                                       finishes before the dump ends is dropped and
-                                                       counted
-transfer offered while the logic behind a port is in   not accepted: ``smp_tready`` and
-reset                                                  ``cmd_tready`` are low, ``rpt_tvalid`` is low
-=====================================================  ==========================================
+=====================================================  ====================================================
+capture bank read and write in one cycle               the read goes first, the write waits one cycle in
+                                                       the bank's buffer; not visible
+code memory read and a code write                      the read goes first; the write waits in the lane's
+                                                       one-word buffer, and ``cmd_tready`` is low for the
+                                                       next code word to that lane while the buffer is full
+accumulation read-modify-write and first-path search   the search runs while the next dwell's first symbol
+                                                       writes without reading, and ends before the read
+                                                       port is needed again
+full report FIFO                                       a short report is dropped whole and counted; a dump
+                                                       waits
+command in mid-dwell                                   a register write is staged; a stop closes the dwell
+                                                       after the symbol in progress, flagged stopped short;
+                                                       a start is ignored
+word that cannot act yet                               not accepted: ``cmd_tready`` is low for a swap while
+                                                       a swap is pending, a dump while a dump runs, a code
+                                                       word while its lane's buffer is full, a swap is
+                                                       pending or code writes stall after a swap, and a
+                                                       status header, register read address or malformed
+                                                       word while its report has no room. The words behind
+                                                       it wait with it, and words accepted before it act as
+                                                       usual. While any of these waits can arise, the port
+                                                       takes one word every two cycles
+swap right after a code load                           the swap waits until every lane's write buffer is
+                                                       empty and a dwell boundary passes (while stopped,
+                                                       until no symbol is in flight and the last search has
+                                                       ended); a further swap and code words wait at the
+                                                       port meanwhile
+wrapper instruction change between bypass (0 and 4 to  the core is held in reset, traffic in flight is
+7), internal test, external test and memory BIST in    lost, and ``smp_tready`` and ``cmd_tready`` are low
+mid-traffic                                            until bypass returns
+code load cut by a wrapper instruction change          a code word that the command port accepted 6 or more
+                                                       cycles before the first cycle in which
+                                                       ``smp_tready`` and ``cmd_tready`` are low for the
+                                                       change is written while acquisition is stopped, and
+                                                       133 or more cycles before it while acquisition runs,
+                                                       since a word can then wait in its lane's buffer
+                                                       through a symbol's code reads. A word accepted 5 or
+                                                       fewer cycles before it is lost, and one accepted in
+                                                       between while acquisition runs may be written or
+                                                       lost
+dwell finishing during a dump                          the first such dwell report waits, however slowly
+                                                       the host reads, and follows the dump's status word;
+                                                       with two branches both its reports wait. A later
+                                                       dwell that finishes during the dump is dropped and
+                                                       counted. During a dump means from the cycle the
+                                                       dump's header enters the report FIFO until its
+                                                       status word does
+command report made during a dump                      the first waits until the dump has ended and is then
+                                                       admitted like any short report; later ones made
+                                                       during the dump are dropped and counted. Command
+                                                       reports keep command order, and a dwell report that
+                                                       waits goes before a waiting command report
+transfer offered while the logic behind a port is in   not accepted: ``smp_tready`` and ``cmd_tready`` are
+reset                                                  low, ``rpt_tvalid`` is low
+=====================================================  ====================================================
 
 Wrapper registers
 -----------------
@@ -266,7 +318,7 @@ Register     Selected by      Bits
 ===========  ===============  ==========================================================
 instruction  select high      3 bits: 0 bypass, 1 internal test, 2 external test,
                               3 memory BIST; 4 to 7 act as bypass. Capture reads back
-                              the instruction in force
+                              the code in force, 4 to 7 included
 bypass       0 and 4 to 7     1 bit, captures 0
 scan         1 and 2          12: compare enable (written on update); 11:0 mismatch
                               flags, bit 4 (lane - 1) + chain
@@ -277,8 +329,11 @@ BIST         3                0: done; 10:1 fail flags: capture banks, accumulat
 The status bits cross into ``tck`` through synchronizers of their own, and the
 fail flags are taken one cycle before done rises, so a tester that sees done
 also sees the final flags. Memory BIST runs March C- over a solid and then a
-checkerboard background in 5,129 cycles of ``clk``. An instruction change holds
-the core in reset: ``smp_tready`` and ``cmd_tready`` fall within 60 cycles of
-``clk`` after the update and stay low until bypass has been back in force for
-about 10 cycles.
+checkerboard background in 5,129 cycles of ``clk``. A change between bypass (0
+and 4 to 7), internal test, external test and memory BIST holds the core in
+reset, and a change between bypass codes does not. ``smp_tready`` and
+``cmd_tready`` fall within 60 cycles of ``clk`` after the update. After the
+update that returns to bypass they rise at the ninth rising edge of ``clk``
+after the ``tck`` edge of the update, or at the tenth when a synchronizer's
+first stage resolves late.
 
