@@ -66,6 +66,24 @@ set stream [open $::env(FLAT_OUT).summary w]
 puts $stream $summary
 close $stream
 
+# Report the scan enable's own paths in shift
+# Shift leaves test_scan_en free, so its change between shift and capture is timed from the port
+# to every scan enable pin, the lanes' included.
+if {$::env(SIGNOFF_MODE) eq "shift"} {
+  set stream [open $::env(FLAT_OUT).scan_enable w]
+  foreach delay {max min} {
+    set paths [find_timing_paths -from [get_ports test_scan_en] -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+      error "flat timing: no $delay path from test_scan_en in shift"
+    }
+    set row [format "%s shift test_scan_en %s %.3f %s" $::env(FLAT_CORNER) [expr {$delay eq "max" ? "setup" : "hold"}] \
+      [get_property [lindex $paths 0] slack] [get_full_name [get_property [lindex $paths 0] endpoint]]]
+    puts "flat timing: $row"
+    puts $stream $row
+  }
+  close $stream
+}
+
 # Report the core reset's distribution by stage
 # Each row gives the worst late and early check of one stage: the synchronizer into the reset
 # pins of the top's registers, each lane's reset register into the lane, and the registered

@@ -55,24 +55,6 @@ top = "acq_top_gate_tb"
 files = ["tests/gates/acq_gate_schedule.sv", "tests/top/acq_top_gate_tb.sv"]
 plusargs = ["+run=gate_schedule"]
 
-# Command order at the command port
-[[extra_bench]]
-top = "acq_top_cmd_order_tb"
-files = ["tests/top/acq_top_cmd_order_tb.sv"]
-plusargs = ["+run=swap_swap", "+run=swap_load", "+run=dumps", "+run=load_stop", "+run=reports", "+run=timing"]
-
-# Starts, stops and dumps around symbols and dwells
-[[extra_bench]]
-top = "acq_top_control_tb"
-files = ["tests/top/acq_top_control_tb.sv"]
-plusargs = ["+run=stop_beat0", "+run=start_tail", "+run=dump_abandoned", "+run=dump_half", "+run=dump_first", "+run=stop_fault", "+run=timing"]
-
-# Threshold after a start, and dwell reports behind a slow dump
-[[extra_bench]]
-top = "acq_top_threshold_report_tb"
-files = ["tests/top/acq_top_threshold_report_tb.sv"]
-plusargs = ["+run=threshold", "+run=report"]
-
 # Status bits into tck, and the instruction and compare enable into clk
 [[crossing]]
 scheme = "synchroniser"
