@@ -17,6 +17,11 @@ if {[info exists ::env(CLOCK_TRUNK_PIN)]} {
   source $::env(FLOW_DIR)/clock_trunk.tcl
 }
 
+# Clock the spine SRAMs ahead of their read registers where the level asks for it
+if {[info exists ::env(SRAM_CLOCK_REACH)]} {
+  source $::env(FLOW_DIR)/sram_clock_early.tcl
+}
+
 # Ask for more hold at the SRAM clock pins than at the registers
 # The SRAMs' views carry their hold constraints at every corner, and sign-off holds each pin
 # to its view alone. The extra uncertainty at their clock pins is a margin kept during repair

@@ -190,16 +190,18 @@ if {[info exists ::env(ROUTED_LIMIT_MARGIN)]} {
   # Give the register clock pins at the end of an overlong clock wire a buffer of their own
   # A leaf net whose registers lie in two channels of the capture stack is routed round two
   # banks, and the pins at its far end read 152 ps of slew at the typical corner against
-  # sign-off's 150 ps. A buffer among those pins takes the wire's slew on its own input.
+  # sign-off's 150 ps. A buffer among those pins takes the wire's slew on its own input. Pins
+  # more than ROUTED_CLOCK_REACH apart get buffers of their own: one buffer at the middle of
+  # eight pins in two channels left seven of them at 230 ps.
   if {[info exists ::env(ROUTED_CLOCK_SLEW)]} {
     set split 0
+    set dbu [$block getDefUnits]
+    set reach [expr {$::env(ROUTED_CLOCK_REACH) * $dbu}]
     foreach net [$block getNets] {
       if {[$net getSigType] ne "CLOCK"} {
         continue
       }
-      set late {}
-      set sum_x 0.0
-      set sum_y 0.0
+      set groups {}
       foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction == input"] {
         if {![get_property $pin is_register_clock] || [get_property [get_cells -of_objects $pin] is_memory]} {
           continue
@@ -207,24 +209,41 @@ if {[info exists ::env(ROUTED_LIMIT_MARGIN)]} {
         if {[get_property $pin slew_max_rise] <= $::env(ROUTED_CLOCK_SLEW) && [get_property $pin slew_max_fall] <= $::env(ROUTED_CLOCK_SLEW)} {
           continue
         }
-        lappend late $pin
         lassign [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+
+        # Join the first group whose first pin lies within reach
+        set joined 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+          lassign [lindex $groups $index] first_x first_y members
+          if {abs($x - $first_x) + abs($y - $first_y) <= $reach} {
+            lappend members [list $pin $x $y]
+            lset groups $index [list $first_x $first_y $members]
+            set joined 1
+            break
+          }
+        }
+        if {!$joined} {
+          lappend groups [list $x $y [list [list $pin $x $y]]]
+        }
       }
-      if {![llength $late]} {
-        continue
+      foreach group $groups {
+        set members [lindex $group 2]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach member $members {
+          set sum_x [expr {$sum_x + [lindex $member 1]}]
+          set sum_y [expr {$sum_y + [lindex $member 2]}]
+        }
+        set x [expr {$sum_x / [llength $members] / $dbu}]
+        set y [expr {$sum_y / [llength $members] / $dbu}]
+        puts [format "route eco: %s over %.3f ns of clock slew at %d pins, buffered at (%.1f, %.1f)" \
+          [$net getName] $::env(ROUTED_CLOCK_SLEW) [llength $members] $x $y]
+        insert_buffer -buffer_cell $::env(ROUTED_CLOCK_BUFFER) -load_pins [lmap member $members {lindex $member 0}] \
+          -location [list $x $y] -buffer_name clock_slew_buffer_$split -net_name clock_slew_net_$split
+        incr split
       }
-      set dbu [$block getDefUnits]
-      set x [expr {$sum_x / [llength $late] / $dbu}]
-      set y [expr {$sum_y / [llength $late] / $dbu}]
-      puts [format "route eco: %s over %.3f ns of clock slew at %d pins, buffered at (%.1f, %.1f)" \
-        [$net getName] $::env(ROUTED_CLOCK_SLEW) [llength $late] $x $y]
-      insert_buffer -buffer_cell $::env(ROUTED_CLOCK_BUFFER) -load_pins $late -location [list $x $y] \
-        -buffer_name clock_slew_buffer_$split -net_name clock_slew_net_$split
-      incr split
     }
-    puts "route eco: $split clock nets buffered for slew"
+    puts "route eco: $split groups of clock pins buffered for slew"
   }
 
   # Ask for more setup at the clock pins of the level's named clock gates

@@ -105,6 +105,7 @@ foreach macro [$block getInsts] {
   }
   set net $leaf
   set chosen NULL
+  set extra 0
   for {set level 0} {$level < 6} {incr level} {
     set driver [clock_driver $net]
     if {$driver eq "NULL" || [[$driver getInst] getMaster] eq "NULL"} {
@@ -120,7 +121,17 @@ foreach macro [$block getInsts] {
     }
     set net $upper
     set arrival [expr {[clock_arrival $upper_driver] + $buffer_delay}]
+
+    # Reach the range through more buffers where the branch steps over it
+    # On one top the four capture banks hung on one leaf 0.75 ns after their read registers, and
+    # the branch above it stepped from 0.14 ns above the range to 0.14 ns below it.
     if {$arrival < $earliest - $max_lead} {
+      if {[net_loads $upper] < $max_fanout} {
+        set extra [expr {int(ceil(($earliest - $max_lead - $arrival) / $buffer_delay))}]
+        if {$arrival + $extra * $buffer_delay <= $target} {
+          set chosen $upper
+        }
+      }
       break
     }
     if {$arrival <= $target && [net_loads $upper] < $max_fanout} {
@@ -133,9 +144,9 @@ foreach macro [$block getInsts] {
       $name $now [expr {$earliest - $max_lead}] $target]
     continue
   }
-  dict lappend groups [$chosen getName] [list $name $clock_iterms]
-  puts [format "sram clock eco: %s moves from %s (%.3f ns) to a buffer on %s, read registers from %.3f ns" \
-    $name [$leaf getName] $now [$chosen getName] $earliest]
+  dict lappend groups [list [$chosen getName] $extra] [list $name $clock_iterms]
+  puts [format "sram clock eco: %s moves from %s (%.3f ns) to %d buffers on %s, read registers from %.3f ns" \
+    $name [$leaf getName] $now [expr {$extra + 1}] [$chosen getName] $earliest]
 }
 
 # Hang the macros of each branch on a clock buffer of their own beside them
@@ -149,7 +160,8 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set touched [dict create]
 set buffers 0
-dict for {net_name members} $groups {
+dict for {key members} $groups {
+  lassign $key net_name extra
   set chosen [$block findNet $net_name]
   set pins {}
   set xs {}
@@ -169,10 +181,12 @@ dict for {net_name members} $groups {
   }
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins $pins -location [list $x $y] \
-    -buffer_name sram_clock_buffer_$buffers -net_name sram_clock_net_$buffers
+  for {set step 0} {$step <= $extra} {incr step} {
+    insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins $pins -location [list $x $y] \
+      -buffer_name sram_clock_buffer_$buffers -net_name sram_clock_net_$buffers
+    incr buffers
+  }
   dict set touched $net_name $chosen
-  incr buffers
 }
 
 # Take out the hold buffers that end on a moved macro's inputs
@@ -180,7 +194,7 @@ dict for {net_name members} $groups {
 # at the slow corner. Clocked early now, those inputs hold without them. Only the chain that feeds
 # one pin alone is removed; the routed repair that follows puts back any that hold still needs.
 set removed 0
-dict for {net_name members} $groups {
+dict for {key members} $groups {
   foreach member $members {
     set macro [$block findInst [lindex $member 0]]
     foreach iterm [$macro getITerms] {

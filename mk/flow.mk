@@ -132,7 +132,7 @@ FLOW_LANE_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 FLOW_TOP_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach m,$(FLOW_TOP_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) $(abspath $(FLOW_LANE_ABSTRACT)/acq_lane_fast.lib)
 
-FLOW_ROUTE_SCRIPTS := flow/common.mk flow/mode_limits.tcl flow/side_inputs.tcl flow/post_cts.tcl flow/clock_trunk.tcl flow/test_clock_tree.tcl flow/pre_global_route.tcl \
+FLOW_ROUTE_SCRIPTS := flow/common.mk flow/mode_limits.tcl flow/side_inputs.tcl flow/post_cts.tcl flow/sram_clock_early.tcl flow/clock_trunk.tcl flow/test_clock_tree.tcl flow/pre_global_route.tcl \
   flow/lane_antennas.tcl flow/report_stage.tcl flow/export_def.tcl
 
 .PHONY: cts-lane grt-lane route-lane final-lane gds-lane cts-top grt-top route-top final-top gds-top route gds

@@ -137,11 +137,13 @@ export SRAM_CLOCK_LEAD = 0.2
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
 export SRAM_CLOCK_BUFFER_DELAY = 0.15
 export SRAM_CLOCK_MAX_LEAD = 0.5
+export SRAM_CLOCK_REACH = 300
 
 # Aim at this clock slew at the slow corner on the routed tree, about 120 ps at the typical corner,
 # and buffer the clock pins still over it
 export ROUTED_CLOCK_SLEW = 0.15
 export ROUTED_CLOCK_BUFFER = sg13g2_buf_8
+export ROUTED_CLOCK_REACH = 50
 
 # Repair the routed top on its wires extracted and scaled as sign-off does
 # The router's own extraction reads about 5% more capacitance than sign-off's on the same wires,
