@@ -61,6 +61,15 @@ scheme = "synchroniser"
 from = ["u_mbist.done", "u_mbist.fail_status", "u_scan_compare.mismatch", "u_wrapper_port.compare_enable", "u_wrapper_port.wir"]
 reason = "each bit crosses through a two-flop synchronizer of its own; the fail flags settle a cycle before done"
 
+# Core reset in scan shift, where the test mode bypasses the synchronizer
+# With the scan enable timed in shift, the bypassed reset reaches the core's logic from rst_n
+# directly, as the tester drives it.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan the test mode bypasses the core reset's synchronizer, so the tester drives the core reset from rst_n in step with clk"
+
 # Core reset, asserted at once and released through its synchronizers
 [[crossing]]
 scheme = "reset"
