@@ -7,6 +7,8 @@ declared it. Every release stays buildable from its commit.
 =======  =======  ====================  ==========================================
 Release  Commit   Record                State at release
 =======  =======  ====================  ==========================================
+1.4      9c2d8f3  "Release 1.4 run"     lane SIGNOFF PASS, top SIGNOFF OPEN on the
+                                        die area alone, flat timing open
 1.3      1e320aa  "Release 1.3 run"     lane SIGNOFF PASS, top SIGNOFF OPEN on the
                                         die area alone
 1.2      209420e  "Release 1.2 run"     lane SIGNOFF PASS, top SIGNOFF OPEN on the
@@ -16,6 +18,51 @@ Release  Commit   Record                State at release
 1.0      3e2996a  "Release 1.0 run"     lane SIGNOFF PASS, top SIGNOFF OPEN on the
                                         die area alone
 =======  =======  ====================  ==========================================
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 9c2d8f3. ``make signoff SIGNOFF_ARGS=--record`` ran from
+a clean clone beside the locked limits and benches, its build at 1a6d763 and its
+whole runs at c0f07f5, and its project checks ran at 9c2d8f3 (record "Release
+1.4 run"); the commits between change only the top's sign-off configuration and
+the pending list. ``make views``, ``make power-reports``, ``make clock-groups``
+and ``make correlation`` were not run on release 1.4.
+
+Release 1.4 mends faults of release 1.3 at the top's ports and in its test
+logic, and keeps the ports, outline, pins and supply taps. The locked benches
+pass unchanged. What a user sees changed is in the interface and the
+specification:
+
+* The command port takes no word that cannot act yet, so a start, stop,
+  register access, status or dump that the port has taken never waits behind
+  a swap, a dump, a code word or a report that waits. While such a wait can
+  arise the port takes one word every two cycles, so a code load with
+  acquisition stopped takes about two cycles a word.
+* A stop after one that discarded a symbol at its beat 0 ends acquisition at
+  once, and a start during the stopped symbol's last beats begins acquisition.
+  Status bit 0 shows whether acquisition runs.
+* A dwell's smoothed-power half moves only when a dwell finishes, so a dump of
+  the last finished dwell is intact after abandoned dwells, and the dump's
+  status bit 0 is set only by a dwell that writes the dumped half.
+* Status bit 3 is set only by a threshold of a symbol taken after the start.
+* The dwell report that waits behind a dump waits for room however slowly the
+  host reads.
+* A change between bypass codes never resets the core, even with the
+  instruction's bits reaching ``clk`` one edge apart.
+* The scan enable is timed in shift from its port to every scan enable pin,
+  and its tree hangs behind one buffer at the port.
+
+The flow clocks the spine SRAMs ahead of their read registers right after the
+clock tree, before hold repair, which the release 1.4 netlist needed to route
+and meet timing.
+
+The lane passes its whole sign-off and the top fails only on its die area, as
+before. Flat timing misses setup on two paths that the levels' own runs meet:
+the command port into ``cmd_ready`` (-0.046 ns), because flat timing counts the
+port budgets from a later reference than the top's, and the scan enable into
+the lanes' chain outputs in shift (-3.949 ns from port to port). Both stand
+open in the pending list.
 
 Release 1.3
 -----------

@@ -76,6 +76,11 @@ changed-1.3, seed 3    -        top    grt        -         -          -        
 changed-1.3, packed    -        top    grt        -         -          -          stopped   -      10.617 mm2 die
 release-1.3            1e320aa  lane   sign-off   +0.122    0          +0.045     0         0      1.708 mm2 die
 release-1.3            1e320aa  top    sign-off   +0.132    0          +0.090     0         0      10.617 mm2 die
+build-1.4, late SRAM   -        top    route      -0.513    -41.549    +0.091     0         0      10.617 mm2 die
+build-1.4, chain       -        top    route      -0.402    -2.689     +0.091     0         0      10.617 mm2 die
+build-1.4, early SRAM  1a6d763  top    route      +0.085    0          +0.091     0         0      10.617 mm2 die
+release-1.4            9c2d8f3  lane   sign-off   +0.109    0          +0.040     0         0      1.708 mm2 die
+release-1.4            9c2d8f3  top    sign-off   +0.085    0          +0.091     0         0      10.617 mm2 die
 =====================  =======  =====  =========  ========  =========  =========  ========  =====  ==========
 
 Slack of the route row is the flow's own, on nominal extraction, from the
@@ -92,5 +97,8 @@ Whole runs of the release 1.1 work (the whole-1.1 rows), Release 1.1 run (the re
 slack check on each trial, and the route rows with markers are builds whose
 detailed routing did not close and that were not judged further). Flow parasitics at sign-off's corners (the parasitics-1.3 rows, judged with sign-off's slack and electrical checks, and with its clocks, routing and antenna checks too on the plain and side rows), Release 1.3 run (the release-1.3 rows, and the changed-1.3 rows for the builds changed at placement, judged with sign-off's slack, electrical, clocks, routing and antenna checks; the stopped rows are builds whose global routing ended on congestion), Random starts of the top (the random-starts row, 12
 starts of the top's RTL bench before and after its checks were rewritten,
-with no layout, so it has no figures). Route rows of
+with no layout, so it has no figures), Release 1.4 run (the build-1.4 rows, of
+which the first two give the flow's own slack and were not signed off, and the
+last sign-off's slack, electrical, clocks, routing and antenna checks, and the
+release-1.4 rows). Route rows of
 the top give sign-off's slack from those checks.
