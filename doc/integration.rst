@@ -12,7 +12,7 @@ need to place the top in a chip. The function behind the ports is in the
 Sunward-ACQ specification, and the ports, packets and registers are in the
 Sunward-ACQ interface.
 
-The design described here is release 1.3, commit 1e320aa. A register stage on
+The design described here is release 1.4, commit 1a6d763. A register stage on
 the memory BIST bus beside the four lanes and the accumulation banks adds one
 cycle on that bus and leaves the BIST drain as it was, while the capture banks
 take the bus directly from the controller. The top's supply grid has tap
@@ -23,38 +23,44 @@ spine is 162 rows high, with 100 um pin channels between the capture banks, and
 every port's buffer stands at its pin.
 
 A whole ``make signoff`` has run on this design. The lane passes, and the top
-ends in SIGNOFF OPEN with the die area as its only open item (see Open items).
+ends in SIGNOFF OPEN with the die area as its only open item. Flat timing
+misses setup on two paths that the levels' own runs meet, which stand open
+(see Open items).
 
-Release 1.3 keeps release 1.2's ports, outline, pins and supply taps, and the
-function at every port cycle for cycle (the locked benches pass unchanged, with
-the same latency). Its RTL differs only in the form of eight of the design's
-own checks, which synthesis does not read. The layout was built again with a
-flow that estimates every corner as sign-off extracts it, a lane grid with six
-more straps, and the ``tck`` registers where placement puts them, so its
-figures moved: 533.2 mW at peak in place of 532.7 mW, ``tck`` insertion about
-1.03 ns at the slow corner in place of 0.45 ns, a new reference register for
-the port budgets, and the lane clock pins spread over 0.43 ns at the slow
-corner (see Clocks). A build with the placer's seed at 2 also passes the top's
-timing, limit, clock, routing and antenna checks, so an ECO after hand-off can
-land on a changed placement (see Changes after hand-off).
+Release 1.4 keeps release 1.3's ports, outline, pins and supply taps, and its
+latency of 398 cycles. It mends faults at the command port, in starts, stops and
+dumps, in the threshold after a start, in the dwell report that waits behind a
+dump and in the instruction crossing, as the release notes list, so a host sees
+the interface as it now reads, and the locked benches pass unchanged. The
+command port takes one word every two cycles while a word could have to wait,
+so a code load with acquisition stopped takes about two cycles a word. The
+scan enable is timed in shift from its port to every scan enable pin (see Port
+budgets). The layout was built anew from the release commit, so the clock tree
+and its arrivals changed; figures tagged T describe release 1.3's layout and
+were not measured again.
 
 Figures and their runs
 ----------------------
 
 Every figure that comes from a run carries a tag that names the run. Figures
-without a tag come from the layout settings or the RTL at commit 1e320aa, or
-from the specification. Where a section gives both, the release 1.3 figure
+without a tag come from the layout settings or the RTL at commit 1a6d763, or
+from the specification. Where a section gives both, the release 1.4 figure
 (S) is the one that holds.
 
 ===  =====================================================================  ===========
 Tag  Run                                                                    Layout
 ===  =====================================================================  ===========
-S    record "Release 1.3 run", ``make signoff`` from a clean clone of       1e320aa
-     commit 1e320aa (both levels to GDS, the whole sign-off of each with
+S    record "Release 1.4 run", ``make signoff`` from a clean clone of       1a6d763
+     commit 1a6d763 (both levels to GDS, the whole sign-off of each with
      its benches and gate-level runs, and the project's checks: flat
      timing, netlist simulations, drop and current density, clock trunk,
-     TopMetal2, stricter antenna and floorplan checks), with ``make
-     power-reports`` and ``make views`` on the same build
+     TopMetal2, stricter antenna and floorplan checks)
+T    record "Release 1.3 run", the same on commit 1e320aa, with ``make      1e320aa
+     power-reports``, ``make views`` and ``make clock-groups`` on the same
+     build. Release 1.4 keeps its outline, pins and taps, and the figures
+     tagged T (clock arrivals by group, the reference register, the views'
+     arcs, the test die, power by part and tap currents) were not measured
+     again on release 1.4, whose layout differs
 R    record "Release 1.2 run", the same on commit 209420e; release 1.3      209420e
      keeps its outline, pins and taps, and the figures tagged R (tap and
      rail currents, power by part, the views' arcs and the test die) were
@@ -270,16 +276,16 @@ Corner                Top registers,        Lane registers,    Lane clock pins  
                       ``clk``               ``clk``                               ``tck``
 ====================  ====================  =================  =================  =================
 slow, 1.08 V, 125 C   3.186 to 3.850 ns,    3.292 to 3.830 ns  1.485 to 1.914 ns  0.998 to 1.038 ns,
-                      mean 3.56 ns [S]      [S]                [S]                mean 1.03 ns [S]
-typical, 1.20 V,      mean 2.23 ns [S]      not reported       not reported       mean 0.66 ns [S]
+                      mean 3.56 ns [T]      [T]                [T]                mean 1.03 ns [T]
+typical, 1.20 V,      mean 2.23 ns [T]      not reported       not reported       mean 0.66 ns [T]
 25 C
 fast, 1.32 V, -40 C   1.332 to 1.605 ns,    1.425 to 1.648 ns  0.666 to 0.816 ns  0.441 to 0.466 ns,
-                      mean 1.48 ns [S]      [S]                [S]                mean 0.46 ns [S]
+                      mean 1.48 ns [T]      [T]                [T]                mean 0.46 ns [T]
 ====================  ====================  =================  =================  =================
 
 The clock report of ``make flat-timing`` also gives the skews below, in ns,
 from the flat timing of both levels, with the release 1.2 run's figure in
-brackets [S].
+brackets [T].
 
 =======================================  =====================  =====================
 Figure                                   slow                   fast
@@ -298,7 +304,7 @@ The ``tck`` registers now stand where placement puts them, in the strip south
 of the capture stack beside the test logic, so their insertion is about 1 ns at
 the slow corner. The wrapper port's budgets are shares of ``tck``'s 40 ns, and
 the worst test port path keeps +1.332 ns of setup in shift at the slow corner
-[S].
+[T].
 
 ``make clock-groups`` gives the same arrivals by region and sink group, with
 the SRAM clock pins apart (record "Release 1.3 run", section Clock trees).
@@ -340,10 +346,13 @@ reference register, and not from the clock pin. The constraints take the
 register whose clock arrival lies nearest the mean over the top's registers;
 in the constraints of the views, resolved on the routed top, that is
 ``u_capture.write_addr[1]`` for ``clk``, which flat timing clocks 3.743 ns after
-``clk`` at the slow corner and 1.530 ns at the fast corner (late arrivals) [S].
+``clk`` at the slow corner and 1.530 ns at the fast corner (late arrivals) [T].
+On release 1.4 the top's sign-off resolves it to
+``u_control.u_report.u_fifo.store[29][1]``, clocked 4.018 ns after ``clk`` at
+the slow corner [S].
 The routed tree clocks the top's port registers 3.56, 2.23 and 1.48 ns after
 ``clk`` on average at the slow, typical and fast corners, and ``tck``'s 1.03,
-0.66 and 0.46 ns [S] (3.30, 2.08, 1.41, 0.45, 0.29 and 0.19 ns in release 1.2,
+0.66 and 0.46 ns [T] (3.30, 2.08, 1.41, 0.45, 0.29 and 0.19 ns in release 1.2,
 whose reference was ``u_capture.g_bank[2].u_bank.buffer_data[40]`` at 3.469 ns
 [R]), so the ``clk`` reference lies about 0.05 to 0.18 ns after the port
 registers' mean. A chip
@@ -351,7 +360,7 @@ register on these ports must therefore be clocked at about the top's
 reference, so balance the chip's tree against the clock tree path that the
 top's Liberty views give at ``clk`` and ``tck``, and aim at the reference
 above: the views give the range over all the top's registers (3.001 to
-3.753 ns for ``clk`` at the slow corner [S], 2.986 to 3.698 ns in release 1.2),
+3.753 ns for ``clk`` at the slow corner [T], 2.986 to 3.698 ns in release 1.2),
 whose middle lies 0.37 ns before the reference (0.13 ns in release 1.2), which
 is why the test die below, clocked at that middle, misses setup by 0.045 ns.
 Every corner's view gives that range as min and max clock tree path arcs
@@ -604,8 +613,8 @@ range, and count the chip's wire from the top's pins in their budgets.
 Changes after hand-off
 ----------------------
 
-An ECO after hand-off lands on a changed placement. Release 1.3's flow closes
-the top's timing there as on its own placement, provided that the ECO keeps
+An ECO after hand-off lands on a changed placement. The release flow closed the
+top's timing on the placements tried in release 1.3, and an ECO should keep
 what the flow holds to:
 
 * Time each corner with sign-off's parasitics: the rules' capacitance 12%
@@ -615,10 +624,15 @@ what the flow holds to:
   and accumulation read paths up to 0.13 ns better than sign-off's, since it
   carries no slew from a constant test select into the read multiplexers.
   Keep 0.1 ns of setup in the flow's own reading, and 0.13 ns more on those
-  read paths, to hold sign-off's 0.05 ns [S].
+  read paths, to hold sign-off's 0.05 ns [T].
 * Keep each spine SRAM's clock lead between 0.2 and 0.5 ns ahead of its
   earliest read register, and even it against the SRAM's write slack. The
-  read takes 5.5 ns of the 6.41 ns period at the slow corner.
+  read takes 5.5 ns of the 6.41 ns period at the slow corner. Set the lead
+  right after the clock tree, before hold repair: the release 1.4 netlist's
+  tree left the capture banks 0.8 ns late after routing, and moving them only
+  then took hundreds of hold buffers out of the capture stack's channels.
+* Keep the scan enable's tree behind its one port buffer with at most eight
+  loads a buffer, since sign-off times the enable in shift.
 * Hold the SRAMs' inputs to 0.12 ns of hold uncertainty at the fast corner,
   and repair hold again once the ECO's cells are routed.
 * Repair capacitance and slew with the mode's constants lifted, since the
@@ -640,37 +654,44 @@ Item                               State
 =================================  ==============================================================
 top sign-off                       SIGNOFF OPEN [S], with the die-area goal its only open item.
                                    DRC, LVS, routing, antennas, electrical limits, clocks,
-                                   slack, drop, equivalence and the gate-level runs from every
-                                   start pass. Under ``signoff run --release`` the die-area
-                                   goal fails the run, since nothing may stay open there
+                                   crossings, slack, drop, equivalence and the gate-level runs
+                                   from every start pass. Under ``signoff run --release`` the
+                                   die-area goal fails the run, since nothing may stay open
+                                   there [T]
 die area                           10.617 mm2 against the specification's 7 mm2
-top region utilization             met, 59.9% after placement against 62% within 3 points [S]
-timing margin                      met, setup +0.132 ns at the slow corner in func and mbist
-                                   (``u_accumulate`` quarter 2's ``energy[21]``) and hold
-                                   +0.090 ns at the fast corner. Flat timing gives +0.114 ns
-                                   setup at the slow corner and +0.044 ns hold at the fast one
-                                   [S]
-changed placements                 placer seed 2 meets the margins (+0.105 ns, +0.089 ns);
-                                   placer seed 3 and a packed report FIFO store do not route [S]
-core reset                         met, recovery at least +2.388 ns at the slow corner and
-                                   removal at least +0.260 ns at the fast one in flat timing [S]
-drop and current                   met, drop VDD 0.85% and VSS 0.79% at peak, 1.059% and 0.986%
-                                   at 1.25 x peak. Worst strap 40.5% of the LEF's DC limit
+top region utilization             met, 59.5% after placement against 62% within 3 points [S]
+timing margin                      met at the top, setup +0.085 ns at the slow corner in func
+                                   and mbist (the command port into ``cmd_ready``) and hold
+                                   +0.091 ns at the fast corner [S]
+flat timing                        open, setup -0.046 ns at the slow corner on the command
+                                   port into ``cmd_ready``, since flat timing counts the port
+                                   budgets from the mean over all registers of the flat design,
+                                   0.13 ns later than the top's reference, and -3.949 ns in
+                                   shift from ``test_scan_en`` to ``test_scan_out[3:0]``
+                                   through lane 0's enable and chain output gate, port to
+                                   port; hold +0.040 ns at the fast corner [S]
+changed placements                 not tried on release 1.4. On release 1.3 placer seed 2 met
+                                   the margins, and placer seed 3 and a packed report FIFO
+                                   store did not route [T]
+core reset                         met, recovery at least +1.757 ns at the slow corner and
+                                   removal at least +0.273 ns at the fast one in flat timing [S]
+drop and current                   met, drop VDD 0.87% and VSS 0.78% at peak, 1.091% and 0.969%
+                                   at 1.25 x peak. Worst strap 38.7% of the LEF's DC limit
                                    against 50%, worst via 8.4% [S]
-views against flat timing          met, every compared setup, hold and clock-to-output arc
-                                   within 0.014 ns [S]; the comparison leaves out the arcs
-                                   listed under Views against flat timing
+views against flat timing          not run on release 1.4; on release 1.3 every compared arc
+                                   lay within 0.014 ns [T], leaving out the arcs listed under
+                                   Views against flat timing
 test die hold at the wrapper       met, at least +0.504 ns slow and +0.239 ns fast at every pin
-inputs                             of the top, with the die clocked at the top's insertion [S]
+inputs                             of the top, with the die clocked at the top's insertion [T]
 test die setup                     open, -0.045 ns at ``rpt_tdata[22]`` at the slow corner
                                    (+0.091 ns in release 1.2), with the die's registers
                                    clocked from the middle of the view's range (see Test
                                    die); the die's own input registers read -0.004 ns of hold
-                                   at the fast corner [S]
-clock tree structure               ``tck`` insertion 1.03 ns at the slow corner, the 1 ns aim
+                                   at the fast corner [T]
+clock tree structure               ``tck`` insertion 1.06 ns at the slow corner, the 1 ns aim
                                    withdrawn. ``clk`` open, skew among the top's registers
-                                   0.664 ns at the slow corner against 0.3 ns, port registers'
-                                   skew 0.365 ns against 0.25 ns aimed (0.5 ns limit) [S]
+                                   0.677 ns at the slow corner against 0.3 ns, port registers'
+                                   skew 0.400 ns against 0.25 ns aimed (0.5 ns limit) [S]
 keep-out in the abstract           obstructed on every layer [R]
 stricter antenna deck              passes, 0 markers on both levels [S]
 power with acquisition stopped     not measured
