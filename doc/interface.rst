@@ -335,5 +335,6 @@ reset, and a change between bypass codes does not. ``smp_tready`` and
 ``cmd_tready`` fall within 60 cycles of ``clk`` after the update. After the
 update that returns to bypass they rise at the ninth rising edge of ``clk``
 after the ``tck`` edge of the update, or at the tenth when a synchronizer's
-first stage resolves late.
+first stage resolves late (the reset crossing bench on the final netlists,
+``make netsim-reset``, sees at most 10 cycles over 36 trials).
 
