@@ -6,12 +6,14 @@ module acq_band_mean (
   input  logic             test_enable,
 
   input  logic             clear,
+  input  logic             issue,
 
   input  logic             sum_valid,
   input  logic [3:0][38:0] sum,
   input  logic [7:0]       notch_k,
 
   output logic             thr_valid,
+  output logic             thr_stale,
   output logic [31:0]      thr
 );
 
@@ -25,14 +27,38 @@ module acq_band_mean (
   logic [48:0] product;
   logic [3:0]  stage_load;
   logic [3:0]  stage_clk;
+  logic [1:0]  owed;
+  logic [1:0]  stale;
+  logic [1:0]  stale_now;
+  logic        leaving;
+  logic        dropping;
+
+  // Run the sums through a clear
+  always_ff @(posedge clk) begin
+    if (rst)
+      valid_pipe <= 4'd0;
+    else
+      valid_pipe <= {valid_pipe[2:0], sum_valid};
+  end
+
+  // Count the thresholds owed from each symbol's issue until its threshold leaves
+  // The thresholds still owed at a clear are stale. The last of them is dropped as it leaves,
+  // and the ones before it return marked stale, since the stopped dwell's last symbol needs them.
+  assign leaving = valid_pipe[3];
+  assign stale_now = clear ? owed : stale;
+  assign dropping = leaving && (stale_now == 2'd1);
 
   always_ff @(posedge clk) begin
-    if (rst || clear) begin
-      valid_pipe <= 4'd0;
+    if (rst) begin
+      owed <= '0;
+      stale <= '0;
       thr_valid <= 1'b0;
+      thr_stale <= 1'b0;
     end else begin
-      valid_pipe <= {valid_pipe[2:0], sum_valid};
-      thr_valid <= valid_pipe[3];
+      owed <= owed + 2'(issue) - 2'(leaving);
+      stale <= stale_now - 2'(leaving && (stale_now != '0));
+      thr_valid <= leaving && !dropping;
+      thr_stale <= leaving && (stale_now > 2'd1);
     end
   end
 
@@ -82,10 +108,10 @@ module acq_band_mean (
 
   // Scale by 2^-11 and saturate
   always_ff @(posedge clk) begin
-    if (clear)
-      thr <= 32'd0;
-    else if (valid_pipe[3])
+    if (leaving && !dropping)
       thr <= (product[48:43] != 6'd0) ? 32'hFFFF_FFFF : product[42:11];
+    else if (clear)
+      thr <= 32'd0;
   end
 
 endmodule

@@ -258,56 +258,29 @@ module acq_top
   logic [3:0][38:0]  sum;
   logic              thr_valid;
   logic [31:0]       thr;
-  logic [1:0]        sums_owed;
-  logic [1:0]        sums_stale;
-  logic              sum_kept;
-  logic              stale_threshold;
-
-  // Drop the lane sum of the last symbol issued before a clear
-  // Up to two issued symbols can still be in the lanes at a start, and their sums arrive after
-  // the clear. The first one's threshold still serves the second, which belongs to the stopped
-  // dwell, so only the last sum owed at the clear is dropped, and neither sets threshold_seen.
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      sums_owed <= '0;
-      sums_stale <= '0;
-      stale_threshold <= 1'b0;
-    end else begin
-      sums_owed <= sums_owed + 2'(issue) - 2'(sum_valid[0]);
-      if (thr_clear)
-        sums_stale <= sums_owed - 2'(sum_valid[0]);
-      else if (sum_valid[0] && (sums_stale != '0))
-        sums_stale <= sums_stale - 2'd1;
-      if (thr_clear)
-        stale_threshold <= 1'b0;
-      else if (sum_valid[0] && (sums_stale > 2'd1))
-        stale_threshold <= 1'b1;
-      else if (thr_valid)
-        stale_threshold <= 1'b0;
-    end
-  end
-
-  assign sum_kept = sum_valid[0] && (sums_stale != 2'd1);
+  logic              thr_stale;
 
   acq_band_mean u_band_mean (
     .clk(clk),
     .rst(core_rst),
     .test_enable(gate_test),
     .clear(thr_clear),
-    .sum_valid(sum_kept),
+    .issue(issue),
+    .sum_valid(sum_valid[0]),
     .sum(sum),
     .notch_k(notch_k),
     .thr_valid(thr_valid),
+    .thr_stale(thr_stale),
     .thr(thr)
   );
 
-  // Remember that a threshold has returned since the last start
+  // Remember that a fresh threshold has returned since the last start
   logic threshold_seen;
 
   always_ff @(posedge clk) begin
     if (core_rst || thr_clear)
       threshold_seen <= 1'b0;
-    else if (thr_valid && !stale_threshold)
+    else if (thr_valid && !thr_stale)
       threshold_seen <= 1'b1;
   end
 

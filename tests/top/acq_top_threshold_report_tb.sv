@@ -107,6 +107,7 @@ module acq_top_threshold_report_tb;
   int          status_count = 0;
   bit          dump_started = 1'b0;
   int          dumps_done = 0;
+  logic [5:0][31:0] dwell_reports [$];
 
   always @(posedge clk) begin
     if (rst_n && rpt_tvalid === 1'b1 && rpt_tready === 1'b1) begin
@@ -130,8 +131,12 @@ module acq_top_threshold_report_tb;
         packet.last_cycle = cycle;
         case (packet_type)
           TYPE_DWELL: begin
+            logic [5:0][31:0] words;
             packet.number = int'(packet_payload[0][15:0]);
             packet.value = packet_payload[5];
+            for (int index = 0; index < 6; index++)
+              words[index] = packet_payload[index];
+            dwell_reports.push_back(words);
           end
           TYPE_REGISTER: begin
             packet.number = int'(packet_payload[0]);
@@ -163,6 +168,98 @@ module acq_top_threshold_report_tb;
   always @(negedge clk)
     rpt_tready <= !slow_host || (cycle % SLOW_READ == 0);
 
+  // Shape a symbol as strong or weak noise or as a preamble with a tone
+  // A queued kind is taken at the symbol's first beat, and each kind restarts its own noise, so
+  // every symbol of one kind is the same. Without a queued kind the stream runs on.
+  typedef enum int {KIND_STREAM, KIND_STRONG, KIND_WEAK, KIND_PREAMBLE} kind_t;
+
+  localparam real PREAMBLE_GAIN = 2.0;
+  localparam int  CODE_LEVEL = 32767;
+
+  kind_t             symbol_kinds [$];
+  logic [31:0]       noise = '0;
+  logic signed [7:0] preamble_re [512];
+  logic signed [7:0] preamble_im [512];
+  logic [31:0]       code_words [512];
+
+  function automatic logic [31:0] next_noise(input logic [31:0] value);
+    logic [31:0] result;
+    result = value ^ (value << 13);
+    result = result ^ (result >> 17);
+    return result ^ (result << 5);
+  endfunction
+
+  function automatic logic signed [7:0] clip_sample(input real value);
+    int rounded;
+    rounded = $rtoi((value < 0.0) ? value - 0.5 : value + 0.5);
+    if (rounded > 127)
+      rounded = 127;
+    if (rounded < -127)
+      rounded = -127;
+    return 8'(rounded);
+  endfunction
+
+  // Make a preamble of one QPSK point a bin and the code that matches it
+  task automatic make_preamble();
+    real         cosine [512];
+    int          quarter [512];
+    logic [31:0] phases;
+    real         sum_re;
+    real         sum_im;
+    phases = 32'h0bad_cafe;
+    for (int angle = 0; angle < 512; angle++)
+      cosine[angle] = $cos(2.0 * 3.141592653589793 * real'(angle) / 512.0);
+    for (int bin = 0; bin < 512; bin++) begin
+      phases = next_noise(phases);
+      quarter[bin] = int'(phases[1:0]);
+      case (quarter[bin])
+        0: code_words[bin] = {16'sd0, 16'(CODE_LEVEL)};
+        1: code_words[bin] = {16'(-CODE_LEVEL), 16'sd0};
+        2: code_words[bin] = {16'sd0, 16'(-CODE_LEVEL)};
+        default: code_words[bin] = {16'(CODE_LEVEL), 16'sd0};
+      endcase
+    end
+    for (int sample = 0; sample < 512; sample++) begin
+      sum_re = 0.0;
+      sum_im = 0.0;
+      for (int bin = 0; bin < 512; bin++) begin
+        int angle;
+        angle = (bin * sample + 128 * quarter[bin]) % 512;
+        sum_re += cosine[angle];
+        sum_im += cosine[(angle + 384) % 512];
+      end
+      preamble_re[sample] = clip_sample(PREAMBLE_GAIN * sum_re);
+      preamble_im[sample] = clip_sample(PREAMBLE_GAIN * sum_im);
+    end
+  endtask
+
+  function automatic logic signed [7:0] tone_part(input int phase);
+    logic signed [7:0] wave [8] = '{8'sd24, 8'sd17, 8'sd0, -8'sd17, -8'sd24, -8'sd17, 8'sd0, 8'sd17};
+    return wave[phase % 8];
+  endfunction
+
+  task automatic shaped_beat(input kind_t kind, input int beat, output logic [63:0] word);
+    logic signed [7:0] part_re;
+    logic signed [7:0] part_im;
+    int                sample;
+    for (int lane = 0; lane < 4; lane++) begin
+      sample = 4 * beat + lane;
+      if (kind == KIND_PREAMBLE) begin
+        part_re = clip_sample(real'(preamble_re[sample]) + real'(tone_part(sample)));
+        part_im = clip_sample(real'(preamble_im[sample]) + real'(tone_part(sample + 6)));
+      end else begin
+        noise = next_noise(noise);
+        part_re = noise[7:0];
+        part_im = noise[15:8];
+        if (kind == KIND_WEAK) begin
+          part_re = part_re >>> 4;
+          part_im = part_im >>> 4;
+        end
+      end
+      word[16 * lane +: 16] = {part_im, part_re};
+    end
+  endtask
+
   // Send symbols of 128 beats and a 27-cycle gap while symbols are owed
   // Inputs change and ready is sampled on the falling edge, clear of the core's own edge.
   int symbols_owed = 0;
@@ -174,13 +271,21 @@ module acq_top_threshold_report_tb;
   initial begin
     logic [63:0] word;
     bit          taken;
+    kind_t       kind;
     word = 64'h0123_4567_89ab_cdef;
     @(negedge clk);
     forever begin
       while (symbols_owed == 0)
         @(negedge clk);
+      kind = KIND_STREAM;
+      if (symbol_kinds.size() != 0)
+        kind = symbol_kinds.pop_front();
+      noise = (kind == KIND_STRONG) ? 32'h1357_9bdf : 32'h2468_ace1;
       for (int beat = 0; beat < 128; beat++) begin
-        word = {word[62:0], word[63] ^ word[62] ^ word[60] ^ word[59]};
+        if (kind == KIND_STREAM)
+          word = {word[62:0], word[63] ^ word[62] ^ word[60] ^ word[59]};
+        else
+          shaped_beat(kind, beat, word);
         smp_tvalid = 1'b1;
         smp_tdata = word;
         smp_tlast = (beat == 127);
@@ -445,6 +550,263 @@ module acq_top_threshold_report_tb;
     check_drops(3);
   endtask
 
+  // Follow the stopped dwell's last symbol, the start and the thresholds edge by edge
+  // The values are those before each rising edge, and every edge is counted in this block, so the
+  // distances between events are exact.
+  localparam int STOPPED_FIRST_DELAY = 40;
+  localparam int STOPPED_LAST_DELAY = 300;
+  localparam int STOPPED_STEP = 10;
+  localparam int STOPPED_WINDOW = 20;
+  localparam int STOPPED_REFERENCE_DELAY = 500;
+  localparam int STOPPED_SPAN = 400;
+  localparam longint THRESHOLD_MAX = 64'hFFFF_FFFF;
+  localparam logic [7:0] STOPPED_NOTCH_K = 8'd4;
+
+  typedef struct {
+    int     edge_at;
+    longint value;
+  } event_t;
+
+  bit          watch_stopped = 1'b0;
+  int          edge_count = 0;
+  int          beat_seen = 0;
+  int          beat_96_edge = -1;
+  int          start_edge = -1;
+  int          clear_edge = -1;
+  event_t      sum_events [$];
+  event_t      threshold_events [$];
+  longint      threshold_due = -1;
+  bit          seen_forbidden = 1'b0;
+  bit          fresh_issued = 1'b0;
+  bit          fresh_summed = 1'b0;
+  bit          seen_expected = 1'b0;
+  logic [3:0]  lane_first_before = '0;
+
+  logic [3:0]                     lane_first;
+  logic [3:0]                     lane_thr_seen;
+  logic [3:0][31:0]               lane_threshold;
+  logic [3:0][acq_pkg::TAG_W-1:0] lane_tag;
+
+  for (genvar m = 0; m < 4; m++) begin : g_lane_probe
+    assign lane_first[m] = dut.g_lane[m].u_lane.u_excision.first_pipe[4]
+                        && dut.g_lane[m].u_lane.u_excision.valid_pipe[4];
+    assign lane_thr_seen[m] = dut.g_lane[m].u_lane.u_excision.thr_seen;
+    assign lane_threshold[m] = dut.g_lane[m].u_lane.u_excision.threshold;
+    assign lane_tag[m] = dut.g_lane[m].u_lane.u_excision.tag_held;
+  end
+
+  always @(posedge clk) begin
+    if (watch_stopped) begin
+      // Note the stream's beat 96 and the start
+      if (smp_tvalid === 1'b1 && smp_tready === 1'b1) begin
+        if (beat_seen == 96)
+          beat_96_edge = edge_count;
+        beat_seen = (smp_tlast === 1'b1) ? 0 : beat_seen + 1;
+      end
+      if (cmd_tvalid === 1'b1 && cmd_tready === 1'b1 && cmd_tdata == CMD_START)
+        start_edge = edge_count;
+
+      // Work out each threshold from the four lane sums as they reach the top
+      if (dut.sum_valid[0] === 1'b1) begin
+        longint total;
+        total = 0;
+        for (int lane = 0; lane < 4; lane++)
+          total += longint'(dut.sum[lane]);
+        threshold_due = (total * longint'(STOPPED_NOTCH_K)) >> 11;
+        if (threshold_due > THRESHOLD_MAX)
+          threshold_due = THRESHOLD_MAX;
+        sum_events.push_back('{edge_count, threshold_due});
+      end
+      if (dut.thr_valid === 1'b1)
+        threshold_events.push_back('{edge_count, longint'(dut.thr)});
+
+      // Check each lane's threshold at the first bin of a notched symbol that is not fresh
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lane_first[lane] === 1'b1 && !lane_first_before[lane] && lane_tag[lane][acq_pkg::TAG_NOTCH_EN]
+            && !lane_tag[lane][acq_pkg::TAG_FRESH]) begin
+          if (lane_thr_seen[lane] !== 1'b1 || longint'(lane_threshold[lane]) != threshold_due)
+            fail($sformatf("lane %0d compares a symbol (tag %b) with threshold %0d, seen %b, expected %0d from the last sums",
+                           lane, lane_tag[lane], lane_threshold[lane], lane_thr_seen[lane], threshold_due));
+        end
+      end
+      lane_first_before = lane_first;
+
+      // Keep status bit 3 low from the clear until the first fresh symbol's threshold
+      // A miss is reported once for each clear.
+      if (seen_forbidden && dut.threshold_seen !== 1'b0) begin
+        fail($sformatf("threshold valid %0d edges after the clear, before the fresh symbol's threshold",
+                       edge_count - clear_edge));
+        seen_forbidden = 1'b0;
+      end
+      if (seen_expected && dut.threshold_seen !== 1'b1)
+        fail("threshold valid still low after the fresh symbol's threshold");
+      seen_expected = 1'b0;
+      if (dut.thr_clear === 1'b1) begin
+        clear_edge = edge_count;
+        seen_forbidden = 1'b1;
+        fresh_issued = 1'b0;
+        fresh_summed = 1'b0;
+      end else if (seen_forbidden) begin
+        if (fresh_summed && dut.thr_valid === 1'b1) begin
+          seen_forbidden = 1'b0;
+          seen_expected = 1'b1;
+        end
+        if (fresh_issued && dut.sum_valid[0] === 1'b1)
+          fresh_summed = 1'b1;
+        if (dut.issue === 1'b1)
+          fresh_issued = 1'b1;
+      end
+    end
+    edge_count++;
+  end
+
+  // Load the preamble's code into branch 0 and make it active
+  task automatic load_preamble_code();
+    logic [31:0] state;
+    send_word(32'h0500_0201, 1'b0);
+    send_word(32'h0000_0000, 1'b0);
+    for (int bin = 0; bin < 512; bin++)
+      send_word(code_words[bin], bin == 511);
+    send_word(32'h0600_0000, 1'b1);
+    do
+      read_state(state);
+    while (state[1]);
+  endtask
+
+  // Send a dwell of a preamble, strong noise, weak noise and a preamble, stopped in its last symbol
+  // The first symbol after the start only ends the discard.
+  task automatic send_stopped_dwell();
+    int base;
+    base = symbols_sent;
+    symbol_kinds = '{KIND_STREAM, KIND_PREAMBLE, KIND_STRONG, KIND_WEAK, KIND_PREAMBLE};
+    symbols_owed = 5;
+    wait_symbols(base + 4);
+    wait_beat(40);
+    send_word(CMD_STOP, 1'b1);
+    wait_symbols(base + 5);
+  endtask
+
+  // Check the thresholds of the stopped dwell's last two symbols around the start
+  // The first of the two always returns. The last one's returns only if it did so before the clear.
+  task automatic check_stopped_thresholds(input int beat_96, input int delay);
+    event_t sums [$];
+    int     first_returns;
+    int     last_returns;
+    int     others;
+
+    foreach (sum_events[index])
+      if (sum_events[index].edge_at > beat_96 && sum_events[index].edge_at < beat_96 + STOPPED_SPAN)
+        sums.push_back(sum_events[index]);
+    if (sums.size() != 2) begin
+      fail($sformatf("%0d lane sums within %0d edges of the stopped symbol's beat 96, expected 2", sums.size(),
+                     STOPPED_SPAN));
+      return;
+    end
+    first_returns = 0;
+    last_returns = 0;
+    others = 0;
+    foreach (threshold_events[index]) begin
+      event_t returned;
+      returned = threshold_events[index];
+      if (returned.edge_at > beat_96 && returned.edge_at < beat_96 + STOPPED_SPAN) begin
+        if (returned.value == sums[0].value && returned.edge_at > sums[0].edge_at
+            && first_returns == 0)
+          first_returns++;
+        else if (returned.value == sums[1].value && returned.edge_at > sums[1].edge_at
+                 && returned.edge_at <= clear_edge)
+          last_returns++;
+        else
+          others++;
+      end
+    end
+    $display("trial: start at +%0d, clear at +%0d, sums at +%0d and +%0d, thresholds %0d and %0d returned",
+             delay, clear_edge - beat_96, sums[0].edge_at - beat_96, sums[1].edge_at - beat_96, first_returns,
+             last_returns);
+    if (first_returns != 1)
+      fail($sformatf("start at +%0d: the stopped symbol's predecessor's threshold returned %0d times", delay,
+                     first_returns));
+    if (others != 0)
+      fail($sformatf("start at +%0d: %0d other thresholds returned, the last symbol's after the clear among them",
+                     delay, others));
+  endtask
+
+  // Tell whether a start's clear falls near the return of either threshold that the stopped dwell owes
+  // The lane sums reach the top 125 and 280 edges after the stopped symbol's beat 96, and the clear
+  // comes 4 edges after the start, so every start within STOPPED_WINDOW edges of either is tried.
+  function automatic bit near_return(input int delay);
+    return (delay >= 125 - STOPPED_WINDOW && delay <= 125 + STOPPED_WINDOW)
+        || (delay >= 280 - STOPPED_WINDOW && delay <= 280 + STOPPED_WINDOW);
+  endfunction
+
+  // Stop a dwell in its last symbol, start again across the window and check each stopped dwell
+  task automatic run_stopped_dwell();
+    int        delays [$];
+    bit        covered [int];
+    int        beat_96;
+    int        target;
+    int        first;
+    int        mismatches;
+    logic [5:0][31:0] reference;
+
+    watch_stopped = 1'b1;
+    write_register(8'h00, 32'd4);
+    write_register(8'h01, 32'(STOPPED_NOTCH_K));
+    write_register(8'h02, 32'd1);
+    write_register(8'h05, 32'd1);
+    make_preamble();
+    load_preamble_code();
+    $display("stopped dwell: code loaded, starts from +%0d to +%0d after the stopped symbol's beat 96",
+             STOPPED_FIRST_DELAY, STOPPED_LAST_DELAY);
+
+    first = dwell_reports.size();
+    delays.push_back(STOPPED_REFERENCE_DELAY);
+    for (int delay = STOPPED_FIRST_DELAY; delay <= STOPPED_LAST_DELAY; delay++)
+      if (delay % STOPPED_STEP == 0 || near_return(delay))
+        delays.push_back(delay);
+
+    send_word(CMD_START, 1'b1);
+    send_stopped_dwell();
+    foreach (delays[index]) begin
+      beat_96 = beat_96_edge;
+      target = beat_96 + delays[index] - 1;
+      while (edge_count < target)
+        @(negedge clk);
+      send_word(CMD_START, 1'b1);
+      covered[start_edge - beat_96] = 1'b1;
+      if (start_edge - beat_96 != delays[index])
+        fail($sformatf("start accepted at +%0d, asked for +%0d", start_edge - beat_96, delays[index]));
+      send_stopped_dwell();
+      check_stopped_thresholds(beat_96, start_edge - beat_96);
+    end
+
+    // Let the last dwell report out, then compare every stopped dwell's report with the first one
+    repeat (1000) @(negedge clk);
+    if (dwell_reports.size() != first + delays.size() + 1) begin
+      fail($sformatf("%0d dwell reports, expected %0d", dwell_reports.size() - first, delays.size() + 1));
+    end else begin
+      reference = dwell_reports[first];
+      $display("stopped dwell: reference report flags %h, peak lag %0d energy %0d, first path lag %0d energy %0d, %0d symbols",
+               reference[0][31:16], reference[1], reference[2], reference[3], reference[4], reference[5]);
+      mismatches = 0;
+      for (int index = 1; index <= delays.size(); index++) begin
+        logic [5:0][31:0] words;
+        words = dwell_reports[first + index];
+        if (words[0][31:16] != reference[0][31:16] || words[5:1] != reference[5:1]) begin
+          mismatches++;
+          fail($sformatf("dwell %0d stopped before a start at +%0d: peak lag %0d energy %0d, first path lag %0d energy %0d",
+                         words[0][15:0], (index < delays.size()) ? delays[index] : -1, words[1], words[2], words[3],
+                         words[4]));
+        end
+      end
+      $display("stopped dwell: %0d of %0d stopped dwell reports differ from the reference", mismatches,
+               delays.size());
+    end
+    foreach (delays[index])
+      if (!covered.exists(delays[index]))
+        fail($sformatf("no start at +%0d", delays[index]));
+    watch_stopped = 1'b0;
+  endtask
+
   initial begin
     void'($value$plusargs("run=%s", run_name));
     repeat (RESET_CYCLES) @(posedge clk);
@@ -455,6 +817,7 @@ module acq_top_threshold_report_tb;
     case (run_name)
       "threshold": run_threshold();
       "report": run_report();
+      "stopped_dwell": run_stopped_dwell();
       default: fail($sformatf("unknown run %s", run_name));
     endcase
 
@@ -467,10 +830,13 @@ module acq_top_threshold_report_tb;
   end
 
   // Stop a hung run
+  // The stopped dwell run starts once for each edge of its window, so it has a longer limit.
   initial begin
+    int limit;
     #1;
-    repeat (WATCHDOG_CYCLES) @(posedge clk);
-    $error("watchdog after %0d cycles", WATCHDOG_CYCLES);
+    limit = (run_name == "stopped_dwell") ? 8 * WATCHDOG_CYCLES : WATCHDOG_CYCLES;
+    repeat (limit) @(posedge clk);
+    $error("watchdog after %0d cycles", limit);
     $display("BENCH FAIL");
     $finish;
   end
