@@ -16,7 +16,7 @@ ci-model: model-check
 
 # Run the unit benches, and the top bench from random starts
 ci-units: unit-fft unit-lane unit-lane-branches2 unit-lane-gates-faults bench-top-gates bench-top-starts unit-top-datapath \
-          unit-control unit-test-access bench-cmd-order bench-control bench-threshold-report
+          unit-control unit-test-access bench-cmd-order bench-control bench-threshold-report bench-report-branches
 
 # Prove the mutants that the benches cannot reach
 ci-formal: formal-mutants

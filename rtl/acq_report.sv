@@ -70,6 +70,13 @@ module acq_report
   logic [BRANCHES-1:0][8:0]   slot_fp_lag;
   logic [BRANCHES-1:0][31:0]  slot_fp_energy;
 
+  logic                       next_full;
+  logic [15:0]                next_number;
+  logic                       next_set;
+  logic                       next_framing;
+  logic                       next_stopped;
+  logic [8:0]                 next_symbols;
+
   logic                       request_full;
   logic [1:0]                 slot_kind;
   logic [31:0]                slot_word_a;
@@ -81,6 +88,10 @@ module acq_report
   logic                       packet_clk;
   logic                       dwell_take;
   logic                       dwell_clk;
+  logic                       next_take;
+  logic                       next_move;
+  logic                       next_lost;
+  logic                       next_clk;
   logic                       request_take;
   logic                       request_clk;
 
@@ -101,7 +112,8 @@ module acq_report
   logic [SHORT_WORDS-1:0][31:0] dwell_packet;
   logic [SHORT_WORDS-1:0][31:0] request_packet;
   logic [2:0]                 request_length;
-  logic [1:0]                 dwell_drops;
+  logic                       slot_free;
+  logic [2:0]                 dwell_drops;
 
   assign fifo_full = (level == 6'd32);
 
@@ -114,6 +126,7 @@ module acq_report
   assign dwell_fits = (level <= 6'd25);
   assign dwell_stall = serve_dwell && dwell_held && !dwell_fits;
   assign dwell_release = serve_dwell && last_branch && !dwell_stall;
+  assign slot_free = !dwell_full || dwell_release;
 
   assign request_length = (slot_kind == KIND_STATUS) ? 3'd7 : 3'd3;
   assign request_fits = ({3'b000, level} + {6'b0, request_length}) <= 9'd32;
@@ -161,13 +174,21 @@ module acq_report
     endcase
   end
 
+  // Take a finished dwell into the slot, or let it wait for the slot, or drop it
+  // A dwell waits only outside a dump and while the report in the slot is not stalled for room.
+  assign next_move = next_full && dwell_release;
+  assign dwell_take = dwell_valid && slot_free && !next_full;
+  assign next_take = dwell_valid && !slot_free && !next_full && (mode != DUMP) && !dwell_stall;
+  assign dwell_lost = dwell_valid && !dwell_take && !next_take;
+  assign next_lost = next_full && dwell_stall;
+
   // Hold one finished dwell
   always_ff @(posedge clk) begin
     if (rst) begin
       dwell_full <= 1'b0;
       dwell_branch <= '0;
     end else begin
-      if (dwell_valid && (!dwell_full || dwell_release)) begin
+      if (dwell_take || next_move) begin
         dwell_full <= 1'b1;
         dwell_branch <= '0;
       end else if (dwell_release) begin
@@ -191,20 +212,59 @@ module acq_report
       dwell_held <= 1'b1;
   end
 
-  // Clock the slot only when a dwell is taken
-  // The slot and the words below keep their load conditions too, so they load exactly as before
-  // when their gates are open for test.
-  assign dwell_take = dwell_valid && (!dwell_full || dwell_release);
+  // Keep the record of a dwell that waits for the slot
+  // Its search results stay on peak_lag and the rest until the next search ends, over 130 cycles
+  // later, and the slot frees within 16 cycles unless its report stalls for room, which drops the
+  // waiting dwell. So only the record is kept, and the slot takes the results when it frees.
+  always_ff @(posedge clk) begin
+    if (rst)
+      next_full <= 1'b0;
+    else if (next_take)
+      next_full <= 1'b1;
+    else if (next_move || next_lost)
+      next_full <= 1'b0;
+  end
 
+  // Clock the waiting record only when a dwell waits
+  // The slot, this record and the words below keep their load conditions too, so they load exactly
+  // as before when their gates are open for test.
+  acq_clock_gate u_next_gate (
+    .clk,
+    .enable(next_take),
+    .test_enable,
+    .gated_clk(next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    if (next_take) begin
+      next_number <= dwell_number;
+      next_set <= dwell_set;
+      next_framing <= dwell_framing;
+      next_stopped <= dwell_stopped;
+      next_symbols <= dwell_symbols;
+    end
+  end
+
+  // Clock the slot only when a dwell is taken
   acq_clock_gate u_dwell_gate (
     .clk,
-    .enable(dwell_take),
+    .enable(dwell_take || next_move),
     .test_enable,
     .gated_clk(dwell_clk)
   );
 
   always_ff @(posedge dwell_clk) begin
-    if (dwell_take) begin
+    if (next_move) begin
+      slot_number <= next_number;
+      slot_set <= next_set;
+      slot_framing <= next_framing;
+      slot_stopped <= next_stopped;
+      slot_symbols <= next_symbols;
+      slot_peak_lag <= peak_lag;
+      slot_peak_energy <= peak_energy;
+      slot_fp_lag <= fp_lag;
+      slot_fp_energy <= fp_energy;
+    end else if (dwell_take) begin
       slot_number <= dwell_number;
       slot_set <= dwell_set;
       slot_framing <= dwell_framing;
@@ -336,15 +396,19 @@ module acq_report
   );
 
   // Count reports that found no room
-  assign dwell_drops = (dwell_valid && dwell_full && !dwell_release) ? 2'(BRANCHES) : 2'd0;
-  assign dropped = {1'b0, dwell_drops}
+  assign dwell_drops = (dwell_lost ? 3'(BRANCHES) : 3'd0) + (next_lost ? 3'(BRANCHES) : 3'd0);
+  assign dropped = dwell_drops
                  + {2'b00, serve_dwell && !dwell_fits && !dwell_held}
                  + {2'b00, serve_request && !request_fits}
                  + {2'b00, request_valid && request_full && !request_release};
 
-  assign dwell_done = dwell_release;
-  assign dwell_done_set = slot_set;
-  assign dwell_lost = dwell_valid && dwell_full && !dwell_release;
-  assign busy = dwell_full || request_full || (mode != IDLE);
+  // Free the register set of a dwell that leaves the slot or is dropped while it waits
+  assign dwell_done = dwell_release || next_lost;
+  assign dwell_done_set = next_lost ? next_set : slot_set;
+  assign busy = dwell_full || next_full || request_full || (mode != IDLE);
+
+  // Check that no search ends while a dwell waits on its results
+  assert property (@(posedge clk) disable iff (rst) !(dwell_valid && next_full))
+    else $error("acq_report: dwell result while another waits for the slot");
 
 endmodule
