@@ -110,16 +110,44 @@ module acq_cmd_parser
   logic [BRANCH_W-1:0] branch;
 
   // Readiness of the next word
+  logic        swap_wait;
+  logic        dump_wait;
+  logic        report_wait;
+  logic [3:0]  lane_wait;
+  logic        code_wait;
   logic        swap_held;
   logic        dump_held;
   logic        report_held;
   logic [3:0]  lane_held;
-  logic [3:0]  code_held;
-  state_t      next_state;
-  logic        next_code;
-  logic [1:0]  next_lane;
+  logic        code_here;
   logic        blind_ready;
   logic        presented_ready;
+
+  // Checks of the word at the port
+  logic        reserved_zero;
+  logic        length_high_zero;
+  logic        length_low_zero;
+  logic        length_short;
+  logic        length_range;
+  logic        header_ok;
+  logic        address_fault;
+  logic        report_class;
+  logic        swap_class;
+  logic        dump_class;
+  logic        code_class;
+
+  // The cycle before, as the decision of cmd_ready reads it
+  logic        ready_live;
+  logic        prior_presented;
+  logic        prior_swap_wait;
+  logic        prior_dump_wait;
+  logic        prior_report_wait;
+  logic [3:0]  prior_lane_wait;
+  logic        prior_code_wait;
+  logic        prior_report_class;
+  logic        prior_swap_class;
+  logic        prior_dump_class;
+  logic        prior_code_class;
 
   assign accept = cmd_valid && cmd_ready;
   assign opcode = cmd_data[31:24];
@@ -286,63 +314,104 @@ module acq_cmd_parser
   // Find what the words already taken still hold
   // Each term covers a word from its acceptance until the unit that it
   // waits for shows it, so a word accepted now can act when it reaches the head.
-  // report_block is low while a dump holds the report stream. A report word
-  // accepted then reaches the report unit 4 cycles later, and if the dump has
-  // ended meanwhile with a report still waiting, it is dropped and counted.
-  assign swap_held = swap_pending || swap || (held && action.swap) || (arrived && arrived_action.swap)
-                  || (accept && decoded.swap);
-  assign dump_held = dump_busy || dump || (held && action.dump) || (arrived && arrived_action.dump)
-                  || (accept && decoded.dump);
-  assign report_held = report_block || report_valid || (held && action.report)
-                    || (arrived && arrived_action.report) || (accept && decoded.report);
-
+  // report_block is high while an earlier command report waits outside a dump. A
+  // report word accepted during a dump reaches the report unit 4 cycles later, and
+  // if the dump has ended meanwhile with a report still waiting, it is dropped and
+  // counted.
   always_comb begin
+    swap_wait = swap_pending || swap || (held && action.swap) || (arrived && arrived_action.swap);
+    dump_wait = dump_busy || dump || (held && action.dump) || (arrived && arrived_action.dump);
+    report_wait = report_block || report_valid || (held && action.report)
+               || (arrived && arrived_action.report);
     for (int target = 0; target < LANES; target++) begin
-      lane_held[target] = !lane_ready[target]
+      lane_wait[target] = !lane_ready[target]
                        || (code_valid && (code_bin[1:0] == 2'(target)))
                        || (held && action.code && (word_lane == 2'(target)))
-                       || (arrived && arrived_action.code && (arrived_lane == 2'(target)))
-                       || (accept && decoded.code && (lane == 2'(target)));
-      code_held[target] = lane_held[target] || swap_held;
+                       || (arrived && arrived_action.code && (arrived_lane == 2'(target)));
     end
+    code_wait = lane_wait[lane] || swap_wait;
   end
 
-  // Find the position of the next word
+  // Sort the word at the port by what it waits for
+  // A code load's length lies in 2 to 513 when bit 9 is set exactly if bits 8:1 are clear.
   always_comb begin
-    next_state = state;
-    next_code = (state == PAYLOAD) && packet_code && !first_payload;
-    next_lane = lane;
-    if (accept) begin
-      next_state = state_next;
-      next_code = (state == PAYLOAD) && packet_code && (state_next == PAYLOAD);
-      if (state == PAYLOAD) begin
-        next_lane = first_payload ? cmd_data[1:0] : lane + 1'b1;
+    reserved_zero = (cmd_data[23:16] == 8'd0);
+    length_high_zero = (cmd_data[15:10] == 6'd0);
+    length_low_zero = (cmd_data[8:2] == 7'd0);
+    length_short = length_high_zero && !cmd_data[9] && length_low_zero;
+    length_range = length_high_zero && (cmd_data[9] == (length_low_zero && !cmd_data[1]));
+    header_ok = reserved_zero
+             && ((length_short && !cmd_data[1] && !cmd_data[0] && cmd_last
+                  && ((opcode == OP_START) || (opcode == OP_STOP) || (opcode == OP_SWAP)
+                      || (opcode == OP_DUMP) || (opcode == OP_STATUS)))
+                 || (!cmd_last && (opcode == OP_WRITE_REG) && length_short && cmd_data[1] && !cmd_data[0])
+                 || (!cmd_last && (opcode == OP_READ_REG) && length_short && !cmd_data[1] && cmd_data[0])
+                 || (!cmd_last && (opcode == OP_CODE_LOAD) && length_range));
+    address_fault = (packet_write && !writable) || (packet_read && !readable)
+                 || (packet_code && !branch_known);
+
+    report_class = 1'b0;
+    swap_class = 1'b0;
+    dump_class = 1'b0;
+    code_class = 1'b0;
+    case (state)
+      HEADER: begin
+        report_class = !header_ok || (opcode == OP_STATUS);
+        swap_class = header_ok && (opcode == OP_SWAP);
+        dump_class = header_ok && (opcode == OP_DUMP);
       end
+      PAYLOAD: begin
+        report_class = packet_read || (cmd_last != final_word) || (first_payload && address_fault);
+        code_class = packet_code && !first_payload && (cmd_last == final_word);
+      end
+      default: ;
+    endcase
+  end
+
+  // Register the waits and the presented word's class
+  // cmd_ready is decided from these registers in the next cycle, so the port's
+  // input delay leaves the whole decode to this cycle and none of it to cmd_ready.
+  always_ff @(posedge clk) begin
+    ready_live <= !rst;
+    prior_presented <= cmd_valid && !cmd_ready;
+    prior_swap_wait <= swap_wait;
+    prior_dump_wait <= dump_wait;
+    prior_report_wait <= report_wait;
+    prior_lane_wait <= lane_wait;
+    prior_code_wait <= code_wait;
+    prior_report_class <= report_class;
+    prior_swap_class <= swap_class;
+    prior_dump_class <= dump_class;
+    prior_code_class <= code_class;
+  end
+
+  // Add the word accepted in the cycle before, which has just arrived
+  always_comb begin
+    swap_held = prior_swap_wait || (arrived && arrived_action.swap);
+    dump_held = prior_dump_wait || (arrived && arrived_action.dump);
+    report_held = prior_report_wait || (arrived && arrived_action.report);
+    for (int target = 0; target < LANES; target++) begin
+      lane_held[target] = prior_lane_wait[target]
+                       || (arrived && arrived_action.code && (arrived_lane == 2'(target)));
     end
+    code_here = (state == PAYLOAD) && packet_code && !first_payload;
   end
 
   // Take the next word at once only if any word there could act
-  // Otherwise cmd_ready stays low for a cycle, so the word is decoded at the
+  // Otherwise cmd_ready stays low for a cycle, so the word is sorted at the
   // port before it is accepted.
   always_comb begin
-    case (next_state)
+    case (state)
       HEADER: blind_ready = !swap_held && !dump_held && !report_held;
-      PAYLOAD: blind_ready = !report_held && !(next_code && code_held[next_lane]);
+      PAYLOAD: blind_ready = !report_held && !(code_here && (lane_held[lane] || swap_held));
       default: blind_ready = 1'b1;
     endcase
-    presented_ready = cmd_valid && !cmd_ready
-                   && !(decoded.report && report_held)
-                   && !(decoded.swap && swap_held)
-                   && !(decoded.dump && dump_held)
-                   && !(decoded.code && code_held[lane]);
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      cmd_ready <= 1'b0;
-    end else begin
-      cmd_ready <= blind_ready || presented_ready;
-    end
+    presented_ready = prior_presented
+                   && !(prior_report_class && prior_report_wait)
+                   && !(prior_swap_class && prior_swap_wait)
+                   && !(prior_dump_class && prior_dump_wait)
+                   && !(prior_code_class && prior_code_wait);
+    cmd_ready = ready_live && (blind_ready || presented_ready);
   end
 
   // Keep the packet's context at the head
