@@ -12,7 +12,8 @@ SYNTH_CELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SYNTH_TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 SYNTH_CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
-# Synthesize one level: design, output folder, RTL files, SDC, macros, block Liberty, block LEF
+# Synthesize one level: design, output folder, RTL files, SDC, macros, block Liberty, block LEF,
+# synthesis budgets
 define run-synthesis
 mkdir -p $(2)
 @echo "synthesis: $(1)"
@@ -20,7 +21,8 @@ env DESIGN=$(1) SYNTH_OUT=$(abspath $(2)) RTL_FILES="$(abspath $(3))" SDC=$(absp
   CELL_LIB=$(SYNTH_CELL_LIB) TECH_LEF=$(SYNTH_TECH_LEF) CELL_LEF=$(SYNTH_CELL_LEF) \
   MACRO_LIBS="$(foreach m,$(5),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)" \
   MACRO_LEFS="$(foreach m,$(5),$(SRAM_DIR)/lef/$(m).lef)" \
-  BLOCK_LIBS="$(abspath $(6))" BLOCK_LEFS="$(abspath $(7))" THREADS=$(FLOW_THREADS) \
+  BLOCK_LIBS="$(abspath $(6))" BLOCK_LEFS="$(abspath $(7))" SYNTH_EXTRA_SDC="$(if $(8),$(abspath $(8)))" \
+  THREADS=$(FLOW_THREADS) \
   /usr/bin/time -f "synthesis %e s" -a -o $(2)/../stage_times.txt $(SYNTH) tools/synth.tcl 2>&1 | tee $(2)/synth.log; test $${PIPESTATUS[0]} -eq 0
 endef
 

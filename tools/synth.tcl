@@ -43,6 +43,11 @@ set_design_rules -same_polarity -keep_macros
 read_rtl -top $design {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Add the level's synthesis budgets, where it has any
+if {[info exists ::env(SYNTH_EXTRA_SDC)] && $::env(SYNTH_EXTRA_SDC) ne ""} {
+  read_sdc -read_dir /opt/signoff $::env(SYNTH_EXTRA_SDC)
+}
+
 # Aim at a period shorter than the fastest clock by the time that placement adds
 # The tool spends every spare picosecond on area, so without this margin placement starts at zero slack.
 set clock_margin [expr {[info exists ::env(SYNTH_CLOCK_MARGIN)] ? $::env(SYNTH_CLOCK_MARGIN) : 0.4}]
