@@ -9,6 +9,9 @@ FLOW_TOP_RESULTS := $(FLOW_TOP_BUILD)/flow/results/ihp-sg13g2/acq_top/base
 SDC_LANE ?= $(firstword $(wildcard constraints/acq_lane*func*.sdc) constraints/acq_lane.sdc)
 SDC_TOP ?= $(firstword $(wildcard constraints/acq_top*func*.sdc) constraints/acq_top.sdc)
 
+# Synthesis budgets of the top, read after its constraints
+SYNTH_SDC_TOP := constraints/acq_top_synth.sdc
+
 # RTL of each level, packages first
 FLOW_RTL_PACKAGES := $(sort $(wildcard rtl/*_pkg.sv))
 FLOW_RTL_UNITS := $(filter-out $(FLOW_RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
@@ -45,8 +48,8 @@ place: place-lane place-top
 $(FLOW_LANE_BUILD)/synth/acq_lane.v: $(FLOW_LANE_RTL) $(SDC_LANE) tools/synth.tcl
 	$(call run-synthesis,acq_lane,$(FLOW_LANE_BUILD)/synth,$(FLOW_LANE_RTL),$(SDC_LANE),$(FLOW_LANE_MACROS),,)
 
-$(FLOW_TOP_BUILD)/synth/acq_top.v: $(FLOW_TOP_RTL) $(SDC_TOP) tools/synth.tcl $(FLOW_LANE_VIEWS)
-	$(call run-synthesis,acq_top,$(FLOW_TOP_BUILD)/synth,$(FLOW_TOP_RTL),$(SDC_TOP),$(FLOW_TOP_MACROS),$(FLOW_LANE_ABSTRACT)/acq_lane_slow.lib,$(FLOW_LANE_ABSTRACT)/acq_lane.lef)
+$(FLOW_TOP_BUILD)/synth/acq_top.v: $(FLOW_TOP_RTL) $(SDC_TOP) $(SYNTH_SDC_TOP) tools/synth.tcl $(FLOW_LANE_VIEWS)
+	$(call run-synthesis,acq_top,$(FLOW_TOP_BUILD)/synth,$(FLOW_TOP_RTL),$(SDC_TOP),$(FLOW_TOP_MACROS),$(FLOW_LANE_ABSTRACT)/acq_lane_slow.lib,$(FLOW_LANE_ABSTRACT)/acq_lane.lef,$(SYNTH_SDC_TOP))
 
 # Floorplan, with scan flops swapped in before the grid is built
 define floorplan-stage
