@@ -321,10 +321,22 @@ if {[info exists ::env(ROUTED_LIMIT_MARGIN)]} {
 if {[info exists ::env(ROUTED_LIMIT_MARGIN)]} {
   set places [instance_places]
   read_corner_parasitics
+  set padded 0
+  if {[info exists ::env(TEST_MODES)] && $::env(TEST_MODES) ne ""} {
+    source $::env(FLOW_DIR)/test_modes.tcl
+    global_route -start_incremental
+    set padded [repair_test_setup $::env(ROUTED_ECO_SETUP_MARGIN) $::env(TEST_MODES)]
+    incr padded [pad_test_hold $::env(TEST_HOLD_CELL) $::env(ROUTED_HOLD_MARGIN) $::env(TEST_MODES)]
+    if {!$padded} {
+      global_route -end_incremental
+    }
+  }
   set hold [worst_slack -min]
   puts [format "route eco: worst hold %.3f ns on the routed wires" $hold]
-  if {$hold < $::env(ROUTED_HOLD_MARGIN)} {
-    global_route -start_incremental
+  if {$hold < $::env(ROUTED_HOLD_MARGIN) || $padded} {
+    if {!$padded} {
+      global_route -start_incremental
+    }
     repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
     detailed_placement
     set rerouted [reroute_changed $places $::env(REPORTS_DIR)/5_route_drc_hold.rpt]

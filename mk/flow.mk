@@ -27,7 +27,7 @@ FLOW_LANE_VIEWS := $(FLOW_LANE_ABSTRACT)/acq_lane.lef $(FLOW_LANE_ABSTRACT)/acq_
 
 FLOW_LANE_SCRIPTS := flow/acq_lane/config.mk flow/common.mk flow/layer_rc.tcl flow/via_resistance.tcl flow/floorplan_lane.tcl flow/pins_lane.tcl \
   flow/macros_lane.tcl flow/pdn_lane.tcl flow/scan_swap.tcl flow/scan_common.tcl flow/tracks.tcl flow/fastroute.tcl
-FLOW_TOP_SCRIPTS := flow/acq_top/config.mk flow/common.mk flow/mode_limits.tcl flow/layer_rc.tcl flow/via_resistance.tcl flow/floorplan_top.tcl flow/pins_top.tcl \
+FLOW_TOP_SCRIPTS := flow/acq_top/config.mk flow/common.mk flow/mode_limits.tcl flow/test_modes.tcl flow/layer_rc.tcl flow/via_resistance.tcl flow/floorplan_top.tcl flow/pins_top.tcl \
   flow/macros_top.tcl flow/pdn_top.tcl flow/pdn_top_finish.tcl flow/place_repair_top.tcl flow/test_clock_place.tcl flow/pre_global_route_top.tcl \
   flow/post_global_route_top.tcl flow/route_eco.tcl flow/sram_clock_eco.tcl flow/scan_swap.tcl flow/scan_common.tcl flow/tracks.tcl flow/fastroute.tcl
 FLOW_PLACE_SCRIPTS := flow/common.mk flow/post_global_place.tcl flow/read_registers.tcl flow/scan_stitch.tcl \

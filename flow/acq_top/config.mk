@@ -159,3 +159,7 @@ export ROUTED_RESET_BOUND = u_rst_sync.sync$$_DFF_PN0_ 4.5
 # Ask for 0.6 ns more setup at the lanes' clock gates after routing
 export ROUTED_GATE_SETUP_MARGIN = g_lane_gate*.u_gate.u_cell/CLK 0.6
 export SCAN_INPUT_DELAY_CELL = sg13g2_dlygate4sd1_1
+
+# Repair setup and pad hold on the paths that only scan shift times, on the routed wires
+export TEST_MODES = shift
+export TEST_HOLD_CELL = sg13g2_dlygate4sd1_1
