@@ -84,6 +84,27 @@ if {$::env(SIGNOFF_MODE) eq "shift"} {
   close $stream
 }
 
+# Report the command port's inputs outside shift
+# Their 3.2 ns input delay leaves the parser's decodes half the cycle, and flat timing counts the
+# port budgets from its own reference, so their worst paths are written down apart.
+if {$::env(SIGNOFF_MODE) ne "shift"} {
+  set stream [open $::env(FLAT_OUT).command_port w]
+  foreach delay {max min} {
+    set paths [find_timing_paths -from [get_ports {cmd_tvalid cmd_tdata[*] cmd_tlast}] -path_delay $delay \
+                 -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+      error "flat timing: no $delay path from the command port"
+    }
+    set path [lindex $paths 0]
+    set row [format "%s %s %s %s %.3f %s" $::env(FLAT_CORNER) $::env(SIGNOFF_MODE) \
+      [get_full_name [get_property $path startpoint]] [expr {$delay eq "max" ? "setup" : "hold"}] \
+      [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    puts "flat timing: $row"
+    puts $stream $row
+  }
+  close $stream
+}
+
 # Report the core reset's distribution by stage
 # Each row gives the worst late and early check of one stage: the synchronizer into the reset
 # pins of the top's registers, each lane's reset register into the lane, and the registered

@@ -23,7 +23,8 @@ FLAT_FAULTS := $(FLAT_BUILD)/faults
 # The func session of each corner also writes the clock tree.
 flat-timing:
 	@mkdir -p $(FLAT_BUILD)
-	@rm -f $(FLAT_BUILD)/*.summary $(FLAT_BUILD)/*.reset $(FLAT_BUILD)/*.clock $(FLAT_BUILD)/*.arrivals $(FLAT_BUILD)/*.scan_enable
+	@rm -f $(FLAT_BUILD)/*.summary $(FLAT_BUILD)/*.reset $(FLAT_BUILD)/*.clock $(FLAT_BUILD)/*.arrivals $(FLAT_BUILD)/*.scan_enable \
+	  $(FLAT_BUILD)/*.command_port
 	@for corner in $(FLAT_CORNERS); do \
 	  for mode in $(FLAT_MODES); do \
 	    echo "flat timing: $$corner $$mode"; \
@@ -38,10 +39,13 @@ flat-timing:
 	    test -s $(FLAT_BUILD)/$$corner.$$mode.reset || { echo "flat timing: no reset report for $$corner $$mode"; exit 1; }; \
 	    test $$mode != shift || test -s $(FLAT_BUILD)/$$corner.$$mode.scan_enable || \
 	      { echo "flat timing: no scan enable report for $$corner"; exit 1; }; \
+	    test $$mode = shift || test -s $(FLAT_BUILD)/$$corner.$$mode.command_port || \
+	      { echo "flat timing: no command port report for $$corner $$mode"; exit 1; }; \
 	  done; \
 	done
 	@cat $(FLAT_BUILD)/*.reset > $(FLAT_BUILD)/reset.txt
 	@cat $(FLAT_BUILD)/*.shift.scan_enable > $(FLAT_BUILD)/scan_enable.txt
+	@cat $(FLAT_BUILD)/*.func.command_port $(FLAT_BUILD)/*.mbist.command_port > $(FLAT_BUILD)/command_port.txt
 	@$(PYTHON) scripts/check_flat_timing.py $(FLAT_BUILD)/*.summary --clock $(FLAT_BUILD)/*.clock \
 	  --clock-table $(FLAT_BUILD)/clock_tree.txt
 
