@@ -424,10 +424,12 @@ Code    Instruction     Data register   Core
 A change between bypass (0 and 4 to 7), internal test, external test and
 memory BIST holds the core in reset, and a change between bypass codes does
 not. ``smp_tready`` and ``cmd_tready`` fall within 60 ``clk`` cycles of the
-update. After the update that returns to bypass they rise at the ninth rising
-edge of ``clk`` after the ``tck`` edge of the update, or at the tenth when a
-synchronizer's first stage resolves late (``make netsim-reset`` sees at most 10 cycles over
-36 trials on the final netlists). Traffic in flight is lost.
+update. After the rising edge of ``tck`` that updates the instruction back to
+bypass, at either phase of ``clk``, ``smp_tready`` rises at the 9th rising edge
+of ``clk`` and ``cmd_tready`` at the 10th. A synchronizer whose first stage
+resolves late makes each one edge later (``make netsim-reset`` sees both high
+within 10 cycles over 36 trials on the final netlists). Traffic in flight is
+lost.
 
 =========  =============  =========================================================
 Register   Bits           Meaning

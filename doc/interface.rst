@@ -164,8 +164,9 @@ a code load names a branch that the build lacks. A malformed packet
 is consumed up to its ``cmd_tlast``, has no effect (words of a code load before
 the fault are kept), is counted, and is answered by an error report, which may
 leave before the rest of the packet has been consumed. The word at which the
-fault is found is accepted only once its error report has room. Bits 31:8 of a
-register address word and bits 15:9 of a code load's first word are ignored.
+fault is found is accepted only once no earlier command report waits to enter
+the FIFO (outside a dump). Bits 31:8 of a register address word and bits 15:9
+of a code load's first word are ignored.
 
 Report packets
 --------------
@@ -176,10 +177,13 @@ Reports pass through a 32-word FIFO. A short report (every type except the dump)
 is admitted only when all of it fits, and is otherwise dropped whole and
 counted. A dump waits for space, so it is never cut. Dwells are numbered from
 0 after a reset in the order they begin, abandoned dwells included, modulo 2^16.
-A status, register or error report enters the FIFO 5 cycles after the command
-port accepts the word that asks for it, and a dwell report 135 cycles after the
-dwell's last ``rpt_symbol_done``. With the FIFO empty and ``rpt_tready`` high, a
-report's header reaches ``rpt_tdata`` 3 cycles after it enters.
+A status, register or error report enters the FIFO at the earliest 5 cycles
+after the command port accepts the word that asks for it, and a dwell report at
+the earliest 135 cycles after the dwell's last ``rpt_symbol_done``. A report
+enters later while another packet is being written into the FIFO, and with two
+branches the second branch's dwell report enters 8 cycles after the first's.
+With the FIFO empty and ``rpt_tready`` high, a report's header reaches
+``rpt_tdata`` 3 cycles after it enters.
 
 =====  ========  ======  ===========================================================
 Type   Report    Length  Payload
@@ -264,8 +268,9 @@ word that cannot act yet                               not accepted: ``cmd_tread
                                                        word while its lane's buffer is full, a swap is
                                                        pending or code writes stall after a swap, and a
                                                        status header, register read address or malformed
-                                                       word while its report has no room. The words behind
-                                                       it wait with it, and words accepted before it act as
+                                                       word while an earlier command report still waits to
+                                                       enter the FIFO (outside a dump). The words behind it
+                                                       wait with it, and words accepted before it act as
                                                        usual. While any of these waits can arise, the port
                                                        takes one word every two cycles
 swap right after a code load                           the swap waits until every lane's write buffer is
@@ -292,7 +297,10 @@ dwell finishing during a dump                          the first such dwell repo
                                                        dwell that finishes during the dump is dropped and
                                                        counted. During a dump means from the cycle the
                                                        dump's header enters the report FIFO until its
-                                                       status word does
+                                                       status word does. A dwell that finishes while the
+                                                       waiting report is still being written after the dump
+                                                       waits for it, and is dropped and counted only if
+                                                       that report stalls for room meanwhile
 command report made during a dump                      the first waits until the dump has ended and is then
                                                        admitted like any short report; later ones made
                                                        during the dump are dropped and counted. Command
@@ -333,8 +341,9 @@ checkerboard background in 5,129 cycles of ``clk``. A change between bypass (0
 and 4 to 7), internal test, external test and memory BIST holds the core in
 reset, and a change between bypass codes does not. ``smp_tready`` and
 ``cmd_tready`` fall within 60 cycles of ``clk`` after the update. After the
-update that returns to bypass they rise at the ninth rising edge of ``clk``
-after the ``tck`` edge of the update, or at the tenth when a synchronizer's
-first stage resolves late (the reset crossing bench on the final netlists,
-``make netsim-reset``, sees at most 10 cycles over 36 trials).
+rising edge of ``tck`` that updates the instruction back to bypass, at either
+phase of ``clk``, ``smp_tready`` rises at the 9th rising edge of ``clk`` and
+``cmd_tready`` at the 10th. A synchronizer whose first stage resolves late
+makes each one edge later (the reset crossing bench on the final netlists,
+``make netsim-reset``, sees both high within 10 cycles over 36 trials).
 
