@@ -124,11 +124,9 @@ module acq_cmd_parser
   logic        presented_ready;
 
   // Checks of the word at the port
-  logic        reserved_zero;
   logic        length_high_zero;
   logic        length_low_zero;
   logic        length_short;
-  logic        length_range;
   logic        header_ok;
   logic        address_fault;
   logic        report_class;
@@ -144,10 +142,22 @@ module acq_cmd_parser
   logic        prior_report_wait;
   logic [3:0]  prior_lane_wait;
   logic        prior_code_wait;
-  logic        prior_report_class;
-  logic        prior_swap_class;
-  logic        prior_dump_class;
-  logic        prior_code_class;
+  logic        prior_last;
+  logic        prior_reserved_zero;
+  logic        prior_length_zero;
+  logic        prior_length_one;
+  logic        prior_length_two;
+  logic        prior_length_range;
+  logic        prior_zero_opcode;
+  logic        prior_status;
+  logic        prior_swap;
+  logic        prior_dump;
+  logic        prior_write;
+  logic        prior_read;
+  logic        prior_code;
+  logic        prior_writable;
+  logic        prior_readable;
+  logic        prior_branch_known;
 
   assign accept = cmd_valid && cmd_ready;
   assign opcode = cmd_data[31:24];
@@ -332,45 +342,16 @@ module acq_cmd_parser
     code_wait = lane_wait[lane] || swap_wait;
   end
 
-  // Sort the word at the port by what it waits for
-  // A code load's length lies in 2 to 513 when bit 9 is set exactly if bits 8:1 are clear.
+  // Register the waits and the checks of the presented word
+  // cmd_ready is decided from these registers in the next cycle, so the port's input delay
+  // leaves this cycle to the word's field checks alone. A code load's length lies in 2 to
+  // 513 when bit 9 is set exactly if bits 8:1 are clear.
   always_comb begin
-    reserved_zero = (cmd_data[23:16] == 8'd0);
     length_high_zero = (cmd_data[15:10] == 6'd0);
     length_low_zero = (cmd_data[8:2] == 7'd0);
     length_short = length_high_zero && !cmd_data[9] && length_low_zero;
-    length_range = length_high_zero && (cmd_data[9] == (length_low_zero && !cmd_data[1]));
-    header_ok = reserved_zero
-             && ((length_short && !cmd_data[1] && !cmd_data[0] && cmd_last
-                  && ((opcode == OP_START) || (opcode == OP_STOP) || (opcode == OP_SWAP)
-                      || (opcode == OP_DUMP) || (opcode == OP_STATUS)))
-                 || (!cmd_last && (opcode == OP_WRITE_REG) && length_short && cmd_data[1] && !cmd_data[0])
-                 || (!cmd_last && (opcode == OP_READ_REG) && length_short && !cmd_data[1] && cmd_data[0])
-                 || (!cmd_last && (opcode == OP_CODE_LOAD) && length_range));
-    address_fault = (packet_write && !writable) || (packet_read && !readable)
-                 || (packet_code && !branch_known);
-
-    report_class = 1'b0;
-    swap_class = 1'b0;
-    dump_class = 1'b0;
-    code_class = 1'b0;
-    case (state)
-      HEADER: begin
-        report_class = !header_ok || (opcode == OP_STATUS);
-        swap_class = header_ok && (opcode == OP_SWAP);
-        dump_class = header_ok && (opcode == OP_DUMP);
-      end
-      PAYLOAD: begin
-        report_class = packet_read || (cmd_last != final_word) || (first_payload && address_fault);
-        code_class = packet_code && !first_payload && (cmd_last == final_word);
-      end
-      default: ;
-    endcase
   end
 
-  // Register the waits and the presented word's class
-  // cmd_ready is decided from these registers in the next cycle, so the port's
-  // input delay leaves the whole decode to this cycle and none of it to cmd_ready.
   always_ff @(posedge clk) begin
     ready_live <= !rst;
     prior_presented <= cmd_valid && !cmd_ready;
@@ -379,10 +360,52 @@ module acq_cmd_parser
     prior_report_wait <= report_wait;
     prior_lane_wait <= lane_wait;
     prior_code_wait <= code_wait;
-    prior_report_class <= report_class;
-    prior_swap_class <= swap_class;
-    prior_dump_class <= dump_class;
-    prior_code_class <= code_class;
+    prior_last <= cmd_last;
+    prior_reserved_zero <= (cmd_data[23:16] == 8'd0);
+    prior_length_zero <= length_short && (cmd_data[1:0] == 2'd0);
+    prior_length_one <= length_short && (cmd_data[1:0] == 2'd1);
+    prior_length_two <= length_short && (cmd_data[1:0] == 2'd2);
+    prior_length_range <= length_high_zero && (cmd_data[9] == (length_low_zero && !cmd_data[1]));
+    prior_zero_opcode <= (opcode == OP_START) || (opcode == OP_STOP) || (opcode == OP_SWAP)
+                      || (opcode == OP_DUMP) || (opcode == OP_STATUS);
+    prior_status <= (opcode == OP_STATUS);
+    prior_swap <= (opcode == OP_SWAP);
+    prior_dump <= (opcode == OP_DUMP);
+    prior_write <= (opcode == OP_WRITE_REG);
+    prior_read <= (opcode == OP_READ_REG);
+    prior_code <= (opcode == OP_CODE_LOAD);
+    prior_writable <= writable;
+    prior_readable <= readable;
+    prior_branch_known <= branch_known;
+  end
+
+  // Sort the word presented in the cycle before by what it waits for
+  // No word was accepted then, so the packet's position is still the one it was checked in.
+  always_comb begin
+    header_ok = prior_reserved_zero
+             && ((prior_last && prior_length_zero && prior_zero_opcode)
+                 || (!prior_last && prior_write && prior_length_two)
+                 || (!prior_last && prior_read && prior_length_one)
+                 || (!prior_last && prior_code && prior_length_range));
+    address_fault = (packet_write && !prior_writable) || (packet_read && !prior_readable)
+                 || (packet_code && !prior_branch_known);
+
+    report_class = 1'b0;
+    swap_class = 1'b0;
+    dump_class = 1'b0;
+    code_class = 1'b0;
+    case (state)
+      HEADER: begin
+        report_class = !header_ok || prior_status;
+        swap_class = header_ok && prior_swap;
+        dump_class = header_ok && prior_dump;
+      end
+      PAYLOAD: begin
+        report_class = packet_read || (prior_last != final_word) || (first_payload && address_fault);
+        code_class = packet_code && !first_payload && (prior_last == final_word);
+      end
+      default: ;
+    endcase
   end
 
   // Add the word accepted in the cycle before, which has just arrived
@@ -407,10 +430,10 @@ module acq_cmd_parser
       default: blind_ready = 1'b1;
     endcase
     presented_ready = prior_presented
-                   && !(prior_report_class && prior_report_wait)
-                   && !(prior_swap_class && prior_swap_wait)
-                   && !(prior_dump_class && prior_dump_wait)
-                   && !(prior_code_class && prior_code_wait);
+                   && !(report_class && prior_report_wait)
+                   && !(swap_class && prior_swap_wait)
+                   && !(dump_class && prior_dump_wait)
+                   && !(code_class && prior_code_wait);
     cmd_ready = ready_live && (blind_ready || presented_ready);
   end
 
