@@ -32,7 +32,26 @@ proc early_net_loads {net} {
   return $loads
 }
 
-# List the clock nets with their driver's arrival and place
+# Find the net above a clock net's buffers, at a clock gate, an inverter or the port
+# A macro may move only to a net under the same root, or it would take another gate's clock, or
+# the inverse: on one top two accumulation banks moved from their gate's branch to the free clock,
+# which equivalence then refused.
+proc early_clock_root {net} {
+  for {set level 0} {$level < 64} {incr level} {
+    set driver [early_clock_driver $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set upper [[$driver getInst] findITerm A]
+    if {$upper eq "NULL" || [$upper getNet] eq "NULL"} {
+      return $net
+    }
+    set net [$upper getNet]
+  }
+  error "sram clock early: no root above [$net getName] within 64 buffers"
+}
+
+# List the clock nets with their driver's arrival, place and root
 estimate_parasitics -placement
 set branches {}
 foreach net [$block getNets] {
@@ -48,7 +67,7 @@ foreach net [$block getNets] {
     continue
   }
   lassign [$driver getAvgXY] found x y
-  lappend branches [list $net [get_property $pin arrival_max_rise] $x $y]
+  lappend branches [list $net [get_property $pin arrival_max_rise] $x $y [early_clock_root $net]]
 }
 
 set moved 0
@@ -88,12 +107,16 @@ foreach macro [$block getInsts] {
     continue
   }
 
-  # Take the nearest clock net whose buffer would land in the lead's range
+  # Take the nearest clock net under the macro's root whose buffer would land in the lead's range
   lassign [$first getAvgXY] found pin_x pin_y
+  set root [early_clock_root [$first getNet]]
   set chosen ""
   set best_distance 0
   foreach branch $branches {
-    lassign $branch net arrival x y
+    lassign $branch net arrival x y branch_root
+    if {$branch_root ne $root} {
+      continue
+    }
     set landing [expr {$arrival + $buffer_delay}]
     if {$landing < $earliest - $max_lead || $landing > $earliest - $lead} {
       continue
@@ -130,6 +153,16 @@ foreach macro [$block getInsts] {
   puts [format "sram clock early: %s moves from %.3f ns to %s, %.0f um away, about %.3f ns, read registers from %.3f ns" \
     $name $now [$chosen getName] [expr {$best_distance / double($dbu)}] $chosen_arrival $earliest]
   incr moved
+
+  # Strengthen a small driver of the chosen net
+  # The landing counts the net as it was. On one top two banks' buffers hung on a leaf of a
+  # sg13g2_buf_1, whose slew then rose to 0.53 ns and clocked the banks 0.6 ns after their read
+  # registers.
+  set driver [[early_clock_driver $chosen] getInst]
+  if {[[$driver getMaster] getName] in $::env(SRAM_CLOCK_WEAK_DRIVERS)} {
+    $driver swapMaster [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+    puts "sram clock early: [$driver getName], the driver of [$chosen getName], made a $::env(SRAM_CLOCK_BUFFER)"
+  }
 }
 detailed_placement
 estimate_parasitics -placement

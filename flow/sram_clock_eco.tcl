@@ -107,8 +107,9 @@ foreach macro [$block getInsts] {
   set chosen NULL
   set extra 0
   for {set level 0} {$level < 6} {incr level} {
+    # Climb through buffers alone, so that the macro keeps its gate's clock and its polarity
     set driver [clock_driver $net]
-    if {$driver eq "NULL" || [[$driver getInst] getMaster] eq "NULL"} {
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
       break
     }
     set upper [branch_input_net $driver]
@@ -187,6 +188,15 @@ dict for {key members} $groups {
     incr buffers
   }
   dict set touched $net_name $chosen
+
+  # Strengthen a small driver of the branch, which the new buffer loads too
+  set driver [[clock_driver $chosen] getInst]
+  if {[[$driver getMaster] getName] in $::env(SRAM_CLOCK_WEAK_DRIVERS)} {
+    $driver swapMaster [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+    set upper [branch_input_net [clock_driver $chosen]]
+    dict set touched [$upper getName] $upper
+    puts "sram clock eco: [$driver getName], the driver of $net_name, made a $::env(SRAM_CLOCK_BUFFER)"
+  }
 }
 
 # Take out the hold buffers that end on a moved macro's inputs

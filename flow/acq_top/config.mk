@@ -135,6 +135,7 @@ export ROUTE_ECO = 1
 # read 0.046 ns short, where the flow read it met.
 export SRAM_CLOCK_LEAD = 0.2
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
+export SRAM_CLOCK_WEAK_DRIVERS = sg13g2_buf_1 sg13g2_buf_2
 export SRAM_CLOCK_BUFFER_DELAY = 0.15
 export SRAM_CLOCK_MAX_LEAD = 0.5
 export SRAM_CLOCK_REACH = 300
