@@ -39,7 +39,7 @@ equiv-parser:
 # A parser whose dump header no longer waits must fail the same proof
 equiv-parser-faults:
 	@mkdir -p $(PARSER_RETIME_BUILD)
-	sed 's/&& !(prior_dump_class && prior_dump_wait)/\&\& 1'"'"'b1/' rtl/acq_cmd_parser.sv > $(PARSER_RETIME_BUILD)/bad_parser.sv
+	sed 's/&& !(dump_class && prior_dump_wait)/\&\& 1'"'"'b1/' rtl/acq_cmd_parser.sv > $(PARSER_RETIME_BUILD)/bad_parser.sv
 	@! cmp -s rtl/acq_cmd_parser.sv $(PARSER_RETIME_BUILD)/bad_parser.sv || \
 	  { echo "equiv-parser-faults: the fault was not put in"; exit 1; }
 	$(call parser_retime_proof,$(PARSER_RETIME_BUILD)/bad_parser.sv,bad)
