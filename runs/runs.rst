@@ -81,6 +81,15 @@ build-1.4, chain       -        top    route      -0.402    -2.689     +0.091   
 build-1.4, early SRAM  1a6d763  top    route      +0.085    0          +0.091     0         0      10.617 mm2 die
 release-1.4            9c2d8f3  lane   sign-off   +0.109    0          +0.040     0         0      1.708 mm2 die
 release-1.4            9c2d8f3  top    sign-off   +0.085    0          +0.091     0         0      10.617 mm2 die
+build-1.5, no budgets  -        top    route      -0.073    -0.323     +0.071     0         0      10.617 mm2 die
+build-1.5, budgets     -        top    route      -0.340    -          -0.053     0         0      10.617 mm2 die
+build-1.5, gates       -        top    route      -0.485    -20.910    +0.091     0         0      10.617 mm2 die
+build-1.5, shift ECO   -        top    route      +0.060    0          +0.052     0         0      10.617 mm2 die
+build-1.5, own roots   -        top    route      -0.076    -          +0.091     0         0      10.617 mm2 die
+build-1.5, port trial  -        top    route      -         -          -          0         428    10.617 mm2 die
+build-1.5, last        b3330f8  top    route      +0.036    0          +0.091     0         0      10.617 mm2 die
+whole-1.5              be5a63e  lane   sign-off   +0.109    0          +0.040     0         0      1.708 mm2 die
+whole-1.5              b3330f8  top    sign-off   +0.036    0          +0.091     0         0      10.617 mm2 die
 =====================  =======  =====  =========  ========  =========  =========  ========  =====  ==========
 
 Slack of the route row is the flow's own, on nominal extraction, from the
@@ -100,5 +109,10 @@ starts of the top's RTL bench before and after its checks were rewritten,
 with no layout, so it has no figures), Release 1.4 run (the build-1.4 rows, of
 which the first two give the flow's own slack and were not signed off, and the
 last sign-off's slack, electrical, clocks, routing and antenna checks, and the
-release-1.4 rows). Route rows of
+release-1.4 rows), Release 1.5 work (the build-1.5 rows, of which the
+budgets row gives sign-off's shift misses, the no-budgets, gates and
+port-trial rows the flow's own figures, the port trial's 428 markers being
+its router's, and the other rows sign-off's slack from its slack check; the
+whole-1.5 rows, whose top run failed its levels, DRC and LVS checks on the
+order of the runs). Route rows of
 the top give sign-off's slack from those checks.
