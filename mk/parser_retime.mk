@@ -9,6 +9,9 @@ YOSYS ?= yosys
 
 # Prove every output of the parser in $(1) equal to the release's for PARSER_RETIME_STEPS cycles
 # from a reset, with every input free, and log the proof as $(2)
+# Every register starts undefined, as at power-up, and an output is compared in each cycle where
+# the release's is defined. The parser that decides a word in the cycle after it is taken holds
+# no copy of the release's decode register, so no common start value of that register exists.
 define parser_retime_proof
 	@mkdir -p $(PARSER_RETIME_BUILD)
 	git show $(PARSER_RETIME_RELEASE):rtl/acq_cmd_parser.sv | \
@@ -24,7 +27,7 @@ define parser_retime_proof
 	  proc; opt_clean; \
 	  miter -equiv -flatten -make_assert -ignore_gold_x release_parser current_parser miter; \
 	  hierarchy -top miter; opt -fast; \
-	  sat -verify -prove-asserts -set-init-zero -set-at 1 in_rst 1 \
+	  sat -verify -prove-asserts -set-init-undef -set-def-inputs -set-at 1 in_rst 1 \
 	    -tempinduct-baseonly -maxsteps $(PARSER_RETIME_STEPS)" > /dev/null 2>&1
 endef
 
