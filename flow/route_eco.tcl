@@ -143,6 +143,15 @@ proc reroute_changed {places report} {
   return [dict size $changed]
 }
 
+# Price area low against period in the repairs below where the level asks for it
+# On one top the routed repairs stopped 0.16 ns short at the report FIFO's read, with cells of the
+# smallest size driving up to 164 fF, judging each further step dearer in area than it gained,
+# while two-thirds of the core's rows stood free.
+if {[info exists ::env(ROUTED_AREA_PER_PERIOD)]} {
+  set_opt_config -area_per_period $::env(ROUTED_AREA_PER_PERIOD)
+  puts "route eco: 1% of period priced at $::env(ROUTED_AREA_PER_PERIOD)% of area"
+}
+
 if {[info exists ::env(ROUTED_LIMIT_MARGIN)]} {
   set block [ord::get_db_block]
   set places [instance_places]
@@ -337,10 +346,30 @@ if {[info exists ::env(ROUTED_LIMIT_MARGIN)]} {
     if {!$padded} {
       global_route -start_incremental
     }
-    repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
+    repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -hold_missed_only
     detailed_placement
     set rerouted [reroute_changed $places $::env(REPORTS_DIR)/5_route_drc_hold.rpt]
     puts "route eco: hold repaired again on the routed wires, $rerouted nets rerouted"
+  }
+}
+
+# Win back setup on the wires as finally routed
+# The repairs above end with hold and reroutes, which no setup repair follows. On one top a capture
+# bank's address pin then read 0.25 ns short of setup at sign-off, behind a sg13g2_buf_1 on 0.22 pF
+# of rerouted wire and a hold cell that left it 0.76 ns of hold, where the last setup repair had met
+# it. Setup is repaired once more under the margin, then hold where it misses its margin.
+if {[info exists ::env(ROUTED_LIMIT_MARGIN)]} {
+  set places [instance_places]
+  read_corner_parasitics
+  set setup [worst_slack -max]
+  puts [format "route eco: worst setup %.3f ns on the routed wires after hold" $setup]
+  if {$setup < $::env(ROUTED_ECO_SETUP_MARGIN)} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $::env(ROUTED_ECO_SETUP_MARGIN)
+    repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -hold_missed_only
+    detailed_placement
+    set rerouted [reroute_changed $places $::env(REPORTS_DIR)/5_route_drc_setup.rpt]
+    puts "route eco: setup repaired again on the routed wires, $rerouted nets rerouted"
   }
 }
 

@@ -155,6 +155,12 @@ export ROUTED_LIMIT_MARGIN = 5
 export ROUTED_LIMIT_ROUNDS = 3
 
 export ROUTED_ECO_SETUP_MARGIN = 0.1
+# Price 1% of the period at 20% of area in the ECO stage's repairs
+# At the tool's own price the repairs stopped 0.16 ns short on the report FIFO's read, with cells of
+# the smallest size driving up to 164 fF, judging each further step dearer than it gained, while
+# two-thirds of the core's rows stood free. From the same global routes sign-off then read that
+# path at +0.065 ns.
+export ROUTED_AREA_PER_PERIOD = 20
 # Bound the core reset from its synchronizer's last register to every reset pin, for scan shift
 export ROUTED_RESET_BOUND = u_rst_sync.sync$$_DFF_PN0_ 4.5
 # Ask for 0.6 ns more setup at the lanes' clock gates after routing
