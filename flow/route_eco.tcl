@@ -373,6 +373,91 @@ if {[info exists ::env(ROUTED_LIMIT_MARGIN)]} {
   }
 }
 
+# Bring the latest port registers' clocks within an aim of the port registers' mean
+# Sign-off bounds how far the clock of a register at a data port may stand from the mean of all of
+# them at the slow corner. On one top the report FIFO's output registers hung on a branch of small
+# buffers and read 0.505 ns past the mean against 0.5 ns, which the tree's own repair, evening out
+# all the registers, left as it was. The leaf buffer of each port register later than the aim past
+# the mean is made a stronger cell, and the nets round it are routed again. Its registers capture
+# that much earlier, which the setup margin above covers.
+if {[info exists ::env(ROUTED_PORT_LEAF)]} {
+  lassign $::env(ROUTED_PORT_LEAF) aim strong
+  set places [instance_places]
+  read_corner_parasitics
+
+  # Take the registers that a data input reaches or that reach a data output, by their clock pins
+  set clock_pins [dict create]
+  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    dict set clock_pins [get_full_name [$pin instance]] $pin
+  }
+  set port_pins [dict create]
+  foreach pin [concat [get_fanout -from [get_ports $::env(ROUTED_PORT_INPUTS)] -endpoints_only -flat] \
+                      [get_fanin -to [get_ports $::env(ROUTED_PORT_OUTPUTS)] -startpoints_only -flat]] {
+    if {[string first / [get_full_name $pin]] < 0} {
+      continue
+    }
+    set name [get_full_name [$pin instance]]
+    if {[dict exists $clock_pins $name]} {
+      dict set port_pins $name [dict get $clock_pins $name]
+    }
+  }
+  if {![dict size $port_pins]} {
+    error "route eco: no port register found"
+  }
+
+  # Read the late arrivals and their mean
+  proc port_arrivals {port_pins} {
+    set arrivals [dict create]
+    dict for {name pin} $port_pins {
+      set late [get_property $pin arrival_max_rise]
+      if {![string is double -strict $late]} {
+        error "route eco: no clock arrival at [get_full_name $pin]"
+      }
+      dict set arrivals $name $late
+    }
+    return $arrivals
+  }
+  set arrivals [port_arrivals $port_pins]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  puts [format "route eco: %d port registers, clocks at %.3f ns on the mean, the latest %.3f ns past it" \
+    [dict size $arrivals] $mean [expr {$latest - $mean}]]
+
+  # Strengthen the leaf buffers of the late ones
+  set block [ord::get_db_block]
+  set strengthened {}
+  dict for {name late} $arrivals {
+    if {$late - $mean <= $aim} {
+      continue
+    }
+    set net [$block findNet [get_full_name [get_nets -of_objects [dict get $port_pins $name]]]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      if {[[$driver getMaster] getName] in $::env(ROUTED_PORT_WEAK)} {
+        $driver swapMaster [[ord::get_db] findMaster $strong]
+        lappend strengthened [$driver getName]
+        dict unset places [$driver getName]
+      }
+    }
+  }
+  if {[llength $strengthened]} {
+    global_route -start_incremental
+    detailed_placement
+    set rerouted [reroute_changed $places $::env(REPORTS_DIR)/5_route_drc_port_leaf.rpt]
+    read_corner_parasitics
+    set arrivals [port_arrivals $port_pins]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    puts [format "route eco: %d leaf buffers made %s, %d nets rerouted; the latest port register now %.3f ns past the mean" \
+      [llength $strengthened] $strong $rerouted [expr {$latest - $mean}]]
+  } else {
+    puts "route eco: no port register later than $aim ns past the mean on a small leaf buffer"
+  }
+}
+
 # Clear what markers are left
 clear_markers
 

@@ -161,6 +161,13 @@ export ROUTED_ECO_SETUP_MARGIN = 0.1
 # two-thirds of the core's rows stood free. From the same global routes sign-off then read that
 # path at +0.065 ns.
 export ROUTED_AREA_PER_PERIOD = 20
+# Make the leaf buffer of a port register clocked over 0.35 ns past the port registers' mean a
+# sg13g2_buf_8, if it is one of the small ones; see the ECO stage. Sign-off's limit is 0.5 ns, and
+# on the build that read 0.505 ns there the flow's own arrivals put the latest 0.41 ns past the mean.
+export ROUTED_PORT_LEAF = 0.35 sg13g2_buf_8
+export ROUTED_PORT_WEAK = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
+export ROUTED_PORT_INPUTS = smp_tvalid smp_tdata[*] smp_tlast cmd_tvalid cmd_tdata[*] cmd_tlast rpt_tready
+export ROUTED_PORT_OUTPUTS = smp_tready cmd_tready rpt_tvalid rpt_tdata[*] rpt_tlast rpt_symbol_done
 # Bound the core reset from its synchronizer's last register to every reset pin, for scan shift
 export ROUTED_RESET_BOUND = u_rst_sync.sync$$_DFF_PN0_ 4.5
 # Ask for 0.6 ns more setup at the lanes' clock gates after routing
