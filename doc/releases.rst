@@ -7,6 +7,8 @@ declared it. Every release stays buildable from its commit.
 =======  =======  ====================  ==========================================
 Release  Commit   Record                State at release
 =======  =======  ====================  ==========================================
+1.5      4ba0591  "Release 1.5 run"     lane SIGNOFF PASS, top SIGNOFF OPEN on the
+                                        die area alone, flat timing open in shift
 1.4      9c2d8f3  "Release 1.4 run"     lane SIGNOFF PASS, top SIGNOFF OPEN on the
                                         die area alone, flat timing open
 1.3      1e320aa  "Release 1.3 run"     lane SIGNOFF PASS, top SIGNOFF OPEN on the
@@ -18,6 +20,54 @@ Release  Commit   Record                State at release
 1.0      3e2996a  "Release 1.0 run"     lane SIGNOFF PASS, top SIGNOFF OPEN on the
                                         die area alone
 =======  =======  ====================  ==========================================
+
+Release 1.5
+-----------
+
+Release 1.5 is commit 4ba0591. ``make signoff SIGNOFF_ARGS=--record`` ran from
+a clean clone beside the locked limits and benches: it built both levels and
+ran the lane's whole run at c02cb5a, and the top was then built again in the
+same clone at 4ba0591, whose build inputs differ only in the top's routed ECO,
+and its
+whole run and every project check ran there (record "Release 1.5 run"). The
+summary ended with 11 PASS, 3 OPEN and 0 FAIL. ``make views``, ``make
+power-reports``, ``make clock-groups`` and ``make correlation`` were not run on
+release 1.5.
+
+Release 1.5 mends two faults of release 1.4 at the top, takes the command
+parser's decodes off the command port's inputs, and keeps the ports,
+outline, pins and supply taps. The locked benches pass unchanged. What a user
+sees changed:
+
+* A start that comes while the band mean still holds the stopped dwell's last
+  sums no longer leaves that dwell's last symbol notched with an older
+  threshold: of the thresholds still owed at the start's clear, the last is
+  dropped and the one before it returns on time, without setting status bit 3.
+* With two branches, a dwell that finishes while the report held through a dump
+  is still being written waits beside it and is reported, and is dropped and
+  counted only if the held report stalls for room meanwhile.
+* The command port's outcomes and cycles are those of release 1.4 (proven for
+  20 cycles after a reset with every input free, ``make equiv-parser``); the
+  parser now decides each word from registered field checks in the cycle after
+  the port offers or takes it, and forms ``cmd_tready`` from registers alone.
+* The interface and the specification state the release 1.4 behaviours that
+  were not written down: which words the command port does not take while a
+  command waits, the entry cycles of reports, dwell numbering, the status
+  report's counts, the dump's reach and length, and the wrapper's bypass timing.
+
+The flow keeps each spine SRAM's clock lead under its own clock root, repairs
+setup and pads hold on the paths that scan shift alone times, prices area low in
+the top's routed repairs, pads hold at the end only where it misses, repairs
+setup once more after the last hold repair, and strengthens the leaf buffers of
+the port registers clocked late.
+
+The lane passes its whole sign-off and the top fails only on its die area, as
+before. The command port's inputs read +0.108 ns of setup at the top's sign-off
+and +0.073 ns in flat timing (release 1.4: +0.085 and -0.046 ns), above the
+project's margin but below release 1.3's worst figures, because the parser's
+place, 1.3 to 2 mm from its port, still decides them. Flat timing misses setup
+in shift only, from the scan enable into the lanes' chain outputs (-1.605 ns
+from port to port), which stands open in the pending list.
 
 Release 1.4
 -----------

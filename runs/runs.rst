@@ -90,6 +90,20 @@ build-1.5, port trial  -        top    route      -         -          -        
 build-1.5, last        b3330f8  top    route      +0.036    0          +0.091     0         0      10.617 mm2 die
 whole-1.5              be5a63e  lane   sign-off   +0.109    0          +0.040     0         0      1.708 mm2 die
 whole-1.5              b3330f8  top    sign-off   +0.036    0          +0.091     0         0      10.617 mm2 die
+parser-1.5, next       -        top    grt        -0.784    -44.222    -0.308     0         -      10.617 mm2 die
+parser-1.5, held east  -        top    grt        -         -          -          stopped   -      10.617 mm2 die
+parser-1.5, held NE    -        top    grt        -2.051    -86.616    +0.081     45        -      10.617 mm2 die
+parser-1.5, held wide  -        top    grt        -         -          -          stopped   -      10.617 mm2 die
+parser-1.5, by case    -        top    grt        -0.957    -10.034    +0.093     5         -      10.617 mm2 die
+parser-1.5, budget     c4855ba  top    grt        -0.666    -12.462    +0.108     0         -      10.617 mm2 die
+parser-1.5, first      c4855ba  top    route      -0.160    -          +0.091     0         0      10.617 mm2 die
+parser-1.5, area 20    -        top    route      -0.248    -          +0.091     0         0      10.617 mm2 die
+parser-1.5, area 30    -        top    route      +0.049    -          +0.091     0         0      10.617 mm2 die
+parser-1.5, last       c02cb5a  top    route      +0.107    0          +0.091     0         0      10.617 mm2 die
+parser-1.5, parts      -        top    route      -         -          -          0         816    10.617 mm2 die
+parser-1.5, port regs  -        top    grt        -         -          -          stopped   -      10.617 mm2 die
+release-1.5            c02cb5a  lane   sign-off   +0.109    0          +0.040     0         0      1.708 mm2 die
+release-1.5            4ba0591  top    sign-off   +0.075    0          +0.091     0         0      10.617 mm2 die
 =====================  =======  =====  =========  ========  =========  =========  ========  =====  ==========
 
 Slack of the route row is the flow's own, on nominal extraction, from the
@@ -109,10 +123,14 @@ starts of the top's RTL bench before and after its checks were rewritten,
 with no layout, so it has no figures), Release 1.4 run (the build-1.4 rows, of
 which the first two give the flow's own slack and were not signed off, and the
 last sign-off's slack, electrical, clocks, routing and antenna checks, and the
-release-1.4 rows), Release 1.5 work (the build-1.5 rows, of which the
+release-1.4 rows), Release 1.5 run (the build-1.5 rows, of which the
 budgets row gives sign-off's shift misses, the no-budgets, gates and
 port-trial rows the flow's own figures, the port trial's 428 markers being
 its router's, and the other rows sign-off's slack from its slack check; the
 whole-1.5 rows, whose top run failed its levels, DRC and LVS checks on the
-order of the runs). Route rows of
+order of the runs; the parser-1.5 rows, of which the
+grt rows give the flow's own report at global routing and overflow as gcell
+edges short, the stopped ones having ended on congestion; the route rows give
+sign-off's slack check, the area 30 row at 6 threads, the parts row being
+stopped in its routed ECO at 816 markers; and the release-1.5 rows). Route rows of
 the top give sign-off's slack from those checks.

@@ -21,16 +21,16 @@ acq_top,bench_latency_spread_cycles,0
 acq_top,bench_peak_end_ns,60610
 acq_top,bench_peak_start_ns,17503
 acq_top,bench_symbol_cycles,155
-acq_top,cell_area_um2,1.11188e+06
+acq_top,cell_area_um2,1.1282e+06
 acq_top,core_area_um2,9.7124e+06
 acq_top,die_area_um2,1.06169e+07
 acq_top,excepted_endpoints,678
 acq_top,exceptions,8
-acq_top,hold_slack_ns,0.090558
+acq_top,hold_slack_ns,0.090772
 acq_top,max_delays_ns,6.41
 acq_top,period_ns,6.41
-acq_top,power_mw,532.29
-acq_top,setup_slack_ns,0.084792
-acq_top,synth_cells,59786
-acq_top,timed_endpoints,56617
-acq_top,wire_length_um,5.29037e+06
+acq_top,power_mw,534.295
+acq_top,setup_slack_ns,0.0751
+acq_top,synth_cells,59751
+acq_top,timed_endpoints,56998
+acq_top,wire_length_um,5.50633e+06
