@@ -175,7 +175,7 @@ $(FLOW_TOP_BUILD)/grt.odb: $(FLOW_TOP_BUILD)/cts.odb
 $(FLOW_TOP_BUILD)/route.odb: $(FLOW_TOP_BUILD)/grt.odb
 	$(call layout-stage,acq_top,$(FLOW_TOP_BUILD),$(SDC_TOP),do-5_2_route,5_2_route,route,,,,5_1_grt)
 
-$(FLOW_TOP_BUILD)/final.odb: $(FLOW_TOP_BUILD)/route.odb
+$(FLOW_TOP_BUILD)/final.odb: $(FLOW_TOP_BUILD)/route.odb flow/pdn_top_pairs.tcl
 	$(call final-stage,acq_top,$(FLOW_TOP_BUILD),$(SDC_TOP),$(FLOW_TOP_SLOW_LIBS),$(FLOW_TOP_FAST_LIBS),$(FLOW_TOP_LEFS))
 
 $(FLOW_TOP_BUILD)/final.gds: $(FLOW_TOP_BUILD)/final.odb $(FLOW_LANE_BUILD)/final.gds flow/gds_pins.py

@@ -82,17 +82,23 @@ scheme = "other"
 from = ["test_wrst_n"]
 reason = "the wrapper protocol's asynchronous reset of the tck domain; the tester releases it with tck stopped"
 
-# Six supply taps per rail on TopMetal2, three on the south edge and three on the north,
-# with power judged over the workload's sustained peak, which the bench marks
+# Six supply taps per rail on TopMetal2, three on the south edge and three on the north, each a
+# pair of 25 um lines with a pin on each, with power judged over the workload's sustained peak,
+# which the bench marks
 [power]
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 corner = "slow_1p08V_125C"
-sources.VDD = [["TopMetal2", 450.0, 1.0], ["TopMetal2", 1530.0, 1.0], ["TopMetal2", 2610.0, 1.0],
-               ["TopMetal2", 450.0, 3445.88], ["TopMetal2", 1530.0, 3445.88], ["TopMetal2", 2610.0, 3445.88]]
-sources.VSS = [["TopMetal2", 510.0, 1.0], ["TopMetal2", 1470.0, 1.0], ["TopMetal2", 2550.0, 1.0],
-               ["TopMetal2", 510.0, 3445.88], ["TopMetal2", 1470.0, 3445.88], ["TopMetal2", 2550.0, 3445.88]]
+sources.VDD = [["TopMetal2", 435.0, 1.0], ["TopMetal2", 465.0, 1.0], ["TopMetal2", 1515.0, 1.0],
+               ["TopMetal2", 1545.0, 1.0], ["TopMetal2", 2595.0, 1.0], ["TopMetal2", 2625.0, 1.0],
+               ["TopMetal2", 435.0, 3445.88], ["TopMetal2", 465.0, 3445.88], ["TopMetal2", 1515.0, 3445.88],
+               ["TopMetal2", 1545.0, 3445.88], ["TopMetal2", 2595.0, 3445.88], ["TopMetal2", 2625.0, 3445.88]]
+sources.VSS = [["TopMetal2", 495.0, 1.0], ["TopMetal2", 525.0, 1.0], ["TopMetal2", 1455.0, 1.0],
+               ["TopMetal2", 1485.0, 1.0], ["TopMetal2", 2535.0, 1.0], ["TopMetal2", 2565.0, 1.0],
+               ["TopMetal2", 495.0, 3445.88], ["TopMetal2", 525.0, 3445.88], ["TopMetal2", 1455.0, 3445.88],
+               ["TopMetal2", 1485.0, 3445.88], ["TopMetal2", 2535.0, 3445.88], ["TopMetal2", 2565.0, 3445.88]]
 
-# The top's rule decks without the kit's extra rules, as a release of this size runs them
+# The decks keep the kit's extra rules, which hold the slit rules of the wide supply metal. A
+# release run leaves them out at this size, so the top's whole runs are the ones that judge them.
 [decks]
-extra_rules = false
+extra_rules = true

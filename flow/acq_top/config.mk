@@ -32,6 +32,8 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_top.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros_top.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_top_finish.tcl
+# Slits in the wide supply metal, laid on the routed database ahead of the final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pdn_top_pairs.tcl
 
 # Supply taps: x of three TopMetal2 straps for VDD, then for VSS
 export SUPPLY_TAPS = {450 1530 2610} {510 1470 2550}
