@@ -10,6 +10,7 @@
 #   into the margin) gets a 2 um row of gaps between the two, over the TopMetal1 notch rule of
 #   1.64 um, bridged by 8 um links with at most 20 um between them. The gaps run from the inner edge
 #   of one upright VSS ring side to that of the other, so no part of the band holds a 30 um square.
+# The south VDD bus is then cut short of the lines, for the drop analysis (see below).
 #
 # The grid is drawn whole up to here and slit only now, on the routed and filled database, because
 # laypnr's detailed placement reads the TopVia2 arrays: a grid drawn with the pairs from the
@@ -178,6 +179,99 @@ if {$split_pins != 12} {
   error "supply pairs: $split_pins tap pins split, expected 12 (three taps of each rail, north and south)"
 }
 puts "supply pairs: $split_pins tap pins split into a pin on each line"
+
+# Cut the south VDD bus short of the VDD lines, and join each piece to the VDD ring by its own vias
+# Where the bus covered the lines' south ends, the sign-off drop analysis cut every line off just
+# north of the bus: the lines carried no current between y 33 and 90 um, the south VDD taps fed 12%
+# of the rail, and the drop read 1.36%. With the bus 5 um clear of each line, the wide-line spacing,
+# and on TopVia2 arrays of its own over the ring, the same analysis read 0.89%. A piece with no ring
+# under it would float and is left out. The north bus, where the analysis joins the lines, stays.
+set vdd [$block findNet VDD]
+set core_low [[$block getCoreArea] yMin]
+set lines {}
+set bus {}
+set ring ""
+set ring_via ""
+foreach swire [$vdd getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia]} {
+      set via [$box getBlockVia]
+      if {$via ne "NULL" && [$via getTopLayer] eq $tm2 && [$box yMax] < $core_low && $ring_via eq ""} {
+        set ring_via $via
+      }
+      continue
+    }
+    if {[$box getTechLayer] eq $tm2 && [$box getDY] > [$box getDX] && [$box yMin] < $core_low} {
+      lappend lines [list [$box xMin] [$box xMax]]
+    } elseif {[$box getTechLayer] eq $tm2 && [$box getDX] > [$box getDY] && [$box yMax] < $core_low} {
+      lappend bus $box
+    } elseif {[$box getTechLayer] eq $tm1 && [$box getWireShapeType] eq "RING" && [$box getDX] > [$box getDY] && [$box yMax] < $core_low} {
+      set ring $box
+    }
+  }
+}
+if {$ring eq "" || $ring_via eq "" || ![llength $bus] || ![llength $lines]} {
+  error "supply bus: the south VDD ring side, its TopVia2 arrays, the bus or the lines were not found"
+}
+set lines [lsort -integer -index 0 $lines]
+set pieces 0
+set arrays 0
+set left_out 0
+foreach box $bus {
+  lassign [list [$box getSWire] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] swire left low right high
+  odb::dbSBox_destroy $box
+  set parts {}
+  set start $left
+  foreach line $lines {
+    lassign $line line_left line_right
+    if {$line_right + $gap <= $start || $line_left - $gap >= $right} {
+      continue
+    }
+    if {$line_left - $gap > $start} {
+      lappend parts $start [expr {$line_left - $gap}]
+    }
+    set start [expr {max($start, $line_right + $gap)}]
+  }
+  if {$right > $start} {
+    lappend parts $start $right
+  }
+  foreach {from to} $parts {
+    set via_from [expr {max($from, [$ring xMin])}]
+    set via_to [expr {min($to, [$ring xMax])}]
+    set params [$ring_via getViaParams]
+    set cut [$params getXCutSize]
+    set spacing [$params getXCutSpacing]
+    set enclosure [expr {max([$params getXTopEnclosure], [$params getXBottomEnclosure])}]
+    set fit [expr {int(floor(double($via_to - $via_from - 2 * $enclosure + $spacing) / ($cut + $spacing)))}]
+    if {$fit < 1} {
+      incr left_out
+      continue
+    }
+    odb::dbSBox_create $swire $tm2 $from $low $to $high STRIPE
+    incr pieces
+    set name "[$ring_via getName]_bus_c$fit"
+    set part [$block findVia $name]
+    if {$part eq "NULL"} {
+      $params setNumCutCols $fit
+      set part [odb::dbVia_create $block $name]
+      $part setViaParams $params
+    }
+    set x [expr {round(($via_from + $via_to) / 2.0 / $grid) * $grid}]
+    set y [expr {([$ring yMin] + [$ring yMax]) / 2}]
+    set placed [odb::dbSBox_create $swire $part $x $y STRIPE]
+    set shift_x [expr {$x - ([$placed xMin] + [$placed xMax]) / 2}]
+    set shift_y [expr {$y - ([$placed yMin] + [$placed yMax]) / 2}]
+    if {$shift_x || $shift_y} {
+      odb::dbSBox_destroy $placed
+      set placed [odb::dbSBox_create $swire $part [expr {$x + $shift_x}] [expr {$y + $shift_y}] STRIPE]
+    }
+    if {[$placed xMin] < $via_from || [$placed xMax] > $via_to || [$placed yMin] < [$ring yMin] || [$placed yMax] > [$ring yMax]} {
+      error "supply bus: a TopVia2 array at x [um [$placed xMin]] to [um [$placed xMax]] um leaves its bus piece or the ring"
+    }
+    incr arrays
+  }
+}
+puts "supply bus: the south VDD bus cut into $pieces pieces 5 um clear of the VDD lines, on $arrays TopVia2 arrays of their own; $left_out pieces with no ring under them left out"
 
 # Lay a row of gaps between each VSS ring side and its widened part along the north and south edges
 set vss [$block findNet VSS]
