@@ -182,7 +182,7 @@ puts "supply pairs: $split_pins tap pins split into a pin on each line"
 
 # Cut the south VDD bus short of the VDD lines, and join each piece to the VDD ring by its own vias
 # Where the bus covered the lines' south ends, the sign-off drop analysis cut every line off just
-# north of the bus: the lines carried no current between y 33 and 90 um, the south VDD taps fed 12%
+# north of the bus: the lines carried no current between y 33 and 90 um, the south VDD taps fed 13%
 # of the rail, and the drop read 1.36%. With the bus 5 um clear of each line, the wide-line spacing,
 # and on TopVia2 arrays of its own over the ring, the same analysis read 0.89%. A piece with no ring
 # under it would float and is left out. The north bus, where the analysis joins the lines, stays.
@@ -332,3 +332,180 @@ foreach pair $found {
 if {$bands != 2} {
   error "supply band: $bands VSS TopMetal1 bands found with their ring sides, expected 2 (north and south)"
 }
+
+# Join the west rows' VSS straps with Metal5 bands in free space
+# The VSS straps west of the 390 um strap stop at the keep-out and are fed from the north edge
+# alone, while the 390 um strap stands on the south ring beside the west VSS tap, so the rows
+# between them carry VSS current sideways on their Metal1 rails to the 390 um strap. With the
+# straps split, the sign-off drop analysis put 64% of the LEF DC limit at 1.25 x peak on one such
+# rail (y 514.08 um), against the half that the grid is held to. A band on a VSS rail joins the via
+# stacks of the straps from 150 to 390 um on Metal5 and carries that current beside the rail. The
+# routes stay as they are: a band is laid only where no Metal5 of another net or of a block lies
+# within the layer's spacing, 3 um wide where it fits and 1 um where only that fits, and only where
+# a VSS stack stands on the rail at both ends.
+set m5 [$tech findLayer Metal5]
+set m5_space [expr {round(0.24 * $dbu)}]
+set west_tap [expr {round([lindex $::env(SUPPLY_TAPS) 1 0] * $dbu)}]
+set pitch [expr {120 * $dbu}]
+proc vss_strap_at {vss tm1 x} {
+  foreach swire [$vss getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $tm1 && [$box getDY] > [$box getDX] && ([$box xMin] + [$box xMax]) / 2 == $x} {
+        return $box
+      }
+    }
+  }
+  error "supply bands: no VSS TopMetal1 strap is centred at x [um $x] um"
+}
+# The bands run from the keep-out to the south-west lane's top edge
+set spine_low ""
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq "acq_lane" && [$box xMin] < $west_tap && [$box xMax] > $west_tap && \
+      [$box yMin] <= [[$block getCoreArea] yMin]} {
+    set spine_low [$box yMax]
+  }
+}
+if {$spine_low eq ""} {
+  error "supply bands: the lane under the west VSS tap was not found"
+}
+set keepout [expr {round($::env(KEEPOUT_SIZE) * $dbu)}]
+set spans [list \
+  [list [[vss_strap_at $vss $tm1 [expr {$west_tap - 3 * $pitch}]] xMin] [[vss_strap_at $vss $tm1 [expr {$west_tap - $pitch}]] xMax] $keepout $spine_low]]
+
+# Gather the Metal5 of other nets and the blocks over the span
+proc touches {box spans margin} {
+  lassign $box x0 y0 x1 y1
+  foreach span $spans {
+    lassign $span left right low high
+    if {$x1 + $margin > $left && $x0 - $margin < $right && $y1 + $margin > $low && $y0 - $margin < $high} {
+      return 1
+    }
+  }
+  return 0
+}
+set taken {}
+set stacks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set boxes [$box getViaBoxes]
+        } else {
+          set boxes [list $box]
+        }
+        foreach part $boxes {
+          if {[$part getTechLayer] ne $m5} {
+            continue
+          }
+          set rect [list [$part xMin] [$part yMin] [$part xMax] [$part yMax]]
+          if {![touches $rect $spans $m5_space]} {
+            continue
+          }
+          if {[$net getName] eq "VSS"} {
+            if {[$box isVia]} {
+              lappend stacks $rect
+            }
+          } else {
+            lappend taken $rect
+          }
+        }
+      }
+    }
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set shape [odb::dbShape]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lassign [$shape getViaXY] origin_x origin_y
+      foreach part [$via getBoxes] {
+        if {[$part getTechLayer] eq $m5} {
+          set rect [list [expr {[$part xMin] + $origin_x}] [expr {[$part yMin] + $origin_y}] \
+            [expr {[$part xMax] + $origin_x}] [expr {[$part yMax] + $origin_y}]]
+          if {[touches $rect $spans $m5_space]} {
+            lappend taken $rect
+          }
+        }
+      }
+    } elseif {[$shape getTechLayer] eq $m5} {
+      set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {[touches $rect $spans $m5_space]} {
+        lappend taken $rect
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[touches $rect $spans $m5_space]} {
+      lappend taken $rect
+    }
+  }
+}
+proc overlaps {rect others margin} {
+  lassign $rect x0 y0 x1 y1
+  foreach other $others {
+    lassign $other a0 b0 a1 b1
+    if {$a0 < $x1 + $margin && $a1 > $x0 - $margin && $b0 < $y1 + $margin && $b1 > $y0 - $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Lay a band on each VSS rail of the span where it fits
+set laid {}
+foreach span $spans {
+  lassign $span left right low high
+  set rails {}
+  foreach swire [$vss getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq [$tech findLayer Metal1] && [$box xMin] <= $left && [$box xMax] >= $right} {
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$y > $low && $y < $high} {
+          lappend rails $y
+        }
+      }
+    }
+  }
+  set wide 0
+  set narrow 0
+  foreach y [lsort -integer -unique $rails] {
+    foreach half [list [expr {round(1.5 * $dbu)}] [expr {round(0.5 * $dbu)}]] {
+      set rect [list $left [expr {$y - $half}] $right [expr {$y + $half}]]
+      if {[overlaps $rect $taken $m5_space]} {
+        continue
+      }
+      if {![overlaps [list $left $y [expr {$left + 10 * $dbu}] $y] $stacks 0] || \
+          ![overlaps [list [expr {$right - 10 * $dbu}] $y $right $y] $stacks 0]} {
+        break
+      }
+      odb::dbSBox_create $vss_wire $m5 {*}$rect STRIPE
+      if {$half > $dbu} {
+        incr wide
+      } else {
+        incr narrow
+      }
+      lappend laid [um $y]
+      break
+    }
+  }
+  puts "supply bands: x [um $left] to [um $right] um, y [um $low] to [um $high] um: $wide bands of 3 um and $narrow of 1 um on the VSS rails"
+  if {$wide + $narrow == 0} {
+    error "supply bands: no band fits between the VSS straps at x [um $left] and [um $right] um"
+  }
+}
+puts "supply bands: on the VSS rails at y $laid um"
