@@ -126,3 +126,9 @@ SIGNOFF_ARGS=--record`` and commit ``runs/signoff.csv`` with it. Clone the
 checkout beside the locked copy of the limits and benches, so that the lock
 check compares them. The README's table of targets quotes the run of that kind
 in the record "Release 1.2 run".
+
+The run records' detail pictures of the layout come from
+``scripts/detail_picture.py``, run with the Python that has the klayout module
+(``$PYTHON_EXE``), on a level's final GDS with a window in um and the GDS
+layers to draw; the script's header gives the commands behind
+``runs/acq_top_slits.png`` and ``runs/acq_top_bands.png``.

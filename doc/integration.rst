@@ -22,6 +22,15 @@ south edges and a 40 um TopMetal1 VSS band, which set the south margin to
 spine is 162 rows high, with 100 um pin channels between the capture banks, and
 every port's buffer stands at its pin.
 
+Release 1.6 (record "Release 1.6 run") changes only the top's supply metal,
+for the kit's slit rule Slt.c, which allows no TopMetal1 or TopMetal2 over 30
+um wide unless it is slit: each 55 um TopMetal2 strap, the taps among them, is
+a pair of 25 um lines 5 um apart, the 40 um VSS bands have a row of gaps, and
+Metal5 bands join the VSS straps west of the south-west lane. The outline, the
+signal pins, the routes and the tap places are those of release 1.5; each tap
+now has a pin on each of its two lines (see Supply taps). Figures tagged W come
+from that run.
+
 A whole ``make signoff`` has run on this design. The lane passes, and the top
 ends in SIGNOFF OPEN with the die area as its only open item. Flat timing
 misses setup on two paths that the levels' own runs meet, which stand open
@@ -44,12 +53,16 @@ Figures and their runs
 
 Every figure that comes from a run carries a tag that names the run. Figures
 without a tag come from the layout settings or the RTL at commit 1a6d763, or
-from the specification. Where a section gives both, the release 1.4 figure
-(S) is the one that holds.
+from the specification. Where a section gives both, the release 1.6 figure
+(W) holds, then the release 1.4 figure (S).
 
 ===  =====================================================================  ===========
 Tag  Run                                                                    Layout
 ===  =====================================================================  ===========
+W    record "Release 1.6 run", the top's whole sign-off with the kit's      67ace8c
+     extra rules and the project's checks on the build of commit 67ace8c
+     (the lane's build and whole run those of release 1.5); the supply
+     taps, rail currents, drops and current densities below
 S    record "Release 1.4 run", ``make signoff`` from a clean clone of       1a6d763
      commit 1a6d763 (both levels to GDS, the whole sign-off of each with
      its benches and gate-level runs, and the project's checks: flat
@@ -124,19 +137,22 @@ VDD and VSS taps         north,  TopMetal2  see Supply taps
 Supply taps
 -----------
 
-Each tap is one of the top's 55 um TopMetal2 straps, drawn from the south die
-edge to the north die edge, with a 55 x 2 um pin at each end. The drop
-analysis holds a 55 x 55 um square of the strap at each end at the ideal
-supply, so the static drop budget of the block (1.6% of the supply at peak,
-2% at 1.25 times peak, shared as 1.2% at the top and 0.4% in a lane) starts at
-the tap ends. The drop of the chip's grid up to the taps is not part of it.
+Each tap is one of the top's TopMetal2 strap pairs, two 25 um lines 5 um apart
+(55 um over both), drawn from the south die edge to the north die edge, with a
+25 x 2 um pin at each end of each line: four pins a tap, 24 a rail. The lines
+are split because the kit's rule Slt.c allows no TopMetal2 over 30 um wide
+unless it is slit; join both lines of each tap. The drop analysis holds a
+25 x 25 um square of each line at each end at the ideal supply, so the static
+drop budget of the block (1.6% of the supply at peak, 2% at 1.25 times peak,
+shared as 1.2% at the top and 0.4% in a lane) starts at the tap ends. The drop
+of the chip's grid up to the taps is not part of it.
 
-=====  ==========  ======================  ==========================  ==========================
-Rail   Layer       Tap centres, x (um)     South pin, y (um)           North pin, y (um)
-=====  ==========  ======================  ==========================  ==========================
-VDD    TopMetal2   450, 1,530, 2,610       0 to 2                      3,444.88 to 3,446.88
-VSS    TopMetal2   510, 1,470, 2,550       0 to 2                      3,444.88 to 3,446.88
-=====  ==========  ======================  ==========================  ==========================
+=====  ==========  ======================  =========================================  ==========================  ==========================
+Rail   Layer       Tap centres, x (um)     Lines, x (um)                              South pins, y (um)          North pins, y (um)
+=====  ==========  ======================  =========================================  ==========================  ==========================
+VDD    TopMetal2   450, 1,530, 2,610       centre - 27.5 to - 2.5, + 2.5 to + 27.5     0 to 2                      3,444.88 to 3,446.88
+VSS    TopMetal2   510, 1,470, 2,550       centre - 27.5 to - 2.5, + 2.5 to + 27.5     0 to 2                      3,444.88 to 3,446.88
+=====  ==========  ======================  =========================================  ==========================  ==========================
 
 The current of a rail is the top's power over the analysis voltage (1.08 V at
 the slow corner).
@@ -144,37 +160,43 @@ the slow corner).
 =====  ========================  ================================
 Rail   Rail current at peak      Rail current at 1.25 x peak
 =====  ========================  ================================
-VDD    493 mA (532.7 mW) [R]     617 mA (665.9 mW) [R]
-VSS    493 mA [R]                617 mA [R]
+VDD    495 mA (534.3 mW) [W]     618 mA (667.9 mW) [W]
+VSS    495 mA [W]                618 mA [W]
 =====  ========================  ================================
 
-The drop analysis divides the rail current among the six tap ends by the
-grid's resistance. The currents below are at peak and were summed by ``make
-power-reports`` (``build/power/taps.log``) from the branch currents that the
-sign-off drop analysis wrote. For each tap end, every wire and via segment with
-one node on the square held at the supply and the other node off it was added.
-Segments inside a square carry no current, and the six ends of each rail add
-up to 493.3 mA, the rail current [R] (495.8 mA in release 1.1). Multiply by
-1.25 for 1.25 times peak.
+The drop analysis divides the rail current among the tap lines' ends by the
+grid's resistance. The currents below are at peak and were summed by
+``scripts/tap_currents.py`` from the branch currents that the sign-off drop
+analysis wrote (the last step of ``make power-reports``, which writes
+``build/power/taps.log``; the other steps of that target were not run on
+release 1.6). For each line end, every wire and via segment with one node on
+the 25 x 25 um square held at the supply and the other node off it was added.
+Segments inside a square carry no current, and the twelve line ends of each
+rail add up to 494.7 mA, the rail current [W]. Each tap's two lines are added
+below. Multiply by 1.25 for 1.25 times peak.
 
 =====  =================  ===========  ===========  ===========
 Rail   Tap centre, x      South end    North end    Tap
 =====  =================  ===========  ===========  ===========
-VDD    450 um             48.6 mA      119.3 mA     167.9 mA
-VDD    1,530 um           60.1 mA      111.5 mA     171.6 mA
-VDD    2,610 um           53.9 mA      99.7 mA      153.6 mA
-VSS    510 um             48.8 mA      113.7 mA     162.5 mA
-VSS    1,470 um           55.3 mA      107.1 mA     162.4 mA
-VSS    2,550 um           59.7 mA      108.7 mA     168.4 mA
+VDD    450 um             45.2 mA      115.3 mA     160.5 mA
+VDD    1,530 um           68.4 mA      110.1 mA     178.5 mA
+VDD    2,610 um           61.8 mA      93.9 mA      155.7 mA
+VSS    510 um             66.8 mA      93.8 mA      160.6 mA
+VSS    1,470 um           74.0 mA      90.8 mA      164.8 mA
+VSS    2,550 um           77.0 mA      92.1 mA      169.1 mA
 =====  =================  ===========  ===========  ===========
 
-The south ends take 33.0% of the VDD current and 33.2% of the VSS current, and
-the north ends the rest, as in releases 1.0 and 1.1. The two rails are fed alike, and their drops are close
-(see Power).
+The south ends take 35.5% of the VDD current and 44.0% of the VSS current, and
+the north ends the rest [W]; the busiest line end is the north end of the west
+line of the VDD tap at 450 um, 76.5 mA at peak (95.7 mA at 1.25 x peak). Size
+the chip's grid to each line end's current, since the two lines of a tap do not
+share their current evenly.
 
 Between the taps, a TopMetal2 VDD bus lies over the VDD ring side along the
 north and south edges, 5 um inside the die edge, and is cut where the VSS taps
 pass (y 5 to 33.16 um in the south and 3,414.20 to 3,441.88 um in the north).
+In the south it is also cut 5 um clear of every VDD line and stands on TopVia2
+arrays of its own over the ring.
 TopMetal2 lines wider than 5 um that run side by side for over 50 um must be at
 least 5 um apart, and this holds for the chip's TopMetal2 beside the block too.
 
@@ -212,37 +234,36 @@ energy over the window (43,107 ns)      22,963 nJ      23,082 nJ
 No run gives the power with acquisition stopped and the clock gates closed.
 
 =====  ======================================  ===========================================
-Rail   Static drop at peak [R]                 Static drop at 1.25 x peak [R]
+Rail   Static drop at peak [W]                 Static drop at 1.25 x peak [W]
 =====  ======================================  ===========================================
-VDD    0.83% (8.96 mV), at a filler's VDD      1.037% (11.20 mV)
-       pin at (402.7, 1,168.0) um
-VSS    0.81% (8.72 mV), at a clock buffer's    1.009% (10.90 mV)
-       VSS pin at (214.7, 484.1) um
+VDD    0.892% (9.63 mV), at a cell's VDD pin   1.115% (12.04 mV)
+       at (398.1, 714.2) um
+VSS    0.769% (8.30 mV), at a cell's VSS pin   0.961% (10.38 mV)
+       at (469.1, 1,534.9) um
 =====  ======================================  ===========================================
 
 The top's share is 1.2% at peak and 1.5% at 1.25 times peak, so both rails
-pass. The lane's own drop is 0.130% at peak [R]. At 1.25 times peak no
-segment lies over the 50% target [R]. The worst wire and via of each level are
-listed below, and ``make power-reports`` writes them, with the drop maps and
-the current of each tap end, into ``build/power``.
+pass. The lane's own drop is 0.067% at peak (its release 1.5 run). At 1.25
+times peak no segment lies over the 50% target [W], but the worst Metal1 rail
+of the top stands at it (49.97%). The worst wire and via of each level are
+listed below (``make check-em``).
 
 =====  ======  ==============================================  =============  ===========
-Level  Kind    Place [R]                                       Current [R]    LEF DC [R]
+Level  Kind    Place [W]                                       Current [W]    LEF DC [W]
 =====  ======  ==============================================  =============  ===========
-top    strap   VDD Metal1 rail, 0.44 um wide, at the VDD pin   0.181 mA       41.1%
-               of an ``sg13g2_nor2b_1`` at (442.92,                           (36.3%)
-               1,485.54) um, in the spine south of the
-               capture stack
-top    via     Via1 array of VDD, 24 cuts, at (1,530.00,       0.0477 mA in   11.9%
-               1,447.74) um                                    the busiest    (8.4%)
+top    strap   VSS Metal1 rail, 0.44 um wide, at the VSS pin   0.220 mA       50.0%
+               of an ``sg13g2_sdfrbpq_1`` at (1,341.26,
+               1,572.48) um, in the spine, into the VSS
+               strap at 1,350 um
+top    via     TopVia2 array of a VSS tap line over the south  1.095 mA in    11.0%
+               ring, 36 cuts, at (2,565.00, 41.30) um          the busiest
                                                                cut
-lane   strap   VSS Metal1 rail at (1,183.44, 189.00) um                       26.2%
-                                                                              (27.4%)
-lane   via     Via1 array of VSS at (1,050.00, 204.12) um                     5.2% (4.8%)
+lane   strap   VSS Metal1 rail at (1,183.31, 808.92) um        0.117 mA       26.6%
+lane   via     Via1 array of VSS at (1,050.00, 204.12) um      0.0197 mA      4.9%
 =====  ======  ==============================================  =============  ===========
 
-The percentages are of the LEF's DC limit at 1.25 times peak, with release
-1.1's figure in brackets.
+The percentages are of the LEF's DC limit at 1.25 times peak. The lane's
+figures come from its release 1.5 run, whose build release 1.6 keeps.
 
 Clocks
 ------

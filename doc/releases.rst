@@ -7,6 +7,9 @@ declared it. Every release stays buildable from its commit.
 =======  =======  ====================  ==========================================
 Release  Commit   Record                State at release
 =======  =======  ====================  ==========================================
+1.6      67ace8c  "Release 1.6 run"     lane SIGNOFF PASS, top SIGNOFF OPEN on the
+                                        die area alone, with the kit's extra rules;
+                                        flat timing open in shift
 1.5      4ba0591  "Release 1.5 run"     lane SIGNOFF PASS, top SIGNOFF OPEN on the
                                         die area alone, flat timing open in shift
 1.4      9c2d8f3  "Release 1.4 run"     lane SIGNOFF PASS, top SIGNOFF OPEN on the
@@ -20,6 +23,33 @@ Release  Commit   Record                State at release
 1.0      3e2996a  "Release 1.0 run"     lane SIGNOFF PASS, top SIGNOFF OPEN on the
                                         die area alone
 =======  =======  ====================  ==========================================
+
+Release 1.6
+-----------
+
+Release 1.6 is commit 67ace8c. It changes only the top's supply metal, for the
+kit's slit rule Slt.c: no TopMetal1 or TopMetal2 over 30 um wide unless it is
+slit. The top's GDS of release 1.5 broke it on the 55 um TopMetal2 straps and
+the 40 um TopMetal1 VSS bands; the rule sits in the kit's extra rule deck
+(sg13g2_maximal), which the top's sign-off of release 1.5 left out. The top's
+sign-off now runs that deck as well. The RTL, the lane, the ports, the outline,
+the pin places, the top's placement and its routes are those of release 1.5.
+The final stage of the top, on the routed database:
+
+* splits each 55 um TopMetal2 strap into two 25 um lines 5 um apart and cuts
+  the TopVia2 arrays under them to match; each supply tap is now a pair of
+  lines with a pin at each end of each line, four pins a tap (see the
+  integration guide, Supply taps);
+* puts a row of gaps, bridged by 8 um links, between each VSS ring side and
+  the part widened into the margin along the north and south edges;
+* cuts the south VDD bus 5 um clear of the VDD lines and stands each piece on
+  TopVia2 arrays of its own over the ring;
+* lays 13 Metal5 bands of 3 um and 40 of 1 um on the VSS rails west of the
+  south-west lane, between the VSS straps at 150 and 390 um, in free space.
+
+The top's whole run ended SIGNOFF OPEN on the die area alone, with the DRC
+check passing on both of the kit's decks. The lane's whole run is that of its
+build, which is release 1.5's (record "Release 1.6 run").
 
 Release 1.5
 -----------

@@ -104,6 +104,13 @@ parser-1.5, parts      -        top    route      -         -          -        
 parser-1.5, port regs  -        top    grt        -         -          -          stopped   -      10.617 mm2 die
 release-1.5            c02cb5a  lane   sign-off   +0.109    0          +0.040     0         0      1.708 mm2 die
 release-1.5            4ba0591  top    sign-off   +0.075    0          +0.091     0         0      10.617 mm2 die
+release-1.6            54a6c1f  lane   sign-off   +0.109    0          +0.040     0         0      1.708 mm2 die
+slits-1.6, floorplan   -        top    route      -         -          -          0         22     10.617 mm2 die
+slits-1.6, first       3c59c22  top    sign-off   +0.075    0          +0.091     0         0      10.617 mm2 die
+slits-1.6, bus         9455a53  top    sign-off   +0.075    0          +0.091     0         0      10.617 mm2 die
+slits-1.6, bands fp    -        top    route      -         -          -          -         stop   10.617 mm2 die
+slits-1.6, bands grt   -        top    route      +0.072    -          +0.091     -         1752   10.617 mm2 die
+release-1.6            67ace8c  top    sign-off   +0.075    0          +0.091     0         0      10.617 mm2 die
 =====================  =======  =====  =========  ========  =========  =========  ========  =====  ==========
 
 Slack of the route row is the flow's own, on nominal extraction, from the
@@ -132,5 +139,14 @@ order of the runs; the parser-1.5 rows, of which the
 grt rows give the flow's own report at global routing and overflow as gcell
 edges short, the stopped ones having ended on congestion; the route rows give
 sign-off's slack check, the area 30 row at 6 threads, the parts row being
-stopped in its routed ECO at 816 markers; and the release-1.5 rows). Route rows of
+stopped in its routed ECO at 816 markers; and the release-1.5 rows), Release
+1.6 run (the release-1.6 rows, the lane's being the run of the build of
+release 1.5 at the start of that work; the slits-1.6 rows: the floorplan row
+drew the strap pairs at the floorplan and its routed ECO left 22 markers and an
+antenna violation; the first and bus rows are whole runs of the top that
+failed the drop check and the project's current-density check, and the bus row
+the current-density check alone; the bands fp row drew Metal5 bands at the
+floorplan and was stopped in its routed ECO with 989 markers; the bands grt row
+laid them before global routing and gives the flow's own slack, its routed ECO
+ending with 1,752 markers). Route rows of
 the top give sign-off's slack from those checks.

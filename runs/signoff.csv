@@ -29,7 +29,7 @@ acq_top,exceptions,8
 acq_top,hold_slack_ns,0.090772
 acq_top,max_delays_ns,6.41
 acq_top,period_ns,6.41
-acq_top,power_mw,534.295
+acq_top,power_mw,534.309
 acq_top,setup_slack_ns,0.0751
 acq_top,synth_cells,59751
 acq_top,timed_endpoints,56998
